@@ -1,0 +1,20 @@
+// Simulation model of the clock gate, from its Liberty statetable:
+// the enable latch is open while CLK is low, GCLK = CLK & latch
+module ICGx1_ASAP7_75t_L (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latch;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch <= ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
