@@ -1,0 +1,136 @@
+// APB slave on pclk for the registers of the core domain. Each access goes to
+// the core by a four-phase level handshake: the request rises with address,
+// data and direction held, the transfer completes when the synchronized
+// acknowledge is seen, and the next request waits for the acknowledge to fall.
+// An access that begins while the core is seen in reset fails at once.
+module drt_apb (
+    input  wire        pclk,
+    input  wire        apb_ready_reset,
+    input  wire        apb_logic_reset,
+    // verilator lint_off UNUSEDSIGNAL
+    // scan_en is part of every unit's interface, and this unit has no clock gate.
+    input  wire        scan_en,
+    // verilator lint_on UNUSEDSIGNAL
+    input  wire        apb_psel,
+    input  wire        apb_penable,
+    input  wire        apb_pwrite,
+    // verilator lint_off UNUSEDSIGNAL
+    // Byte address bits 1 and 0 are ignored.
+    input  wire [11:0] apb_paddr,
+    // verilator lint_on UNUSEDSIGNAL
+    input  wire [31:0] apb_pwdata,
+    input  wire        core_in_reset,
+    input  wire        core_ack,
+    input  wire        core_ack_error,
+    input  wire [31:0] core_rdata,
+    output reg  [31:0] apb_prdata,
+    output reg         apb_pready,
+    output reg         apb_pslverr,
+    output reg         apb_request,
+    output reg         apb_request_write,
+    output reg  [9:0]  apb_request_address,
+    output reg  [31:0] apb_request_wdata
+);
+
+    // Crossings from the core
+    wire ack_seen;
+    wire core_reset_seen;
+
+    drt_sync u_ack_sync (
+        .clk      (pclk),
+        .async_in (core_ack),
+        .sync_out (ack_seen)
+    );
+
+    drt_sync u_core_reset_sync (
+        .clk      (pclk),
+        .async_in (core_in_reset),
+        .sync_out (core_reset_seen)
+    );
+
+    // Handshake state
+    // The core_reset_seen value in the cycle after the request rises was
+    // sampled before the rise. The core may have left that reset already and
+    // will then perform the access, so this value must not abandon it.
+    // After a fall the completion cycle delays the next start, so the next
+    // request is judged from ack_seen values sampled at least one pclk cycle
+    // after the fall, by which time the core has dropped any old acknowledge.
+    reg request_rising;
+
+    wire handshake_idle = ~apb_request & ~ack_seen;
+    wire access_waiting = apb_psel & ~apb_pready & ~apb_ready_reset;
+    wire access_start = handshake_idle & access_waiting & ~core_reset_seen;
+    wire access_refused = handshake_idle & access_waiting & core_reset_seen;
+    wire access_answered = apb_request & ack_seen;
+    wire access_abandoned = apb_request & ~request_rising & ~ack_seen & core_reset_seen;
+    wire request_drop = access_answered | access_abandoned;
+
+    always @(posedge pclk) begin
+        if (apb_logic_reset) begin
+            apb_request <= 1'b0;
+        end else if (access_start) begin
+            apb_request <= 1'b1;
+        end else if (request_drop) begin
+            apb_request <= 1'b0;
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (apb_logic_reset) begin
+            request_rising <= 1'b0;
+        end else begin
+            request_rising <= access_start;
+        end
+    end
+
+    // Held request words
+    always @(posedge pclk) begin
+        if (apb_logic_reset) begin
+            apb_request_write <= 1'b0;
+            apb_request_address <= 10'd0;
+            apb_request_wdata <= 32'd0;
+        end else if (access_start) begin
+            apb_request_write <= apb_pwrite;
+            apb_request_address <= apb_paddr[11:2];
+            apb_request_wdata <= apb_pwdata;
+        end
+    end
+
+    // Completion
+    // The response stays up until the access phase takes it, although a
+    // compliant master is always in that phase by then.
+    wire transfer_done = apb_psel & apb_penable & apb_pready;
+
+    always @(posedge pclk) begin
+        if (apb_ready_reset | apb_logic_reset) begin
+            apb_pready <= 1'b0;
+        end else if (request_drop | access_refused) begin
+            apb_pready <= 1'b1;
+        end else if (transfer_done) begin
+            apb_pready <= 1'b0;
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (apb_logic_reset) begin
+            apb_pslverr <= 1'b0;
+        end else if (access_answered) begin
+            apb_pslverr <= core_ack_error;
+        end else if (access_abandoned | access_refused) begin
+            apb_pslverr <= 1'b1;
+        end else if (transfer_done) begin
+            apb_pslverr <= 1'b0;
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (apb_logic_reset) begin
+            apb_prdata <= 32'd0;
+        end else if (access_answered) begin
+            apb_prdata <= core_rdata;
+        end else if (access_abandoned | access_refused) begin
+            apb_prdata <= 32'd0;
+        end
+    end
+
+endmodule
