@@ -1,0 +1,1237 @@
+// Test sequences of gauge_drt_tb, one per run (+test=NAME)
+
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
+  bit background_running = 1'b0;
+  bit background_stop = 1'b0;
+  bit background_pause = 1'b0;
+  bit traffic_running = 1'b0;
+  bit traffic_stop = 1'b0;
+  int presetn_low_edges = 0;
+
+  // apb_pready stays low while the APB side is in reset
+  always @(negedge pclk) begin
+    if (!presetn) presetn_low_edges++;
+    else presetn_low_edges = 0;
+    if (presetn_low_edges >= 4 && apb_pready) fail("apb_pready high while presetn is low");
+  end
+
+  task automatic step(int count);
+    repeat (count) @(step_done);
+  endtask
+
+  function automatic void push_request(logic [1:0] op, logic [33:0] region, int line, int socket, int gap,
+                                       int at_edge = 0, bit mark = 1'b0);
+    request_t item;
+    item.op = op;
+    item.addr = {region, 6'(line), 6'(random_word())};
+    item.socket = 4'(socket);
+    item.tag = 12'(next_tag);
+    next_tag++;
+    item.gap = gap;
+    item.at_edge = at_edge;
+    item.mark = mark;
+    request_queue.push_back(item);
+  endfunction
+
+  function automatic void push_probe(logic [33:0] region, int gap, int at_edge = 0);
+    probe_item_t item;
+    item.region = region;
+    item.id = 8'(next_probe_id);
+    next_probe_id++;
+    item.gap = gap;
+    item.at_edge = at_edge;
+    probe_queue.push_back(item);
+  endfunction
+
+  function automatic logic [33:0] random_region();
+    return {2'(random_word()), 32'(random_word())};
+  endfunction
+
+  // Every request offered has transferred and its prediction is out
+  task automatic wait_requests();
+    while (request_queue.size() > 0 || request_holding) @(step_done);
+    step(8);
+  endtask
+
+  task automatic wait_probes();
+    while (probe_queue.size() > 0 || probe_holding || held_probes.size() > 0 || release_valid) @(step_done);
+  endtask
+
+  task automatic wait_queue_empty();
+    while (live_entries.size() > 0 || port_valid) @(step_done);
+    step(2);
+  endtask
+
+  task automatic wait_core_ready();
+    while (reset_state != 0) @(step_done);
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    bit          error;
+    bit          aborted;
+    apb_access(1'b1, address, data, 1'b0, read_data, error, aborted);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    bit aborted;
+    apb_access(1'b0, address, '0, 1'b0, value, error, aborted);
+  endtask
+
+  task automatic apb_read_all();
+    logic [31:0] value;
+    for (int index = 0; index <= 12; index++) apb_read(12'(index * 4), value);
+  endtask
+
+  // Core reset alone: rst_n low for some cycles, asynchronous to clk
+  task automatic core_reset(int low_cycles, bit offer_after, bit apb_after, bit at_once = 1'b0);
+    if (!at_once) @(step_done);
+    #0.2;
+    rst_n = 1'b0;
+    reset_fall_cycle.push_back(cyc);
+    reset_first_edge = cyc + 1;
+    reset_state = 1;
+    reset_delay = -1;
+    trace($sformatf("%0d RST core 1", cyc));
+    repeat (low_cycles) @(step_done);
+    if (reset_state != 2) fail("bench: the core reset was released before it acted");
+    if (apb_after) begin
+      background_pause = 1'b1;
+      while (apb_busy) @(step_done);
+    end
+    #0.2;
+    rst_n = 1'b1;
+    reset_rise_cycle.push_back(cyc);
+    reset_rise_edge = cyc + 1;
+    reset_state = 3;
+    resets_done++;
+    trace($sformatf("%0d RST core 0", cyc));
+    if (offer_after) begin
+      push_request(OP_READ, random_region(), random_range(0, 63), random_range(0, 15), 0);
+      push_probe(random_region(), 0);
+    end
+    if (apb_after) begin
+      fork
+        begin
+          logic [31:0] value;
+          bit          error;
+          bit          aborted;
+          apb_access(1'b1, REG_WATERMARK, 32'h000E_000C, 1'b1, value, error, aborted);
+          apb_read(REG_WATERMARK, value);
+          apb_write(REG_WATERMARK, 32'h0010_000F);
+          background_pause = 1'b0;
+        end
+      join_none
+    end
+  endtask
+
+  // APB reset alone: presetn low for some pclk cycles
+  task automatic apb_reset(int low_cycles);
+    @(negedge pclk);
+    #1;
+    presetn = 1'b0;
+    trace($sformatf("%0d RST apb 1", cyc));
+    repeat (low_cycles) @(negedge pclk);
+    #1;
+    presetn = 1'b1;
+    trace($sformatf("%0d RST apb 0", cyc));
+  endtask
+
+  // Random register traffic while requests run
+  task automatic background_apb();
+    logic [31:0] value;
+    int          choice;
+    background_running = 1'b1;
+    while (!background_stop) begin
+      step(random_range(0, 24));
+      if (background_pause || background_stop) continue;
+      choice = random_range(0, 99);
+      if (choice < 68) apb_read(12'(random_range(0, 12) * 4), value);
+      else if (choice < 72) apb_read(12'(random_range(13, 1023) * 4), value);
+      else if (choice < 74) apb_write(12'(random_range(13, 1023) * 4), random_word());
+      else if (choice < 81) apb_write(12'(random_range(4, 12) * 4), random_word());
+      else if (choice < 90) apb_write(REG_CTRL, {29'(random_word()), 1'b0, !model_clean_en || chance(85), chance(85)});
+      else if (choice < 95) apb_write(REG_STATUS, random_word());
+      else if (model_locked) apb_write(REG_SEED, random_word());
+    end
+    background_running = 1'b0;
+  endtask
+
+  task automatic stop_background();
+    background_stop = 1'b1;
+    while (background_running) @(step_done);
+    background_stop = 1'b0;
+  endtask
+
+  // Random requests over a pool of regions crowded into a few sets
+  logic [33:0] pool [$];
+
+  task automatic build_pool(int hot_sets, int per_set, int cold);
+    int set;
+    pool.delete();
+    for (int h = 0; h < hot_sets; h++) begin
+      set = random_range(0, 255);
+      for (int t = 0; t < per_set; t++) pool.push_back(region_in_set(set, 26'(random_word())));
+    end
+    for (int c = 0; c < cold; c++) pool.push_back(random_region());
+  endtask
+
+  function automatic void push_random_request();
+    int          choice;
+    logic [1:0]  op;
+    logic [33:0] region;
+    int          line;
+    int          socket;
+    int          gap;
+    choice = random_range(0, 99);
+    op = choice < 55 ? OP_READ : choice < 95 ? OP_WRITE : chance(50) ? OP_RESERVED_A : OP_RESERVED_B;
+    region = chance(90) ? pool[random_range(0, pool.size() - 1)] : random_region();
+    line = chance(70) ? random_range(0, 7) : random_range(0, 63);
+    socket = chance(70) ? random_range(0, 3) : random_range(0, 15);
+    choice = random_range(0, 99);
+    gap = choice < 70 ? 0 : choice < 90 ? 1 : random_range(2, 4);
+    push_request(op, region, line, socket, gap);
+  endfunction
+
+  function automatic void push_random_probe();
+    logic [33:0] region;
+    if (live_entries.size() > 0 && chance(60)) region = entry_region[slot_of(live_entries[random_range(0, live_entries.size() - 1)])];
+    else if (chance(70)) region = pool[random_range(0, pool.size() - 1)];
+    else region = random_region();
+    push_probe(region, random_range(0, 3));
+  endfunction
+
+  task automatic random_traffic(int cycles, int probe_percent, bit stalls);
+    int stop_at;
+    int phase_end;
+    stop_at = cyc + cycles;
+    phase_end = cyc;
+    traffic_running = 1'b1;
+    while (cyc < stop_at && !traffic_stop) begin
+      @(step_done);
+      if (stalls && cyc >= phase_end) begin
+        case (random_range(0, 5))
+          0: begin wb_percent = 0; phase_end = cyc + random_range(60, 200); end
+          1: begin wb_percent = 30; phase_end = cyc + random_range(200, 500); end
+          2, 3: begin wb_percent = 80; phase_end = cyc + random_range(200, 500); end
+          default: begin wb_percent = 100; phase_end = cyc + random_range(200, 500); end
+        endcase
+        rls_percent = chance(30) ? 25 : chance(50) ? 70 : 100;
+      end
+      while (request_queue.size() < 2) push_random_request();
+      if (probe_queue.size() == 0 && chance(probe_percent)) push_random_probe();
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  // Drain, compare every counter, and give the verdict
+  task automatic finish_run();
+    logic [31:0] value;
+    stop_background();
+    wb_percent = 100;
+    rls_percent = 100;
+    wait_requests();
+    wait_probes();
+    wait_queue_empty();
+    step(30);
+    apb_read_all();
+    if (latency_max > 5) fail($sformatf("prediction latency %0d", latency_max));
+    $display("SUMMARY test %s: %0d requests, %0d predictions, %0d entries, %0d probes, %0d releases, %0d APB accesses, %0d core resets",
+             test_name, accepted_requests, predictions_seen, next_entry, probes_accepted, releases_seen, apb_accesses, resets_done);
+    $display("FIGURE cycles %0d", cyc);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  // Eight regions of one set, allocated in way order by the given sockets
+  task automatic fill_set(int set, logic [25:0] first_tag, int sockets [8], output logic [33:0] regions [8]);
+    for (int w = 0; w < 8; w++) begin
+      regions[w] = region_in_set(set, first_tag + 26'(w));
+      push_request(OP_WRITE, regions[w], w + 40, sockets[w], 0);
+    end
+    wait_requests();
+  endtask
+
+  // Sustained mixed traffic; also the power workload
+  task automatic test_workload();
+    watchdog_cycles = 30000;
+    wait_core_ready();
+    apb_write(REG_CTRL, 32'h3);
+    build_pool(6, 11, 24);
+    fork
+      background_apb();
+    join_none
+    random_traffic(16000, 14, 1'b1);
+  endtask
+
+  // Read and new-bit write streams at full rate
+  task automatic test_throughput();
+    logic [33:0] regions [8];
+    real         read_interval;
+    real         write_interval;
+    watchdog_cycles = 8000;
+    wait_core_ready();
+    apb_write(REG_CTRL, 32'h3);
+    for (int i = 0; i < 8; i++) begin
+      regions[i] = region_in_set(i * 29 + 3, 26'h155 + 26'(i));
+      push_request(OP_WRITE, regions[i], 0, i, 0);
+    end
+    wait_requests();
+
+    marked_edges.delete();
+    for (int n = 0; n < 400; n++) begin
+      if (chance(60)) push_request(OP_READ, regions[random_range(0, 7)], random_range(0, 40), random_range(0, 15), 0, 0, 1'b1);
+      else push_request(OP_READ, random_region(), random_range(0, 63), random_range(0, 15), 0, 0, 1'b1);
+    end
+    wait_requests();
+    read_interval = real'(marked_edges[marked_edges.size() - 1] - marked_edges[0]) / real'(marked_edges.size() - 1);
+
+    marked_edges.delete();
+    for (int n = 0; n < 301; n++)
+      push_request(OP_WRITE, regions[n % 8], 1 + n / 8, random_range(0, 15), 0, 0, 1'b1);
+    wait_requests();
+    write_interval = real'(marked_edges[marked_edges.size() - 1] - marked_edges[0]) / real'(marked_edges.size() - 1);
+
+    // reads and writes mixed at full rate
+    for (int n = 0; n < 300; n++) begin
+      if (chance(50)) push_request(OP_WRITE, regions[random_range(0, 7)], random_range(0, 63), random_range(0, 15), 0);
+      else push_request(OP_READ, regions[random_range(0, 7)], random_range(0, 63), random_range(0, 15), 0);
+    end
+    wait_requests();
+
+    $display("FIGURE read_interval_cycles %0.3f", read_interval);
+    $display("FIGURE newbit_write_interval_cycles %0.3f", write_interval);
+    $display("FIGURE pred_latency_max_cycles %0d", latency_max);
+  endtask
+
+  // Back-to-back evictions into a stalled queue, then the watermark hold
+  task automatic test_overflow();
+    logic [33:0] set_a [8];
+    logic [33:0] set_b [8];
+    int          sockets [8];
+    int          writes_before;
+    int          idle;
+    int          last_count;
+    logic [31:0] value;
+    int          absorbed;
+    watchdog_cycles = 9000;
+    wait_core_ready();
+    apb_write(REG_CTRL, 32'h3);
+    sockets = '{1, 1, 1, 1, 1, 1, 1, 1};
+    fill_set(8'h5A, 26'h2A000, sockets, set_a);
+    fill_set(8'h5B, 26'h2A000, sockets, set_b);
+    for (int w = 0; w < 8; w++) begin
+      push_request(OP_WRITE, set_a[w], w, 1, 0);
+      push_request(OP_WRITE, set_b[w], w + 20, 1, 0);
+    end
+    wait_requests();
+
+    // Evictions from one set, then from its row partner, with wb_ready held low
+    wb_percent = 0;
+    step(4);
+    writes_before = accepted_writes;
+    for (int u = 0; u < 8; u++) push_request(OP_WRITE, region_in_set(8'h5A, 26'h2B000 + 26'(u)), 3, 1, 0);
+    for (int u = 0; u < 8; u++) push_request(OP_WRITE, region_in_set(8'h5B, 26'h2B000 + 26'(u)), 3, 1, 0);
+    for (int u = 8; u < 12; u++) push_request(OP_WRITE, region_in_set(8'h5A, 26'h2B000 + 26'(u)), 3, 1, 0);
+    push_request(OP_READ, set_a[0], 0, 2, 0);
+    idle = 0;
+    last_count = accepted_writes;
+    while (idle < 40) begin
+      @(step_done);
+      if (accepted_writes != last_count) idle = 0;
+      else idle++;
+      last_count = accepted_writes;
+    end
+    absorbed = accepted_writes - writes_before;
+    apb_read(REG_STATUS, value);
+    $display("FIGURE overflows_absorbed %0d", absorbed);
+    $display("FIGURE clean_queue_depth %0d", value[12:8]);
+    if (absorbed != CQ_DEPTH) fail($sformatf("%0d evicting writes absorbed, expected %0d", absorbed, CQ_DEPTH));
+    if (!value[1]) fail("STATUS.HOLD clear with a full queue");
+    wb_percent = 100;
+    wait_requests();
+    wait_queue_empty();
+
+    // Watermark hold: set at HIGH, cleared at LOW
+    apb_write(REG_WATERMARK, 32'h0006_0002);
+    apb_read(REG_WATERMARK, value);
+    wb_percent = 0;
+    for (int u = 0; u < 10; u++) begin
+      push_request(OP_WRITE, region_in_set(u % 2 == 0 ? 8'h5A : 8'h5B, 26'h2C000 + 26'(u)), 5, 1, 0);
+      push_request(OP_READ, set_a[u % 8], u, 2, 0);
+    end
+    step(80);
+    apb_read(REG_STATUS, value);
+    if (!value[1]) fail("STATUS.HOLD clear at the watermark");
+    wb_percent = 20;
+    wait_requests();
+    wait_queue_empty();
+    apb_write(REG_WATERMARK, 32'h0010_000F);
+
+    // Hold with reads only waiting
+    apb_write(REG_WATERMARK, 32'h0003_0001);
+    wb_percent = 0;
+    for (int u = 0; u < 4; u++) push_request(OP_WRITE, region_in_set(8'h5A, 26'h2D000 + 26'(u)), 9, 1, 0);
+    for (int u = 0; u < 20; u++) push_request(OP_READ, set_b[u % 8], u, 2, 0);
+    step(60);
+    wb_percent = 10;
+    wait_requests();
+    wb_percent = 100;
+    wait_queue_empty();
+    apb_write(REG_WATERMARK, 32'h0010_000F);
+
+    // Row order: sets s and s^1 with one history make row partners of their victims,
+    // evicted in a shuffled order into a stalled queue
+    for (int pair = 0; pair < 8; pair++) begin
+      for (int w = 0; w < 8; w++) begin
+        push_request(OP_WRITE, region_in_set(8'hE0 + pair * 2, 26'h2E000 + 26'(w)), w, 1, 0);
+        push_request(OP_WRITE, region_in_set(8'hE1 + pair * 2, 26'h2E000 + 26'(w)), w + 8, 1, 0);
+      end
+    end
+    wait_requests();
+    for (int round = 0; round < 8; round++) begin
+      int order [16];
+      int other;
+      int swap;
+      for (int i = 0; i < 16; i++) order[i] = i;
+      for (int i = 15; i > 0; i--) begin
+        other = random_range(0, i);
+        swap = order[i];
+        order[i] = order[other];
+        order[other] = swap;
+      end
+      wb_percent = round % 2 == 0 ? 0 : 15;
+      for (int i = 0; i < 16; i++)
+        push_request(OP_WRITE, region_in_set(8'hE0 + order[i], 26'h2F000 + 26'(round)), round, 1, 0);
+      wait_requests();
+      wb_percent = round % 3 == 0 ? 100 : 60;
+      wait_queue_empty();
+    end
+
+    // Churn: evictions keep the queue deep while it drains, so entries free out of order and their
+    // places are taken again
+    for (int i = 0; i < 320; i++) begin
+      if (i % 40 == 0) wb_percent = random_range(25, 75);
+      push_request(OP_WRITE, region_in_set(8'hE0 + random_range(0, 15), 26'h30000 + 26'(i / 2)), random_range(0, 63), 1, 0);
+      if (request_queue.size() > 4) step(4);
+    end
+    wb_percent = 100;
+    wait_requests();
+    wait_queue_empty();
+  endtask
+
+  // One pair of requests at a given distance; returns the distance seen
+  task automatic request_pair(logic [1:0] first_op, logic [33:0] first_region, int first_line,
+                              logic [1:0] second_op, logic [33:0] second_region, int second_line,
+                              int distance, int socket);
+    int expected;
+    marked_edges.delete();
+    push_request(first_op, first_region, first_line, socket, 0, 0, 1'b1);
+    push_request(second_op, second_region, second_line, socket, distance - 1, 0, 1'b1);
+    wait_requests();
+    expected = (first_op == OP_WRITE && distance == 3) ? 4 : distance;
+    if (marked_edges.size() != 2 || marked_edges[1] - marked_edges[0] != expected)
+      fail($sformatf("pair accepted %0d edges apart, expected %0d", marked_edges[1] - marked_edges[0], expected));
+  endtask
+
+  int line_cursor [logic [33:0]];
+
+  // A line of a region whose dirty bit is still 0
+  function automatic int fresh_line(logic [33:0] region);
+    int way;
+    int set;
+    int line;
+    set = int'(set_index(region, model_seed));
+    way = tracked_way(region);
+    line = line_cursor.exists(region) ? line_cursor[region] : 0;
+    while (line < 64 && way >= 0 && way_vector[set][way][line]) line++;
+    if (line >= 64) fail("bench: out of fresh lines");
+    line_cursor[region] = line + 1;
+    return line;
+  endfunction
+
+  // DR-4: the victim word corrected from the two writes before
+  task automatic victim_correction(int set, bit allocation, int distance, logic [25:0] tag_base, logic [33:0] other);
+    logic [33:0] regions [8];
+    int          sockets [8];
+    logic [33:0] victim;
+    logic [33:0] newcomer;
+    int          first_entry;
+    bit          evicted;
+    sockets = '{8, 9, 10, 11, 12, 13, 14, 2};
+    if (allocation) begin
+      for (int w = 0; w < 7; w++) begin
+        regions[w] = region_in_set(set, tag_base + 26'(w));
+        push_request(OP_WRITE, regions[w], w, 8 + w, 0);
+      end
+    end else begin
+      fill_set(set, tag_base, sockets, regions);
+    end
+    wait_requests();
+    while (socket_count[2] < 3'd4) begin
+      push_request(OP_READ, other, 0, 2, 0);
+      wait_requests();
+    end
+    victim = allocation ? region_in_set(set, tag_base + 26'h40) : regions[7];
+    newcomer = region_in_set(set, tag_base + 26'h80);
+    first_entry = next_entry;
+    if (allocation) push_request(OP_WRITE, victim, 9, 2, 0);
+    else push_request(OP_WRITE, victim, 5, 5, 0);
+    if (distance == 2) push_request(OP_WRITE, other, 30 + random_range(0, 30), 6, 0);
+    push_request(OP_WRITE, newcomer, 1, 2, 0);
+    if (distance == 1) push_request(OP_WRITE, other, 30 + random_range(0, 30), 6, 0);
+    wait_requests();
+    evicted = 1'b0;
+    for (int id = first_entry; id < next_entry; id++)
+      if (entry_region[slot_of(id)] == victim) evicted = 1'b1;
+    if (!evicted) fail("bench: the victim-correction case did not evict its region");
+    wait_queue_empty();
+  endtask
+
+  // DR-1 and DR-4: requests that meet in the pipeline
+  task automatic test_hazards();
+    logic [33:0] a [4];
+    logic [33:0] c;
+    logic [33:0] fresh;
+    logic [33:0] victim;
+    logic [33:0] space [$];
+    int          first_line;
+    int          second_line;
+    int          pick;
+    logic [1:0]  ops [2];
+    logic [33:0] second_region;
+    logic [1:0]  op;
+    int          burst;
+    watchdog_cycles = 16000;
+    wait_core_ready();
+    apb_write(REG_CTRL, 32'h3);
+    ops[0] = OP_READ;
+    ops[1] = OP_WRITE;
+    for (int j = 0; j < 4; j++) begin
+      a[j] = region_in_set(8'h21, 26'h3000 + 26'(j));
+      push_request(OP_WRITE, a[j], 63, 6, 0);
+    end
+    c = region_in_set(8'h84, 26'h3100);
+    push_request(OP_WRITE, c, 63, 6, 0);
+    wait_requests();
+
+    // every mix of two requests at distances 1 to 4
+    for (int first = 0; first < 2; first++)
+      for (int second = 0; second < 2; second++)
+        for (int distance = 1; distance <= 4; distance++)
+          for (int relation = 0; relation < 4; relation++) begin
+            pick = random_range(0, 3);
+            first_line = fresh_line(a[pick]);
+            case (relation)
+              0: begin second_region = a[pick]; second_line = first_line; end
+              1: begin second_region = a[pick]; second_line = fresh_line(a[pick]); end
+              2: begin second_region = a[(pick + 1) % 4]; second_line = fresh_line(a[(pick + 1) % 4]); end
+              default: begin second_region = c; second_line = fresh_line(c); end
+            endcase
+            request_pair(ops[first], a[pick], first_line, ops[second], second_region, second_line, distance, random_range(0, 3));
+          end
+
+    // an allocation, then a request to the new region; sets fill and start to evict
+    for (int round = 0; round < 2; round++)
+      for (int second = 0; second < 2; second++)
+        for (int distance = 1; distance <= 4; distance++) begin
+          fresh = region_in_set(8'h90, 26'h3200 + 26'(round * 16 + second * 8 + distance));
+          request_pair(OP_WRITE, fresh, 5, ops[second], fresh, second == 0 ? 5 : 6, distance, 7);
+        end
+
+    // an allocation that evicts V, then a request to V
+    wb_percent = 50;
+    for (int second = 0; second < 2; second++)
+      for (int distance = 1; distance <= 4; distance++) begin
+        victim = victim_region(8'h90, 4'd7);
+        if (victim == '1) fail("bench: set 0x90 has no victim");
+        fresh = region_in_set(8'h90, 26'h3300 + 26'(second * 8 + distance));
+        request_pair(OP_WRITE, fresh, 2, ops[second], victim, 5, distance, 7);
+      end
+    wb_percent = 100;
+    wait_queue_empty();
+
+    // a write then a read of its line at longer distances
+    for (int distance = 5; distance <= 9; distance++) begin
+      first_line = fresh_line(c);
+      request_pair(OP_WRITE, c, first_line, OP_READ, c, first_line, distance, 1);
+    end
+
+    // random bursts over a crowded set and its neighbours
+    for (int t = 0; t < 10; t++) space.push_back(region_in_set(8'h4C, 26'h3400 + 26'(t)));
+    for (int t = 0; t < 3; t++) space.push_back(region_in_set(8'h4D, 26'h3400 + 26'(t)));
+    for (int t = 0; t < 3; t++) space.push_back(region_in_set(8'hC4, 26'h3500 + 26'(t)));
+    for (burst = 0; burst < 220; burst++) begin
+      wb_percent = chance(30) ? 0 : 70;
+      for (int n = random_range(2, 4); n > 0; n--) begin
+        op = chance(50) ? OP_READ : chance(92) ? OP_WRITE : OP_RESERVED_A;
+        push_request(op, space[random_range(0, space.size() - 1)], random_range(0, 3), random_range(0, 3),
+                     chance(60) ? 0 : random_range(1, 3));
+      end
+      if (chance(30)) wait_requests();
+      else step(random_range(0, 6));
+      if (live_entries.size() > 10) begin
+        wb_percent = 100;
+        step(20);
+      end
+    end
+    wb_percent = 100;
+    wait_requests();
+    wait_queue_empty();
+
+    // Socket counters moved by requests close together, read back through victim choices
+    begin
+      logic [33:0] owned [$];
+      int          owners [8];
+      int          set;
+      logic [3:0]  socket;
+      owners = '{2, 3, 2, 3, 8, 9, 10, 11};
+      for (int i = 0; i < 4; i++)
+        for (int w = 0; w < 8; w++) begin
+          owned.push_back(region_in_set(8'hB0 + i, 26'h3A00 + 26'(w)));
+          push_request(OP_WRITE, owned[owned.size() - 1], w, owners[w], 0);
+        end
+      wait_requests();
+      for (int t = 0; t < 160; t++) begin
+        for (int n = random_range(2, 4); n > 0; n--) begin
+          socket = chance(50) ? 4'd2 : 4'd3;
+          push_request(chance(50) ? OP_READ : OP_WRITE, owned[random_range(0, owned.size() - 1)], random_range(0, 63), socket,
+                       chance(70) ? 0 : 1);
+        end
+        if (chance(45)) begin
+          set = random_range(0, 3);
+          push_request(OP_WRITE, region_in_set(8'hB0 + set, 26'h3B00 + 26'(t)), 7, chance(50) ? 2 : 3, chance(60) ? 0 : 1);
+        end
+        step(random_range(0, 5));
+        if (t % 8 == 7) begin
+          wait_requests();
+          owned.delete();
+          for (int i = 0; i < 4; i++)
+            for (int w = 0; w < 8; w++)
+              if (way_valid[8'hB0 + i][w]) owned.push_back({way_tag[8'hB0 + i][w], 8'(8'hB0 + i) ^ set_index({way_tag[8'hB0 + i][w], 8'h00}, model_seed)});
+        end
+      end
+      wait_requests();
+      wait_queue_empty();
+    end
+
+    // Every line of every way dirty, then each way evicted
+    for (int w = 0; w < 8; w++)
+      for (int line = 0; line < 64; line++) push_request(OP_WRITE, region_in_set(8'hD0, 26'h3C00 + 26'(w)), line, 1, 0);
+    wait_requests();
+    for (int w = 0; w < 8; w++) push_request(OP_WRITE, region_in_set(8'hD0, 26'h3C10 + 26'(w)), 0, 1, 0);
+    wait_requests();
+    wait_queue_empty();
+
+    // DR-4: W hits V, X writes another set, A evicts V; and W allocating V into the victim way
+    victim_correction(8'hA1, 1'b0, 2, 26'h3600, c);
+    victim_correction(8'hA3, 1'b0, 1, 26'h3700, c);
+    victim_correction(8'hA5, 1'b1, 2, 26'h3800, c);
+    victim_correction(8'hA7, 1'b1, 1, 26'h3900, c);
+  endtask
+
+  // DR-2, DR-3, probe masks, releases, the probe buffer, CLEAN_EN
+  task automatic test_queue();
+    logic [33:0] regions [8];
+    logic [33:0] victim;
+    logic [33:0] evicted [3];
+    int          sockets [8];
+    int          n;
+    logic [31:0] value;
+    watchdog_cycles = 14000;
+    wait_core_ready();
+    apb_write(REG_CTRL, 32'h3);
+    rls_percent = 100;
+
+    // DR-2: a region evicted, allocated again and evicted again, then probed
+    sockets = '{4, 5, 6, 7, 10, 11, 12, 13};
+    fill_set(8'h66, 26'h4000, sockets, regions);
+    wb_percent = 0;
+    victim = victim_region(8'h66, 4'd3);
+    push_request(OP_WRITE, region_in_set(8'h66, 26'h4100), 1, 3, 0);
+    wait_requests();
+    push_request(OP_WRITE, victim, 7, 9, 0);
+    wait_requests();
+    while (socket_count[9] < 3'd4) begin
+      push_request(OP_READ, victim, 7, 9, 0);
+      wait_requests();
+    end
+    if (victim_region(8'h66, 4'd9) != victim) fail("bench: DR-2 setup does not choose the region again");
+    push_request(OP_WRITE, region_in_set(8'h66, 26'h4101), 2, 9, 0);
+    wait_requests();
+    if (live_entries_of(victim) != 2) fail("bench: DR-2 region not twice in the queue");
+    push_probe(victim, 0);
+    push_request(OP_READ, victim, 7, 1, 0);
+    step(12);
+    wb_percent = 100;
+    wait_probes();
+    wait_queue_empty();
+
+    // DR-3: last line held at the port, then reads and probes around its transfer
+    sockets = '{4, 5, 6, 7, 10, 11, 12, 13};
+    regions[0] = region_in_set(8'h77, 26'h4200);
+    push_request(OP_WRITE, regions[0], 3, 4, 0);
+    push_request(OP_WRITE, regions[0], 9, 4, 0);
+    for (int w = 1; w < 8; w++) begin
+      regions[w] = region_in_set(8'h77, 26'h4200 + 26'(w));
+      push_request(OP_WRITE, regions[w], 1, sockets[w], 0);
+    end
+    wait_requests();
+    victim = victim_region(8'h77, 4'd3);
+    if (victim != regions[0]) fail("bench: DR-3 setup victim");
+    wb_percent = 0;
+    push_request(OP_WRITE, region_in_set(8'h77, 26'h4300), 4, 3, 0);
+    wait_requests();
+    while (!(port_valid && port_last && entry_region[slot_of(port_entry)] == victim)) begin
+      if (port_valid && !port_last && !port_transferred) begin
+        wb_percent = 100;
+        @(step_done);
+        wb_percent = 0;
+      end
+      @(step_done);
+    end
+    push_request(OP_READ, victim, 9, 1, 0);
+    push_request(OP_READ, victim, 20, 1, 0);
+    push_probe(victim, 0);
+    wait_requests();
+    step(10);
+    push_request(OP_READ, victim, 9, 1, 0, cyc + 2);
+    push_request(OP_READ, victim, 9, 1, 0, cyc + 3);
+    push_probe(victim, 0, cyc + 3);
+    step(2);
+    wb_percent = 100;
+    step(1);
+    wait_requests();
+    wait_probes();
+    push_request(OP_READ, victim, 9, 1, 0);
+    wait_requests();
+
+    // A victim entering the queue against lookups and probes around that cycle
+    sockets = '{4, 5, 6, 7, 10, 11, 12, 13};
+    fill_set(8'h88, 26'h4400, sockets, regions);
+    wb_percent = 0;
+    victim = victim_region(8'h88, 4'd3);
+    @(step_done);
+    n = cyc + 2;
+    push_request(OP_WRITE, region_in_set(8'h88, 26'h4500), 4, 3, 0, n);
+    push_request(OP_READ, victim, 40, 1, 0, n + 1);
+    push_request(OP_READ, victim, 41, 1, 0, n + 2);
+    push_request(OP_READ, victim, 42, 1, 0, n + 4);
+    push_request(OP_READ, victim, 43, 1, 0, n + 5);
+    push_probe(victim, 0, n + 3);
+    push_probe(victim, 0, n + 4);
+    push_probe(victim, 0, n + 5);
+    wait_requests();
+    step(10);
+    wb_percent = 100;
+    wait_probes();
+    wait_queue_empty();
+
+    // Probe buffer full, releases in the order probes become ready
+    sockets = '{4, 5, 6, 7, 10, 11, 12, 13};
+    fill_set(8'h99, 26'h4600, sockets, regions);
+    for (int w = 0; w < 8; w++)
+      for (int line = 10; line < 14 + w * 3; line++) push_request(OP_WRITE, regions[w], line, sockets[w], 0);
+    wait_requests();
+    wb_percent = 0;
+    for (int i = 0; i < 3; i++) begin
+      evicted[i] = victim_region(8'h99, 4'd3);
+      push_request(OP_WRITE, region_in_set(8'h99, 26'h4700 + 26'(i)), 0, 3, 0);
+      wait_requests();
+    end
+    push_probe(evicted[2], 0);
+    push_probe(evicted[0], 0);
+    push_probe(evicted[1], 0);
+    push_probe(evicted[2], 0);
+    push_probe(random_region(), 0);
+    push_probe(evicted[0], 0);
+    step(30);
+    rls_percent = 40;
+    wb_percent = 60;
+    wait_probes();
+    wait_queue_empty();
+    rls_percent = 100;
+    wb_percent = 100;
+
+    // Probes with no match while releases stall
+    rls_percent = 0;
+    for (int i = 0; i < 6; i++) push_probe(random_region(), 0);
+    step(30);
+    rls_percent = 50;
+    wait_probes();
+    rls_percent = 100;
+
+    // CLEAN_EN: no new line is loaded while it is 0
+    wb_percent = 0;
+    for (int i = 0; i < 3; i++) begin
+      push_request(OP_WRITE, region_in_set(8'h99, 26'h4800 + 26'(i)), 0, 3, 0);
+      wait_requests();
+    end
+    wb_percent = 100;
+    apb_write(REG_CTRL, 32'h1);
+    step(60);
+    if (live_entries.size() == 0) fail("bench: the queue drained before CLEAN_EN took effect");
+    apb_read(REG_STATUS, value);
+    push_request(OP_READ, regions[0], 10, 1, 0);
+    wait_requests();
+    apb_write(REG_CTRL, 32'h3);
+    wait_queue_empty();
+
+    // Mixed probes over queued regions with random stalls
+    build_pool(3, 12, 4);
+    fork
+      background_apb();
+    join_none
+    random_traffic(2500, 35, 1'b1);
+  endtask
+
+  // Register map, seed lock, reserved opcodes, an injected parity error
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] seed_a;
+    logic [31:0] seed_b;
+    logic [33:0] regions [8];
+    logic [33:0] bad_region;
+    logic [33:0] quiet;
+    int          sockets [8];
+    bit          error;
+    bit          aborted;
+    watchdog_cycles = 12000;
+    wait_core_ready();
+
+    // reset values, unmapped addresses, unused bits
+    apb_read_all();
+    for (int i = 0; i < 4; i++) begin
+      apb_read(12'(random_range(13, 1023) * 4 + random_range(0, 3)), value);
+      apb_write(12'(random_range(13, 1023) * 4), random_word());
+    end
+    apb_read(12'h00B, value);
+    apb_read(12'h001, value);
+    apb_write(REG_CTRL, 32'hFFFF_FFF8);
+    apb_read(REG_CTRL, value);
+    apb_write(REG_WATERMARK, 32'hFFEF_FFEF);
+    apb_read(REG_WATERMARK, value);
+    apb_write(REG_WATERMARK, 32'h0010_000F);
+    apb_write(REG_STATUS, 32'hFFFF_FFFB);
+    apb_read_all();
+
+    // HASH_SEED before and after the first write
+    seed_a = 32'h5A3C_9E17;
+    apb_write(REG_SEED, seed_a);
+    apb_read(REG_SEED, value);
+    for (int i = 0; i < 8; i++) push_request(OP_READ, random_region(), i, i, 0);
+    wait_requests();
+    apb_read(REG_STATUS, value);
+    apb_write(REG_CTRL, 32'h3);
+    sockets = '{1, 1, 2, 2, 3, 3, 4, 4};
+    fill_set(8'h31, 26'h5000, sockets, regions);
+    apb_read(REG_STATUS, value);
+    apb_write(REG_SEED, 32'h1234_5678);
+    apb_read(REG_SEED, value);
+    for (int i = 0; i < 4; i++) push_request(OP_WRITE, region_in_set(8'h31, 26'h5100 + 26'(i)), i, 9, 0);
+    wait_requests();
+    wait_queue_empty();
+
+    // reserved opcodes: predicted not clean, counted as reads, nothing else
+    quiet = region_in_set(8'h32, 26'h5200);
+    for (int i = 0; i < 6; i++) begin
+      push_request(OP_RESERVED_A, regions[2], 40, 2, 0);
+      push_request(OP_RESERVED_B, quiet, i, 2, 0);
+      push_request(OP_READ, quiet, i, 2, 0);
+    end
+    wait_requests();
+    push_request(OP_WRITE, region_in_set(8'h31, 26'h5104), 9, 2, 0);
+    wait_requests();
+    wait_queue_empty();
+
+    // CTRL.INJECT corrupts the next allocation's tag word
+    apb_write(REG_CTRL, 32'h7);
+    apb_read(REG_CTRL, value);
+    bad_region = region_in_set(8'h41, 26'h5300);
+    push_request(OP_WRITE, bad_region, 6, 5, 0);
+    push_request(OP_READ, region_in_set(8'h41, 26'h5301), 6, 5, 0);
+    push_request(OP_READ, bad_region, 6, 5, 0);
+    wait_requests();
+    apb_read(REG_CTRL, value);
+    apb_read(REG_STATUS, value);
+    apb_read(REG_READS + 12'h20, value);
+    push_request(OP_READ, region_in_set(8'h42, 26'h5302), 6, 5, 0);
+    push_request(OP_READ, region_in_set(8'h41, 26'h5303), 6, 5, 0);
+    wait_requests();
+    apb_write(REG_STATUS, 32'h4);
+    apb_read(REG_STATUS, value);
+    push_request(OP_WRITE, bad_region, 7, 5, 0);
+    wait_requests();
+    apb_read(REG_STATUS, value);
+    wb_percent = 60;
+    for (int i = 0; i < 14; i++) push_request(OP_WRITE, region_in_set(8'h41, 26'h5400 + 26'(i)), i, i % 4, 0);
+    for (int i = 0; i < 8; i++) push_request(OP_READ, region_in_set(8'h41, 26'h5400 + 26'(i)), i, 1, 0);
+    wait_requests();
+    wb_percent = 100;
+    wait_queue_empty();
+    apb_read_all();
+
+    // CTRL.INJECT into each way in turn, with reads right behind the corrupted allocation
+    for (int way = 0; way < 8; way++) begin
+      for (int w = 0; w < way; w++) push_request(OP_WRITE, region_in_set(8'h60 + way, 26'h5500 + 26'(w)), w, 6, 0);
+      wait_requests();
+      apb_write(REG_CTRL, 32'h7);
+      push_request(OP_WRITE, region_in_set(8'h60 + way, 26'h5580), 20, 6, 0);
+      push_request(way % 2 == 0 ? OP_READ : OP_WRITE, region_in_set(8'h60 + way, 26'h5581), 21, 6, 0);
+      push_request(OP_READ, region_in_set(8'h60 + way, 26'h5580), 20, 6, 0);
+      push_request(OP_READ, region_in_set(8'h70 + way, 26'h5582), 22, 6, 0);
+      wait_requests();
+      apb_read(REG_STATUS, value);
+      if (way % 3 == 0) apb_write(REG_STATUS, 32'h4);
+      push_request(OP_READ, region_in_set(8'h60 + way, 26'h5583), 23, 6, 0);
+      wait_requests();
+    end
+    apb_read_all();
+
+    // counters cleared while they count
+    for (int i = 0; i < 40; i++) push_request(chance(50) ? OP_READ : OP_WRITE, regions[random_range(0, 7)], random_range(0, 63), 1, 0);
+    for (int c = 4; c <= 12; c++) apb_write(12'(c * 4), random_word());
+    wait_requests();
+    wait_queue_empty();
+    apb_read_all();
+
+    // after a core reset the seed unlocks; a seed write against the first write request
+    core_reset(8, 1'b0, 1'b0);
+    wait_core_ready();
+    apb_read(REG_STATUS, value);
+    seed_b = 32'h3C3C_0000 | {16'h0, 8'h11, 8'h11};
+    fork
+      apb_access(1'b1, REG_SEED, seed_b, 1'b0, value, error, aborted);
+    join_none
+    step(random_range(2, 20));
+    push_request(OP_WRITE, random_region(), 3, 1, 0);
+    wait_requests();
+    while (apb_busy) @(step_done);
+    apb_read(REG_SEED, value);
+    apb_read(REG_STATUS, value);
+  endtask
+
+  // DR-5: a reset of one domain while an APB write crosses
+  task automatic test_dr5();
+    logic [31:0] value;
+    logic [31:0] ctrl_value;
+    watchdog_cycles = 16000;
+    wait_core_ready();
+    build_pool(2, 10, 8);
+
+    // core reset alone while a CTRL write is in flight, then an access in the first pclk cycle after
+    for (int position = 0; position < 6; position++) begin
+      fork
+        apb_write(REG_CTRL, 32'h3);
+      join_none
+      step(1 + position * 4);
+      core_reset(40 + position * 3, 1'b1, 1'b1);
+      wait_core_ready();
+      while (background_pause) @(step_done);
+      apb_read(REG_CTRL, value);
+      if (value != 32'h2) fail($sformatf("CTRL %0h after a core reset, expected 2", value));
+      wait_requests();
+      wait_probes();
+    end
+
+    // Short core resets that the write's request meets while crossing, so the core finds it pending
+    for (int position = 0; position < 10; position++) begin
+      fork
+        apb_write(REG_CTRL, 32'h3);
+      join_none
+      while (!apb_inflight) @(step_done);
+      step(position);
+      core_reset(5 + position % 3, 1'b0, 1'b0);
+      while (apb_busy) @(step_done);
+      wait_core_ready();
+      apb_read(REG_CTRL, value);
+      if (value != 32'h2) fail($sformatf("CTRL %0h after a core reset, expected 2", value));
+    end
+
+    // APB reset alone while a write is in flight; core traffic goes on
+    apb_write(REG_CTRL, 32'h3);
+    fork
+      random_traffic(100000, 10, 1'b0);
+    join_none
+    for (int position = 0; position < 8; position++) begin
+      ctrl_value = position % 2 == 0 ? 32'h1 : 32'h3;
+      fork
+        if (position == 7) apb_write(REG_WATERMARK, 32'h000D_0007);
+        else apb_write(REG_CTRL, ctrl_value);
+      join_none
+      #(1.0 + position * 2.7);
+      apb_reset(5);
+      apb_read_first_cycle(position == 7 ? REG_WATERMARK : REG_CTRL);
+      apb_write(REG_CTRL, 32'h3);
+      apb_read(REG_CTRL, value);
+      step(60);
+      apb_read(REG_CTRL, value);
+      apb_read(REG_WATERMARK, value);
+    end
+    apb_write(REG_WATERMARK, 32'h0010_000F);
+    traffic_stop = 1'b1;
+    while (traffic_running) @(step_done);
+    traffic_stop = 1'b0;
+  endtask
+
+  task automatic apb_read_first_cycle(logic [11:0] address);
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    apb_access(1'b0, address, '0, 1'b1, value, error, aborted);
+    if (error || aborted) fail("APB access in the first cycle after presetn rose did not complete normally");
+  endtask
+
+  // DR-6: each reset asserted while req_valid and prb_valid are high
+  task automatic test_dr6();
+    watchdog_cycles = 9000;
+    wait_core_ready();
+    apb_write(REG_CTRL, 32'h3);
+    build_pool(3, 10, 6);
+    fork
+      random_traffic(100000, 0, 1'b0);
+    join_none
+    fork
+      begin
+        while (!traffic_stop) begin
+          if (probe_queue.size() < 2) begin
+            push_probe(chance(50) && live_entries.size() > 0 ? entry_region[slot_of(live_entries[0])] : pool[random_range(0, pool.size() - 1)], 0);
+          end
+          @(step_done);
+        end
+      end
+    join_none
+    for (int i = 0; i < 5; i++) begin
+      step(random_range(120, 260));
+      @(step_done);
+      while (!(req_valid && prb_valid && held_probes.size() < PROBE_SLOTS)) @(step_done);
+      core_reset(5 + i, 1'b0, 1'b0, 1'b1);
+      wait_core_ready();
+    end
+    for (int i = 0; i < 2; i++) begin
+      step(random_range(50, 100));
+      while (!(req_valid && prb_valid)) @(step_done);
+      apb_reset(4 + i);
+    end
+    step(200);
+    traffic_stop = 1'b1;
+    while (traffic_running) @(step_done);
+    traffic_stop = 1'b0;
+  endtask
+
+  // DR-7: core reset in mid-traffic with a full queue and counting counters
+  task automatic test_dr7();
+    logic [33:0] set_a [8];
+    logic [33:0] set_b [8];
+    logic [33:0] regions [8];
+    int          sockets [8];
+    logic [31:0] value;
+    watchdog_cycles = 9000;
+    wait_core_ready();
+    apb_write(REG_CTRL, 32'h3);
+    sockets = '{1, 1, 1, 1, 1, 1, 1, 1};
+    fill_set(8'h12, 26'h6000, sockets, set_a);
+    fill_set(8'h13, 26'h6000, sockets, set_b);
+    for (int i = 0; i < 6; i++) push_request(OP_READ, set_a[i], 40 + i, 3, 0);
+    wait_requests();
+    if (socket_count[3] != 3'd7) fail("bench: socket 3 counter not at 7");
+
+    wb_percent = 0;
+    for (int u = 0; u < 8; u++) push_request(OP_WRITE, region_in_set(8'h12, 26'h6100 + 26'(u)), u, 1, 0);
+    for (int u = 0; u < 8; u++) push_request(OP_WRITE, region_in_set(8'h13, 26'h6100 + 26'(u)), u, 1, 0);
+    step(60);
+    push_probe(set_a[0], 0);
+    push_probe(set_b[1], 0);
+    for (int u = 0; u < 30; u++) push_request(u % 3 == 0 ? OP_WRITE : OP_READ, set_a[u % 8], u, 8 + u % 4, 0);
+    step(50);
+    if (live_entries.size() != CQ_DEPTH) fail($sformatf("bench: queue holds %0d entries before the reset", live_entries.size()));
+    wb_percent = 100;
+    step(1);
+    core_reset(7, 1'b1, 1'b0);
+    wait_core_ready();
+    apb_read_all();
+    wait_requests();
+    apb_read_all();
+
+    // socket counters and pseudo-LRU trees after the reset, through the victim choice
+    apb_write(REG_CTRL, 32'h3);
+    sockets = '{5, 5, 6, 6, 3, 3, 7, 7};
+    fill_set(8'h55, 26'h6200, sockets, regions);
+    if (socket_count[3] != 3'd3) fail("bench: socket counter model not reset");
+    if (victim_region(8'h55, 4'd3) == regions[4]) fail("bench: DR-7 victim does not tell the counters apart");
+    push_request(OP_WRITE, region_in_set(8'h55, 26'h6300), 0, 3, 0);
+    wait_requests();
+    push_request(OP_READ, regions[5], 40, 3, 0);
+    wait_requests();
+    push_request(OP_WRITE, region_in_set(8'h55, 26'h6301), 0, 3, 0);
+    wait_requests();
+    wait_queue_empty();
+    apb_read_all();
+  endtask
+
+  // A core reset alone and an APB reset alone in mid-traffic, each followed by an access in its first cycle
+  task automatic test_resets();
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    watchdog_cycles = 12000;
+    wait_core_ready();
+    apb_write(REG_CTRL, 32'h3);
+    build_pool(4, 11, 10);
+    fork
+      background_apb();
+    join_none
+    fork
+      random_traffic(100000, 15, 1'b1);
+    join_none
+    step(1500);
+    core_reset(9, 1'b1, 1'b1);
+    wait_core_ready();
+    while (background_pause) @(step_done);
+    apb_write(REG_CTRL, 32'h3);
+    step(1200);
+
+    background_pause = 1'b1;
+    while (apb_busy) @(step_done);
+    fork
+      apb_access(1'b0, REG_STATUS, '0, 1'b0, value, error, aborted);
+    join_none
+    step(random_range(3, 12));
+    apb_reset(6);
+    apb_read_first_cycle(REG_READS);
+    background_pause = 1'b0;
+    step(1200);
+    traffic_stop = 1'b1;
+    while (traffic_running) @(step_done);
+    traffic_stop = 1'b0;
+  endtask
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    trace_on = $test$plusargs("trace");
+    void'($value$plusargs("max_errors=%d", max_errors));
+    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    for (int i = 0; i < 16; i++) write_edge_ring[i] = -100;
+    for (int i = 0; i < STATUS_RING; i++) status_ring[i] = '0;
+    for (int i = 0; i < ENTRY_RING; i++) begin
+      entry_number[i] = -1;
+      entry_dead[i] = 1'b1;
+    end
+    reset_tracker();
+    reset_registers();
+    reset_fall_cycle.push_back(0);
+    trace("0 RST core 1");
+    trace("0 RST apb 1");
+    fork
+      begin
+        #62;
+        presetn = 1'b1;
+        trace($sformatf("%0d RST apb 0", cyc));
+      end
+    join_none
+    repeat (50) @(step_done);
+    #0.2;
+    rst_n = 1'b1;
+    reset_rise_cycle.push_back(cyc);
+    reset_rise_edge = cyc + 1;
+    reset_state = 3;
+    trace($sformatf("%0d RST core 0", cyc));
+
+    test_started = 1'b1;
+  end
+
+  // Each test stands in a process of its own, which keeps the simulator's code small
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "throughput") begin
+      test_throughput();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "overflow") begin
+      test_overflow();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "hazards") begin
+      test_hazards();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "queue") begin
+      test_queue();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      test_registers();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "dr5") begin
+      test_dr5();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "dr6") begin
+      test_dr6();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "dr7") begin
+      test_dr7();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (!(test_name inside {"workload", "throughput", "overflow", "hazards", "queue", "registers", "dr5", "dr6", "dr7", "resets"})) begin
+      $display("ERROR: unknown test %s", test_name);
+      $display("BENCH FAIL unknown test");
+      $finish;
+    end
+    wait (test_finished);
+    finish_run();
+  end
