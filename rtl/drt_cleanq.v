@@ -27,8 +27,6 @@ module drt_cleanq #(
     output wire                writeback_event
 );
 
-    localparam PAIRS = CQ_DEPTH * (CQ_DEPTH - 1) / 2;
-
     genvar entry;
     genvar other;
     genvar level;
@@ -103,15 +101,13 @@ module drt_cleanq #(
     assign lookup_hit = |(entry_valid & lookup_equal) | (push_valid & push_lookup_equal);
     assign probe_match = (entry_valid & ~free_mask & probe_equal) | (push_enter & {CQ_DEPTH{push_probe_equal}});
 
-    // Age order, one bit per pair: the lower entry entered first
-    wire [PAIRS-1:0]             age;
+    // Age order, one flop per pair: the lower entry entered first
     wire [CQ_DEPTH*CQ_DEPTH-1:0] older;
 
     generate
         for (entry = 0; entry < CQ_DEPTH; entry = entry + 1) begin : age_row
             for (other = 0; other < CQ_DEPTH; other = other + 1) begin : age_column
                 if (entry < other) begin : pair
-                    localparam INDEX = entry * (2 * CQ_DEPTH - entry - 1) / 2 + other - entry - 1;
                     reg lower_first;
 
                     always @(posedge clk) begin
@@ -123,11 +119,9 @@ module drt_cleanq #(
                             lower_first <= 1'b0;
                     end
 
-                    assign age[INDEX] = lower_first;
                     assign older[entry*CQ_DEPTH+other] = lower_first;
                 end else if (entry > other) begin : mirror
-                    localparam INDEX = other * (2 * CQ_DEPTH - other - 1) / 2 + entry - other - 1;
-                    assign older[entry*CQ_DEPTH+other] = ~age[INDEX];
+                    assign older[entry*CQ_DEPTH+other] = ~older[other*CQ_DEPTH+entry];
                 end else begin : diagonal
                     assign older[entry*CQ_DEPTH+other] = 1'b0;
                 end
@@ -198,26 +192,38 @@ module drt_cleanq #(
         end
     end
 
-    // Engine decisions
+    // Engine decisions. wb_ready comes late from the port, so each decision
+    // is made for both of its values and wb_ready selects at the end.
     wire work_empty;
     wire last_line;
+    wire load_when_ready;
+    wire load_when_held;
+    wire take_when_ready;
+    wire take_when_held;
+    wire drop_when_ready;
+    wire drop_when_held;
     wire load_line;
-    wire port_frees;
-    wire drop_current;
     wire take_next;
+    wire drop_current;
 
     assign work_empty = ~|work;
     assign last_line = ~|work_rest;
-    assign load_line = clean_enable & ~work_empty & (~wb_valid | wb_ready);
-    assign port_frees = |port_last & wb_ready;
+    assign load_when_ready = clean_enable & ~work_empty;
+    assign load_when_held = load_when_ready & ~wb_valid;
 
     // An entry pushed with no dirty line frees without a writeback when the
     // engine takes it, at an edge where no last line transfers.
-    assign drop_current = work_empty & |current & ~port_frees;
-    assign take_next = load_line & last_line | work_empty & ~(|current & port_frees);
+    assign drop_when_ready = work_empty & |current & ~|port_last;
+    assign drop_when_held = work_empty & |current;
+    assign take_when_ready = load_when_ready & last_line | work_empty & ~(|current & |port_last);
+    assign take_when_held = load_when_held & last_line | work_empty;
+
+    assign load_line = wb_ready ? load_when_ready : load_when_held;
+    assign take_next = wb_ready ? take_when_ready : take_when_held;
+    assign drop_current = wb_ready ? drop_when_ready : drop_when_held;
 
     assign free_mask = port_last & {CQ_DEPTH{wb_ready}} | current & {CQ_DEPTH{drop_current}};
-    assign credit_return = |free_mask;
+    assign credit_return = wb_ready ? |port_last | drop_when_ready : drop_when_held;
     assign writeback_event = wb_valid & wb_ready;
 
     // Engine and port

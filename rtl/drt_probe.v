@@ -1,10 +1,8 @@
-// Held-probe buffer of four probes. A probe accepted at one edge searches the
-// cleaning queue in the next cycle and captures the mask of matching entries at
-// the edge ending it; freed entries clear their bits in every mask. A probe is
-// ready once its mask is empty, and releases leave in the order in which the
-// probes became ready, ties in acceptance order. The order is kept from the
-// registered masks, so a probe that becomes ready at an edge joins it one edge
-// later, ahead of every probe that becomes ready after it.
+// Held-probe buffer of four probes. A probe searches the cleaning queue in the
+// cycle after its acceptance and captures the mask of matching entries; freed
+// entries clear their bits in every mask. Releases leave in the order in which
+// the masks became empty, ties in acceptance order; that order is kept from the
+// registered masks, one edge after each probe became ready.
 module drt_probe #(
     parameter CQ_DEPTH = 16
 ) (
