@@ -198,8 +198,8 @@ Ports
      - Scan chain outputs (tied low in the RTL; chains are stitched in the layout)
 
 The requester keeps a valid high, with its data unchanged, until it transfers.
-The block does the same on ``pred``-less outputs: once ``wb_valid`` or
-``rls_valid`` is high it stays high with unchanged data until the transfer.
+The block does the same on its own outputs: once ``wb_valid`` or ``rls_valid``
+is high it stays high with unchanged data until the transfer.
 
 Requests and predictions
 ------------------------
@@ -357,11 +357,15 @@ time and issues that entry's dirty lines in ascending line order. When the last
 line of an entry has been loaded into the ``wb`` outputs, the next entry is the
 oldest one in the same DRAM row (8 KB: the region with the same bits 33 to 1),
 or else the oldest entry. An entry's first line appears on ``wb`` at the
-earliest in the cycle after it entered the queue. While ``CTRL.CLEAN_EN`` is 0,
-no new line is loaded, and a line already offered stays offered.
+earliest at the second edge after it entered the queue. The choice of the next
+entry is made among the entries that were in the queue before the edge at which
+the last line is loaded, so an entry that enters at that edge waits for the
+following choice. While ``CTRL.CLEAN_EN`` is 0, no new line is loaded, and a
+line already offered stays offered.
 
 A writeback has issued when it transfers. An entry frees, and returns its
-credit, at the edge where its last line transfers. ``STATUS.OCCUPANCY`` counts
+credit, at the edge where its last line transfers. An entry with no dirty line,
+which requests at the ports cannot make, frees without a writeback. ``STATUS.OCCUPANCY`` counts
 entries not yet freed.
 
 A read accepted at *k* sees region G in the queue when an entry for G was made by
@@ -466,8 +470,14 @@ stays low for several cycles of each clock; the number is not fixed.
      - Requests that found a parity error in their set
 
 Unused bits read 0 and ignore writes. RC counters are 32 bits, wrap, and are
-cleared by any write (the write data is ignored). A counter that counts in the
-cycle of the clear keeps the clear. An access to any other address fails with
+cleared by any write (the write data is ignored); reads do not clear them. A
+counter that counts in the cycle of the clear keeps the clear. A counter counts
+its event within eight edges of it (request and prediction events at most eight
+edges after acceptance, a writeback within two edges of its transfer, a held
+probe two edges after acceptance), so counts are exact once traffic has been
+quiet for eight cycles. A parity error found in the cycle in which software
+clears ``STATUS.PARITY`` leaves it set. A ``CTRL`` write in the cycle in which
+``INJECT`` is used takes the written value. An access to any other address fails with
 PSLVERR, reads 0 and changes nothing. Writes to ``STATUS`` clear ``PARITY`` when
 bit 2 is 1 and change nothing else.
 
@@ -479,7 +489,8 @@ free: the seed write either succeeds, and every write uses the new seed, or
 fails with PSLVERR.
 
 The watermark hold sets when ``OCCUPANCY`` reaches ``HIGH`` or more and clears
-when it falls to ``LOW`` or less. While it is set, ``req_ready`` is low.
+when it falls to ``LOW`` or less. When both hold at once (``LOW`` at or above
+``HIGH``), the hold sets. While it is set, ``req_ready`` is low.
 
 The APB side holds ``apb_pready`` low while an access crosses, and while its own
 domain is in reset. ``apb_pslverr`` is 1 with ``apb_pready`` for: an unmapped
@@ -496,9 +507,13 @@ cycles.
 
 Core reset alone (``rst_n``):
 
-* From the second ``clk`` edge after ``rst_n`` falls, ``req_ready`` and
-  ``prb_ready`` are low; from the third, every other core flop takes its reset
-  value. No request or probe transfers once the logic is in reset.
+* Count as edge 1 the first ``clk`` edge at which ``rst_n`` is sampled low.
+  The ready flops are loaded low at edge 3, so no request or probe transfers at
+  edge 4 or later, and every other core flop takes its reset value at edge 4.
+  A request or probe that transfers at edge 3 is discarded by that reset. No
+  transfer is accepted once the logic is in reset. ``rst_n`` rising is counted
+  the same way: the ready flops may rise from edge 3 after the first edge that
+  samples it high, and the logic leaves reset at edge 4.
 * Requests in flight are discarded and get no prediction. Held probes are
   discarded and get no release. The cleaning queue is emptied without issuing
   its writebacks. ``pred_valid``, ``wb_valid`` and ``rls_valid`` are low.

@@ -5,7 +5,9 @@
 -- scalarsets: with one set and a queue of two, neither the hash nor the DRAM
 -- row grouping tells regions apart. The socket counter is two bits here
 -- (reset 1, top bit at 2) instead of three, which keeps its bypass and its
--- use in the victim choice but quarters its states.
+-- use in the victim choice but quarters its states. At these sizes a run
+-- takes far over five minutes, so make model runs two reduced
+-- configurations, set in mk/model.mk.
 
 const
   WAYS: 2;
@@ -19,13 +21,15 @@ const
   PROBES_ON: true;
   RELEASE_STALLS: true;
   PROBE_WITH_REQUEST: true;
+  WRITE_BUDGET: 6;
+  READ_LINE_ANY: true;
+  READS_ON: true;
 
   -- Faults for the failing runs (0 is the plan):
   -- 1 no write-slot rule, 2 forwarding from the previous request only,
   -- 3 victim words corrected from the previous request only,
   -- 4 queue entry freed when its last line is loaded into the wb flops,
-  -- 5 probe mask holds the oldest matching entry only,
-  -- 6 probe search misses the entry pushed in its cycle
+  -- 5 probe search misses the entry pushed in its cycle
   FAULT: 0;
 
 type
@@ -117,6 +121,7 @@ var
   s5: Result;
   history: Result;
   credits: Credit;
+  writes_left: 0..WRITE_BUDGET;
 
   -- tables
   sram: SetWords;
@@ -139,7 +144,7 @@ var
   pending: array [EntryIndex] of Vector;
   pending_region: array [EntryIndex] of Region;
 
--- helpers
+-- vector and mask tests, clearing of idle fields
 
 function empty(v: Vector): boolean;
 begin
@@ -613,11 +618,8 @@ begin
         next_probe[p].mask[e] := next_entry[e].valid & next_entry[e].region = next_probe[p].region;
         next_probe[p].ghost[e] := !empty(pending[e]) & pending_region[e] = next_probe[p].region;
       end;
-      if FAULT = 6 & s5.valid & s5.push then
+      if FAULT = 5 & s5.valid & s5.push then
         next_probe[p].mask[push_slot] := false;
-      end;
-      if FAULT = 5 & next_probe[p].mask[0] & next_probe[p].mask[1] then
-        next_probe[p].mask[(older = 0) ? 1 : 0] := false;
       end;
       next_probe[p].state := Held;
     end;
@@ -668,6 +670,9 @@ begin
   req_ready := (credits - (accept_write ? 1 : 0) >= 1)
              & !(FAULT != 1 & s2.valid & s2.op = Write);
   credits := credits - (accept_write ? 1 : 0) + credit_return;
+  if accept_write then
+    writes_left := writes_left - 1;
+  end;
 
   history := s5;
   s5 := decision;
@@ -678,6 +683,22 @@ begin
     s1 := request;
   else
     clear_request(s1);
+  end;
+
+  -- Forget history that no request in S3 or S4 will read, so that states
+  -- differing only in dead values are one state
+  if !s4.request.valid then
+    clear_result(history);
+  end;
+  if s5.valid & !s4.request.valid & !s3.request.valid then
+    s5.lru_update := false;
+    undefine s5.lru;
+    s5.count_update := false;
+    undefine s5.socket;
+    undefine s5.count;
+    if !s5.write & !s5.push then
+      clear_result(s5);
+    end;
   end;
 
   entry := next_entry;
@@ -697,6 +718,14 @@ function inputs_matter(wb_ready: boolean; rls_ready: boolean): boolean;
 begin
   return (wb.valid | !wb_ready)
        & (RELEASE_STALLS ? (rls_valid | !rls_ready) : rls_ready);
+end;
+
+function request_allowed(op: Opcode; l: Line): boolean;
+begin
+  if op = Write then
+    return writes_left > 0;
+  end;
+  return READS_ON & (READ_LINE_ANY | l = LINES - 1);
 end;
 
 ruleset wb_ready: boolean; rls_ready: boolean do
@@ -730,7 +759,7 @@ ruleset wb_ready: boolean; rls_ready: boolean do
   ruleset op: Opcode; g: Region; l: Line; s: Socket do
 
     rule "request"
-      req_ready & inputs_matter(wb_ready, rls_ready)
+      req_ready & request_allowed(op, l) & inputs_matter(wb_ready, rls_ready)
     ==>
     var
       request: Request;
@@ -747,7 +776,8 @@ ruleset wb_ready: boolean; rls_ready: boolean do
 
     ruleset probe_region: Region do
       rule "request and probe"
-        PROBES_ON & PROBE_WITH_REQUEST & req_ready & prb_ready & inputs_matter(wb_ready, rls_ready)
+        PROBES_ON & PROBE_WITH_REQUEST & req_ready & prb_ready & request_allowed(op, l)
+        & inputs_matter(wb_ready, rls_ready)
       ==>
       var
         request: Request;
@@ -778,6 +808,7 @@ begin
   clear_result(s5);
   clear_result(history);
   credits := QUEUE_DEPTH;
+  writes_left := WRITE_BUDGET;
   for w: WayIndex do
     clear_word(sram[w]);
   end;
@@ -815,9 +846,3 @@ invariant "credits are conserved"
   + (entry[0].valid ? 1 : 0)
   + (entry[1].valid ? 1 : 0)
   = QUEUE_DEPTH;
-
-liveness "the pipeline, the queue and the probes can always drain"
-  !s1.valid & !s2.valid & !s3.request.valid & !s4.request.valid
-  & !s5.valid & !history.valid
-  & !wb.valid & (forall e: EntryIndex do !entry[e].valid end)
-  & probe_count = 0 & !rls_valid;

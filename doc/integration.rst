@@ -1,0 +1,184 @@
+Gauge-DRT integration notes
+===========================
+
+Gauge-DRT is one flat hard block, ``gauge_drt``, on ASAP7, placed as an L
+around the home agent, whose notch takes the northeast third of the block's
+bounding box. The processor carries eight of them, one per DRAM-cache
+channel. This note gives what chip integration needs: ports and budgets by
+edge, clocks and resets, the APB crossing and the hand-off views. The
+behaviour at the ports is specified in ``doc/interface.rst`` and the design
+in ``doc/plan.rst``.
+
+Outline
+-------
+
+The first-cut outline is a 220 x 190 um bounding box with a 134 x 104 um notch
+in its northeast corner, so both legs are 86 um wide and the L's area is
+27,864 um2. The die is the L polygon itself. The box is resized once at RTL
+freeze from the measured cell area; the shape and the pin edges stay. Signals
+use M1 to M7; M8 and M9 carry power, fed from the block's M9 pins.
+
+Ports and budgets
+-----------------
+
+Port delays count from the mean arrival of the port's clock at the block's
+registers. Every input is expected to be driven like a ``BUFx4_ASAP7_75t_R``
+and every output sees 4 fF. Every output comes straight from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 12 22
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget (func), in and out
+   * - West
+     - ``req_valid``, ``req_ready``, ``req_addr[45:0]``, ``req_op[1:0]``,
+       ``req_socket[3:0]``, ``req_tag[11:0]``, ``pred_valid``,
+       ``pred_clean``, ``pred_tag[11:0]``
+     - ``clk``
+     - 500 ps
+   * - West
+     - ``clk``, ``rst_n``
+     -
+     - reset asynchronous
+   * - Notch west edge, near the inner corner
+     - ``prb_valid``, ``prb_ready``, ``prb_region[33:0]``, ``prb_id[7:0]``
+     - ``clk``
+     - 445 ps
+   * - Notch south edge, near the inner corner
+     - ``rls_valid``, ``rls_ready``, ``rls_id[7:0]``
+     - ``clk``
+     - 445 ps
+   * - South
+     - ``wb_valid``, ``wb_ready``, ``wb_addr[39:0]``
+     - ``clk``
+     - 610 ps
+   * - North, west leg
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr``
+     - ``pclk``
+     - 4 ns
+   * - North, west leg
+     - ``pclk``, ``presetn``
+     -
+     - reset asynchronous
+   * - North, west leg
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``, ``pclk``
+     - 50% of the clock (func), 4 ns (shift)
+
+In the ``shift`` mode every port is held to 4 ns in and out on the 10 ns shift
+clock. The probe and release ports face the home agent across the notch, near
+its inner corner, which is why their budget is the tightest.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``clk``
+     - 1111 ps (900 MHz)
+     - 10 ns
+     - Root at the west edge; trunk on M6 and M7 only
+   * - ``pclk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - Asynchronous to ``clk``
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both
+modes. ``scan_en`` is 0 in ``func``. The two clocks share no path except the
+synchronized APB handshake, so they are asynchronous to each other at the
+chip level too and need no balancing.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous and active low at the ports. Each
+is synchronized inside the block in its own domain, and every flop takes its
+reset synchronously, so the domain's clock must run while the reset is low,
+for at least four of its cycles. The synchronizer's second stage clears the
+port ready flops a cycle before the third resets the logic, so no port
+accepts a transfer into logic that is being reset.
+
+Core reset alone (``rst_n``):
+
+* requests in flight are dropped without predictions, held probes without
+  releases, and the cleaning queue without its writebacks;
+* registers, counters, tables and poison bits return to their reset values and
+  ``HASH_SEED`` unlocks; ``CTRL.PREDICT_EN`` is 0, so every read is answered
+  not clean until software enables prediction;
+* ``req_ready`` stays low through the 256-cycle init sweep that follows;
+  ``prb_ready`` rises within three cycles of the reset ending, and probes then
+  release at once;
+* an APB access during the reset fails with PSLVERR, and one left pending by
+  the reset fails the same way; none is performed twice.
+
+Because the queue is emptied without writebacks, the tracker knows only about
+writes it has seen since the reset. Software should set ``CTRL.PREDICT_EN``
+only once the DRAM cache holds no dirty line from before the reset.
+
+APB reset alone (``presetn``): only the APB side is reset and ``apb_pready``
+stays low until it has left reset. The core, its registers and the request,
+probe and writeback traffic carry on. A write in flight takes effect once or
+not at all.
+
+APB crossing
+------------
+
+All registers live in the ``clk`` domain. The APB side holds each access as a
+level request with its address and data, the core samples them after a
+two-flop synchronizer, performs the access and answers with a level
+acknowledge that crosses back the same way. Both then fall before the next
+access. ``apb_pready`` is low for the whole crossing, which takes several
+cycles of each clock and is not fixed; software must not assume a latency.
+Only the request, the acknowledge and the core's reset level cross through
+synchronizers; the address, data, read data and error are held stable while
+they are sampled.
+
+Hand-off views
+--------------
+
+The Makefile builds the views from the repository and the installed tools.
+None is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - View
+     - Contents
+     - Exists once
+   * - Netlist
+     - Verilog netlist of ``gauge_drt`` with the 16 macros as instances
+     - synthesis has run; the hand-off netlist is the routed one, after the
+       ECO stage
+   * - SDC
+     - Constraints per mode (``func``, ``shift``), by clock and interface,
+       with the grade fragment
+     - the grade script has run
+   * - LEF
+     - Abstract of the L outline, pins and routing blockages
+     - detailed routing has finished
+   * - Liberty
+     - Timing model of the block, one per corner (SS, TT, FF)
+     - detailed routing and extraction have finished
+   * - SPEF
+     - Parasitics extracted from the routed design
+     - detailed routing has finished
+   * - GDS
+     - Layout, streamed with KLayout
+     - fill and the GDS stage have run
+
+So far the Makefile reaches synthesis, so only the synthesized netlist can be
+built; the other views appear as their stages are added. Figures that rest on
+the macros' abstract, typical-only models are estimates until the sign-off
+run.

@@ -1,0 +1,573 @@
+Gauge-DRT plan
+==============
+
+Gauge-DRT is the dirty-region tracker of one DRAM-cache channel. It watches
+the channel's requests and keeps, for the 4 KB regions that have been written,
+a 64-bit vector of the 64-byte lines that are dirty in the DRAM cache. A read
+whose line is not marked dirty, in a region that is not being cleaned, is
+predicted clean and can go straight to memory without the DRAM-cache tag
+check. A write marks its line dirty. When a set overflows, a region is evicted
+into the cleaning queue, which writes its dirty lines back to memory and holds
+coherence probes to that region until the writebacks have issued.
+
+The block is one flat level, ``gauge_drt``, on ASAP7 at 900 MHz, about 48,000
+cells and 16 SRAM macros in an L-shaped outline, built to the long-life grade.
+The processor carries eight of them, one per channel. What is seen at the ports
+and registers, cycle by cycle, is specified in ``doc/interface.rst``; this
+document is the design behind it. Chip integration reads
+``doc/integration.rst``.
+
+Function
+--------
+
+Every request is a 64-bit word: a 46-bit byte address, a 2-bit opcode, a 4-bit
+socket and a 12-bit tag. The region is address bits 45 to 12 (34 bits) and the
+line is bits 11 to 6. Reads get exactly one prediction each, in acceptance
+order, five edges after acceptance, with no backpressure. Writes get none.
+Reserved opcodes are accepted, change nothing, and are answered not clean.
+
+The tracker has 8 ways of 256 sets. Each way holds a region's tag, its owner
+socket (the socket whose write allocated it), a valid bit, three parity bits
+and the dirty vector. A read is predicted clean when prediction is enabled,
+its set is not poisoned, its region is not in the cleaning queue, and the
+region is either untracked or tracked with the line's bit clear. Everything
+else is answered not clean, which is always safe: the cost of a wrong "not
+clean" is one DRAM-cache tag check.
+
+Throughput is one request per cycle for reads and one per two cycles for
+writes. The cleaning queue absorbs ``CQ_DEPTH`` back-to-back overflows (16
+planned, 12 to 20 allowed) before ``req_ready`` holds the next request.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1111 ps
+     - Core: pipeline, tables, cleaning queue, probes, registers
+   * - ``pclk``
+     - 10 ns
+     - APB slave only; asynchronous to ``clk``
+
+Each reset (``rst_n`` for the core, ``presetn`` for APB) is asynchronous and
+active low at its port and passes a three-flop synchronizer in its own domain
+(``rtl/drt_reset_sync.v``). The first two flops synchronize it. The second
+stage clears the port ready flops (``req_ready``, ``prb_ready``, and on the
+APB side ``apb_pready``), and the third, one cycle later, is the synchronous
+reset of every other flop. A ready flop is therefore already low at the edge
+where the logic behind it enters reset, so no transfer is accepted into logic
+that is being reset (DR-6). There are no asynchronous flops; the clock of a
+domain must run while its reset is held.
+
+After a core reset the init sweep writes every tag word invalid, all eight
+ways in parallel, one set per cycle for 256 cycles, while ``req_ready`` stays
+low. Vector words are written whole on allocation and need no sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - Notes
+   * - ``func``
+     - 1111 ps
+     - 10 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, every port held to 4 ns
+
+Pipeline
+--------
+
+A request is accepted at edge E0 and its prediction is loaded at E4, so the
+receiver samples it at E5. Five cycles is the most the requirements allow, so
+no stage can be added and no accepted request may wait. Every hold acts on
+``req_ready`` before acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - Stage
+     - Ends
+     - Work
+   * - S1 hash
+     - E1
+     - Accepted request register to set index (keyed hash). The SRAM address,
+       enable and write registers are loaded, one copy per leg of the L.
+   * - S2 read
+     - E2
+     - The 16 macros sample the address at E2. The PLRU row of the set and
+       the requesting socket's counter are read. The region is looked up in
+       the cleaning-queue CAM.
+   * - S3 compare
+     - E3
+     - Read data arrives about 250 ps after E2 (derated). Each way captures
+       its words, compares the tag and checks parity. Per leg, the hit-gated
+       vectors are ORed. Hit, valid, owner and parity flags of all eight ways
+       and the two leg vectors are registered at the corner.
+   * - S4 decide
+     - E4
+     - Legs combined. Forwarding from the two requests accepted just before.
+       Prediction (loaded into the ``pred_*`` flops at E4). New-bit merge,
+       victim choice, PLRU and counter update, write decision, credit
+       return. The victim's words are corrected from the same history and
+       registered for S5.
+   * - S5 write
+     - E5
+     - The merged vector, or tag and vector on an allocation, is written at
+       E5. The victim's tag and vector are gathered from the second capture
+       rank (one-hot AND-OR per leg) and pushed into the cleaning queue at E5.
+
+The two capture ranks in each way (S3 and S4) keep the raw words until S5
+needs the victim's, so the 784-bit bus crosses the corner only once, as hit
+flags and two ORed vectors.
+
+Write-slot rule and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request accepted at Ek reads the macros at E(k+2); a write accepted at Ek
+writes them at E(k+5). The macros have one port, so a request accepted at
+E(k+3) after a write would read at the very edge where the write lands. We
+keep that slot empty: a write accepted at Ek drives ``req_ready`` low for the
+transfer at E(k+3), through a two-deep shift register into the ``req_ready``
+flop. Every write, new bit or not, takes two acceptance slots, which meets one
+write per two cycles. The S4 write decision never reaches the port.
+
+The requests accepted at E(k+1) and E(k+2) read the macros before the write of
+Ek lands, so S4 corrects each request from the writes of the two requests
+accepted just before it, never from its own. The history carries the set, the
+way, the tag word, the vector word and the evicted region of each of the two.
+With that correction:
+
+* a write to the region of the write just before merges into it in the same
+  cycle, with no bubble;
+* a request to a region that an older request has just allocated sees a hit;
+* a request to a region that an older request has just evicted sees a miss,
+  and sees the region in the cleaning queue;
+* the victim's words are corrected by matching the history's set and way
+  against the victim one-hot (DR-4), and registered for S5.
+
+Requests accepted three or more slots earlier need nothing: a write at E(k-3)
+is impossible by the slot rule, and a write at E(k-4) or earlier has landed
+by E(k+1). PLRU rows and socket counters read at S2 are bypassed from the same
+two requests.
+
+Credits
+~~~~~~~
+
+Every write takes a cleaning-queue credit when it is accepted, whether or not
+it will evict, because the eviction is known only at S4. S4 returns the credit
+if the write evicts nothing; otherwise the queue entry holds it until the
+transfer of its last writeback. ``req_ready`` falls one cycle ahead whenever a
+write in the next cycle would find no credit, and also while the watermark
+hold is set. One ready serves reads and writes, so these holds stop reads too.
+
+Memories and words
+------------------
+
+Per way there is one ``fakeram7_256x34`` (8.93 x 42 um) for the tag word and
+one ``fakeram_256x64`` (16.72 x 42 um) for the vector, behind
+``rtl/drt_sram_tag.v`` and ``rtl/drt_sram_vec.v``. Both are single-port with
+one cycle of read latency and no write mask, so every vector update is a
+read-modify-write of the whole word. A read with the enable low returns X in
+the model, so read data is used only in the cycle after its read and captured
+in flops when needed later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Word
+     - Bits
+     - Field
+   * - tag
+     - [25:0]
+     - Region tag, region address bits 33 to 8
+   * - tag
+     - [29:26]
+     - Owner socket
+   * - tag
+     - [30]
+     - Valid
+   * - tag
+     - [33:31]
+     - Parity: bit 31+i is the even parity of bits j of [30:0] with j mod 3 = i
+   * - vector
+     - [63:0]
+     - Bit i set: line i of the region is dirty
+
+A tag word with a parity error never matches. The set is marked poisoned (256
+flops, cleared by the sweep), and every later read of it is predicted not
+clean. A corrupt way chosen as victim is dropped without writebacks, since its
+address is lost. The vector word has no spare bit, so a flipped vector bit is
+not detected; this is a stated limit of the design.
+
+Set hash
+~~~~~~~~
+
+The index mixes the region tag T = G[33:8] with the 32-bit ``HASH_SEED`` S and
+folds it onto the low region bits::
+
+    y     = T ^ S[25:0]
+    f     = y[7:0] ^ y[15:8] ^ y[23:16] ^ {S[31:26], y[25:24]}
+    index = G[7:0] ^ f
+
+The stored tag and the index give back the full region (G[7:0] = index ^ f),
+which the victim path needs for its writebacks. The seed can be written only
+until the first write after a core reset, since a new seed would strand the
+regions already tracked.
+
+PLRU and victim choice
+----------------------
+
+Each set has a 7-bit tree PLRU in flops (256 rows, one clock gate per row).
+Hits and allocations make their way most recently used; reads of untracked
+regions change nothing. The tree bits and the update are given in the
+interface document.
+
+The victim choice is adapted from the reference paper on an adaptive LLC
+replacement policy with a per-core replacement policy selection counter,
+section "Adaptive cache replacement policy for last-level-cache" and its
+Algorithm 1. There, each core has a 3-bit saturating counter that rises on
+clean hits and falls on dirty hits; its top bit picks the victim among clean
+blocks (0) or among the missing core's dirty blocks (1), with LRU as fallback.
+Every tracked region is dirty by construction, so we keep the counter and the
+split by owner and drop the clean/dirty classes:
+
+* an invalid way with correct parity, the lowest-numbered, is taken first;
+* otherwise, when the requesting socket's counter has its top bit set and the
+  socket owns a valid way in the set, the PLRU-oldest of its own ways (a
+  masked tree search);
+* otherwise the PLRU-oldest way of the set.
+
+The 16 counters are 3 bits, reset to 3, moved only by hits: +1 on the
+socket's read hits and -1 on its write hits, saturating at 0 and 7. Reads
+stand for the paper's clean hits and writes for its dirty hits. The tree PLRU
+takes the place of the paper's true LRU.
+
+Cleaning queue and probes
+-------------------------
+
+The queue has ``CQ_DEPTH`` entries of region (34 bits), dirty vector (64
+bits) and state, one clock gate per entry. It issues one 64-byte writeback per
+cycle while ``wb_ready`` allows: the current entry's dirty lines in ascending
+order, then the oldest entry in the same 8 KB DRAM row (two neighbouring
+regions), else the oldest entry. A writeback has issued when it transfers. An
+entry frees, and returns its credit, at the transfer of its last line, so a
+line waiting in the ``wb_*`` flops is still found by the CAM (DR-3).
+
+Every lookup (at S2) and every probe searches the region CAM. A read to a
+region in the queue is predicted not clean; a write to it allocates the region
+again in the tracker, and the queue entry carries on. A region can therefore
+stand in the queue more than once.
+
+A probe records the mask of every matching entry, including an entry pushed
+at S5 in its search cycle and excluding one whose last line transfers in that
+cycle. Each free clears its bit in every mask, and the probe is released when
+its mask is empty (DR-2). Probes that match nothing are released at once. The
+held-probe buffer has four entries; releases leave in the order the probes
+became ready, and ``prb_ready`` falls when the buffer is full.
+
+Registers
+---------
+
+All registers live in the core domain and are reached over APB by a
+four-phase level handshake: the APB side raises a request with address and
+data held, the core answers with an acknowledge, and both fall before the next
+access. ``apb_pready`` stays low while an access crosses. After a core reset a
+request found already high gets an error acknowledge and no effect; after an
+APB reset the APB side waits for the acknowledge to be low before its next
+request, so a reset of one domain alone neither replays nor invents an access
+(DR-5). The register map (``CTRL``, ``STATUS``, ``HASH_SEED``, ``WATERMARK``
+and nine 32-bit counters) is in ``doc/interface.rst``.
+
+Clock gating and scan
+---------------------
+
+Clock gates are ``drt_clkgate`` cells (``ICGx1_ASAP7_75t_L``) with their test
+enable on ``scan_en``: one per PLRU row (256), per queue entry, per counter
+bank and per way's capture registers. Each enable ORs in its domain's logic
+reset so that gated flops take their synchronous reset (DR-7).
+
+Scan is full: every flop becomes a scan flop (SDFH, QN only, so the chains
+invert). There are 8 chains balanced by length, ``clk`` and ``pclk`` flops in
+separate chains, and no chain ends on the first stage of a synchronizer. The
+chains are stitched by location after global placement by the project's own
+odb script; ``scan_out`` is tied low in the RTL.
+
+Vt and grade
+------------
+
+LVT is the base. SLVT is used only where a path needs it and stays at or
+below 35% of cells, counted by the project's own script; RVT is allowed.
+
+The grade is derived from the installed kit by a script and only tightens it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Late derate on cells at SS
+     - 1.05 (OCV) x 1.05 (aging) = 1.1025, on macros too
+   * - OCV on cells and nets, every corner
+     - 5% early and late
+   * - Macros (typical view only)
+     - 10%
+   * - Maximum transition
+     - 100 ps on data nets, 60 ps on clock nets
+   * - Clock nets above the last buffer level
+     - M6 and M7 only
+
+The script writes one Tcl fragment that the SDC and every flow stage source.
+The two grade reports are the derated SS setup report and a per-net clock
+layer report.
+
+Floorplan
+---------
+
+The outline is an L around the home agent: a bounding box W x H whose
+northeast third is the notch. The die is drawn as the L polygon itself. The
+box is sized from the macro rows first and from the cell area second, because
+the macros cannot turn: their M4 pins and M4 supply stripes need R0 or MY.
+
+A way is a tag macro, a 6 um pin channel and a vector macro side by side:
+8.93 + 6 + 16.72 = 31.65 um wide and 42 um tall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - Bounding box
+     - 220 x 190 um = 41,800 um2
+   * - Notch (northeast)
+     - 134 x 104 um = 13,936 um2 (41,800 / 3 = 13,933)
+   * - Legs
+     - 220 - 134 = 86 um (west), 190 - 104 = 86 um (south)
+   * - L area
+     - 41,800 - 13,936 = 27,864 um2
+   * - Macros
+     - 8 x (8.93 + 16.72) x 42 = 8,618 um2
+   * - Cells at 53%
+     - 0.53 x 27,864 - 8,618 = 6,150 um2
+   * - Corner square (elbow)
+     - 86 x 86 um
+
+West arm, north of the corner square (86 x 104 um). Ways 0 to 3 stand two by
+two against the west edge: 2 x 31.65 = 63.3 um wide, which leaves a logic band
+of 86 - 63.3 = 22.7 um along the notch. The two rows take 2 x 42 = 84 um of
+the 104 um, which leaves a 20 um gap between them where the upper row's pin
+channels open.
+
+South arm, east of the corner square (134 x 86 um). Ways 4 to 7 stand in one
+row along the south edge: 4 x 31.65 = 126.6 um of the 134 um. Above them,
+86 - 42 = 44 um is a logic band.
+
+The first draft's box of 204 x 204 um failed this (DR-8): its south arm was
+118 x 86 um, too short for four ways in a row (126.6 um), and two rows of 42
+um left about 2 um of band. Its area was also computed wrongly: at the cell
+area then assumed, (5,300 + 8,618) / 0.53 = 26,260 um2, not 27,800 um2.
+
+Each macro's pin edge faces a channel that opens into a logic band without
+crossing another macro on M1 to M4. The units are placed along the data flow:
+
+* ``drt_ingress`` between the west pins and the elbow;
+* each ``drt_way`` beside its two macros, in the band its channel opens into;
+* the elbow holds ``drt_merge``, ``drt_victim``, ``drt_plru`` and the S3
+  corner registers;
+* ``drt_cleanq`` and ``drt_probe`` between the elbow, the notch's inner corner
+  and the south pins;
+* ``drt_apb`` and ``drt_regs`` near the APB pins on the north edge of the west
+  arm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Edge
+     - Pins
+   * - West
+     - ``clk``, ``rst_n``, ``req_*``, ``pred_*``
+   * - Notch west edge, near the inner corner
+     - ``prb_*`` (facing the home agent)
+   * - Notch south edge, near the inner corner
+     - ``rls_*`` (facing the home agent)
+   * - South
+     - ``wb_*``
+   * - North, west arm
+     - ``pclk``, ``presetn``, ``apb_*``, ``scan_*``
+
+Buses cross macros on M5 to M7 only where needed. M6 and M7 also carry the
+clock trunk from the west edge to the elbow and both arms, so trunk and buses
+are planned together at the elbow. Power: M1 and M2 rails, an M8/M9 mesh fed
+from the block's M9 pins, straps over the macros down to their M4 pins, and a
+static drop of at most 2% per rail with 4 mW per vector macro and 2.5 mW per
+tag macro. The box is resized at RTL freeze from the measured cell area,
+keeping the macro rows' fit.
+
+Budgets
+-------
+
+The period is 1111 ps with 30 ps of setup uncertainty. The late derate at SS
+is 1.1025 on cells and macros (OCV and aging), and the macros carry their own
+10% on top.
+
+S3 starts at the macro's clock-to-output: 218 ps x 1.10 x 1.05 = 252 ps after
+derates. That leaves 1111 - 30 - 252 = 829 ps after derates, or 829 / 1.1025
+= 752 ps before them. We keep about 50 ps for the corner register's setup and
+the skew between the macro clock and that register, which leaves about 700 ps
+before derates from the macro pin to the corner register. About 160 um of wire
+(110 to 130 ps) is inside that figure, so the way compare and leg OR get about
+570 ps.
+
+Every other flop-to-flop stage is planned at about 800 ps of logic and wire
+before derates. With about 80 ps for the launching flop's clock-to-output and
+the capturing flop's setup, (800 + 80) x 1.1025 = 970 ps, and
+1111 - 30 - 970 = 111 ps remain for the skew between gated branches of the
+tree, about 100 ps. The same sum at the first draft's 850 ps leaves about
+55 ps, against 84 ps of skew measured on this kit with 72 gated branches
+(DR-9). The 80 ps allowance is a planning figure until the first placed
+timing run.
+
+Ports count from the mean clock arrival at their registers: 500 ps in and out
+on the west, 445 ps on the notch edges, 610 ps on the south, 4 ns on APB.
+
+The hardest paths, in order: S3 (macro out, way compare, leg OR, to the
+elbow); S5 (S4 register to the far macros' write data, four macros per leg,
+50 ps macro setup); S4 (forwarding, victim search, victim word correction);
+the CAM (34-bit compare x ``CQ_DEPTH`` x 2 ports); the 256:1 PLRU read. A
+path that misses is fixed in the RTL or the floorplan, never by a stage.
+
+Size
+----
+
+The first synthesis is counted per unit. ``CQ_DEPTH`` is then set within 12
+to 20 to come nearest 48,000 cells. If the design is still off, the planned
+size in this table is corrected with the measured counts; nothing is padded
+or cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Unit
+     - Planned (generic cells)
+     - Measured (ASAP7 cells)
+     - Note
+   * - ``drt_ingress``
+     - 900
+     - not yet measured
+     -
+   * - ``drt_way`` (x8)
+     - 8 x 650 = 5,200
+     - not yet measured
+     -
+   * - ``drt_merge``
+     - 2,500
+     - not yet measured
+     -
+   * - ``drt_plru``
+     - 4,500
+     - not yet measured
+     -
+   * - ``drt_victim``
+     - 600
+     - not yet measured
+     -
+   * - ``drt_cleanq``
+     - 1,500 + 600 x 16 = 11,100
+     - not yet measured
+     - scales with ``CQ_DEPTH``
+   * - ``drt_probe``
+     - 700
+     - not yet measured
+     -
+   * - ``drt_apb``, ``drt_regs``
+     - 2,800
+     - not yet measured
+     -
+   * - ``drt_ctrl``
+     - 600
+     - not yet measured
+     -
+   * - Total
+     - 28,900
+     - not yet measured
+     - ASAP7 mapping for delay typically adds 30 to 60%
+
+Protocol model checking
+-----------------------
+
+The ordering of writebacks, probes and predictions is the block's main job, so
+it is model-checked in Murphi (rumur) before the RTL. Two models are in
+``model/murphi/``, and ``make model`` runs them outside CI (each run on two
+threads with a five-minute limit; a time-out fails).
+
+``messages.m`` is the message level. The tracker handles each request in one
+step in acceptance order; the queue, the ``wb`` port, memory, the probe
+buffer, the ``rls`` port and the home agent each move at any speed.
+Evictions travel to the queue as messages. Any valid way may be the victim and
+the queue may take any entry next, which covers every choice of the socket
+counters, the PLRU and the DRAM row rule. A writeback of a line that is not
+pending, a release of a probe that is not waiting, or an eviction that finds
+no free entry is an error.
+
+``pipeline.m`` is the pipeline, one clock edge per rule: S1 to S5 with the
+write history of the two previous requests, the write-slot rule, the single
+macro port, the PLRU and counter bypass, victim correction, credits, the
+cleaning queue with the ``wb`` flops, and the probe search and masks with the
+``rls`` flops. Port inputs are chosen freely every cycle. At each S4 the
+forwarded words, PLRU and counter are checked against the sequential state
+(the macros with every decided write landed), and an evicted region's words
+against the sequential victim.
+
+Both check that no read is predicted clean while its line is dirty and not
+written back, that no probe is released while an entry it matched still holds
+lines, that credits are conserved, and (message level) that evictions,
+writebacks and probes can always drain. Dirtiness is tracked apart from the
+queue's own state: lines are pending from the push until memory takes their
+writeback.
+
+What we decided while writing them:
+
+* Two regions never overflow two ways, so both models use three regions.
+* A region stands in the queue twice only with three entries or more, because
+  allocating it again evicts another region in between. The message model
+  therefore runs with three entries; at two, the DR-2 case cannot occur.
+* The pipeline model runs with one socket (counters not modelled, so the
+  owner-masked victim choice is left to the message model's free victim),
+  reads of one line only and at most five writes from an empty tracker in
+  the request configuration, and with writes only (at most six) in the probe
+  configuration. Each full configuration ran past five minutes. Every DR case
+  needs at most five writes. The drain check runs at the message level only,
+  with two queue entries.
+* With one set and a queue of two, regions are symmetric, so they are
+  scalarsets. Parity, poison, the seed, the watermark, ``CTRL`` and the APB
+  crossing are not modelled.
+* The pipeline model corrects PLRU and counters at S4 from both history
+  entries. A bypass at S2 of the update in that same cycle is equivalent.
+* The CAM lookup at S2 never needs the entry pushed in the same cycle: that
+  push belongs to a write accepted three slots before the lookup's request,
+  and the write-slot rule leaves that request's slot empty. The probe search
+  does need it.
+
+On the plan, all four configurations finish without error; the largest, the
+message model with three entries, explores 11.1 million states in 211 s. Each
+fault of the earlier drafts is kept as a numbered fault in the models, and
+``make model`` requires each to stop its model on the property it breaks. The
+models found no fault in the plan; writing them found the last two points
+above. The figures are in ``doc/review.rst``.
