@@ -1,0 +1,45 @@
+# Checks that CI runs on every landing, and the project's own checks
+
+SIGNOFF_CONFIG = signoff/gauge_drt.toml
+SIGNOFF_OUT = build/signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-function ci-early check-grade check-grade-bad check-bench-bad model-check model-check-bad
+
+# Grade only tightens the kit
+check-grade: grade
+	tclsh scripts/check_grade.tcl $(GRADE)
+
+check-grade-bad:
+	@if tclsh scripts/check_grade.tcl tests/cases/grade_loose.tcl > $(BUILD)/check_grade_bad.log 2>&1; then \
+		echo "case grade_loose: the grade check passed a looser grade"; exit 1; fi
+	@grep -q "GRADE CHECK FAIL" $(BUILD)/check_grade_bad.log
+	@echo "case grade_loose: fails as it must"
+
+# Bench fails on a design that answers one cycle late
+check-bench-bad:
+	tb/check_bench_fails.sh
+
+# Behavioural model: unit tests, a bench trace against the model, and the
+# four-state check of the control outputs after reset
+model-check:
+	scripts/model_check.sh
+
+model-check-bad:
+	scripts/model_check.sh bad_inputs
+
+# Sign-off function checks: lock, design, bench, coverage and mutants
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci-function
+
+# Constraints and taps on the globally placed database, in both modes
+ci-early: $(BUILD)/5_gpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_gpl.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci-early
+
+ci:
+	@mkdir -p $(BUILD)
+	$(MAKE) check-grade check-grade-bad
+	$(MAKE) model-check model-check-bad
+	$(MAKE) ci-function
+	$(MAKE) ci-flow
+	$(MAKE) ci-early
