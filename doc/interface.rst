@@ -22,7 +22,7 @@ of the block comes straight from a flip-flop, so a value that is "loaded at
 E\ :sub:`j`" is visible in the cycle after E\ :sub:`j` and is sampled by the
 receiver at E\ :sub:`j+1`.
 
-``CQ_DEPTH`` is the number of cleaning-queue entries, 16 in this design.
+``CQ_DEPTH`` is the number of cleaning-queue entries, 20 in this design.
 
 Ports
 -----

@@ -6,7 +6,7 @@
 // compare registers. Scan chains are stitched in the layout, so scan_out is
 // tied low here.
 module gauge_drt #(
-    parameter CQ_DEPTH = 16
+    parameter CQ_DEPTH = 20
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,9 +1,9 @@
 #!/bin/bash
 # Shows the testbench failing on a bad input: the block with its predictions one cycle late.
-# Run from the repository root; works in build/tb/bad. Exits 0 when the bench fails as it must.
+# Run from the repository root; works in build/tb2/bad. Exits 0 when the bench fails as it must.
 set -euo pipefail
 
-work=build/tb/bad
+work=build/tb2/bad
 rm -rf "$work"
 mkdir -p "$work"
 

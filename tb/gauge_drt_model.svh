@@ -68,8 +68,8 @@
   bit          model_clean_en = 1'b1;
   bit          model_inject = 1'b0;
   bit          model_parity = 1'b0;
-  logic [4:0]  model_low = 5'(CQ_DEPTH - 1);
-  logic [4:0]  model_high = 5'(CQ_DEPTH);
+  logic [4:0]  model_low = 5'd30;
+  logic [4:0]  model_high = 5'd31;
   int          parity_unsure_until = -1;
   int          inject_unsure_until = -1;
   bit          ctrl_unknown = 1'b0;
@@ -95,6 +95,10 @@
   probe_item_t probe_current = '0;
   int          last_probe_edge = -100;
   int          next_probe_id = 0;
+
+  // While req_valid is low, the request inputs are random, or with idle_copies, also the next request's or
+  // left as they were
+  bit          idle_copies = 1'b0;
 
   // Readiness of the bench's receivers, in percent of cycles
   int          wb_percent = 100;
@@ -296,6 +300,20 @@
     for (int i = 0; i < 16; i++) socket_count[i] = 3'd3;
   endfunction
 
+  // WATERMARK reset value: HIGH is CQ_DEPTH and LOW one less; no hold acts before the depth is known
+  function automatic logic [31:0] watermark_reset_value();
+    int high;
+    high = cq_depth > 0 ? cq_depth : 31;
+    return {11'b0, 5'(high), 11'b0, 5'(high - 1)};
+  endfunction
+
+  function automatic void watermark_reset();
+    logic [31:0] value;
+    value = watermark_reset_value();
+    model_low = value[4:0];
+    model_high = value[20:16];
+  endfunction
+
   function automatic void reset_registers();
     model_seed = '0;
     model_locked = 1'b0;
@@ -304,8 +322,7 @@
     model_clean_en = 1'b1;
     model_inject = 1'b0;
     model_parity = 1'b0;
-    model_low = 5'(CQ_DEPTH - 1);
-    model_high = 5'(CQ_DEPTH);
+    watermark_reset();
     parity_unsure_until = -1;
     inject_unsure_until = -1;
     ctrl_unknown = 1'b0;
@@ -865,8 +882,8 @@
       must_high = 1'b0;
       if (e <= reset_rise_edge + INIT_CYCLES) must_low = 1'b1;
     end
-    if (credits_used(e, 1) >= CQ_DEPTH) must_low = 1'b1;
-    if (credits_used(e, 3) >= CQ_DEPTH) must_high = 1'b0;
+    if (cq_depth > 0 && credits_used(e, 1) >= cq_depth) must_low = 1'b1;
+    if (cq_depth > 0 && credits_used(e, 3) >= cq_depth) must_high = 1'b0;
     if (watermark_unknown || e <= watermark_window_end + 3) begin
       must_high = 1'b0;
     end else begin
@@ -965,7 +982,12 @@
       req_addr = request_current.addr;
       req_socket = request_current.socket;
       req_tag = request_current.tag;
-    end else begin
+    end else if (idle_copies && request_queue.size() > 0 && chance(50)) begin
+      req_op = request_queue[0].op;
+      req_addr = request_queue[0].addr;
+      req_socket = request_queue[0].socket;
+      req_tag = request_queue[0].tag;
+    end else if (!idle_copies || chance(50)) begin
       req_op = 2'(random_word());
       req_addr = {14'(random_word()), 32'(random_word())};
       req_socket = 4'(random_word());
@@ -1157,6 +1179,13 @@
         if (value != model_seed) fail($sformatf("HASH_SEED read %0h, expected %0h", value, model_seed));
       end
       3: begin
+        if (cq_depth == 0) begin
+          if (value[31:21] != '0 || value[15:5] != '0 || value[20:16] < 5'd2 || value[4:0] != value[20:16] - 5'd1)
+            fail($sformatf("WATERMARK reset value %0h, expected HIGH = CQ_DEPTH and LOW = CQ_DEPTH - 1", value));
+          cq_depth = int'(value[20:16]);
+          watermark_reset();
+          $display("NOTE cycle %0d: CQ_DEPTH %0d from the WATERMARK reset value", cyc, cq_depth);
+        end
         expected = {11'b0, model_high, 11'b0, model_low};
         if (watermark_unknown && value == {11'b0, watermark_unknown_value[20:16], 11'b0, watermark_unknown_value[4:0]}) begin
           model_low = value[4:0];

@@ -3,8 +3,8 @@
 // Self-checking testbench of gauge_drt, written from doc/interface.rst
 module gauge_drt_tb;
 
-  // Sizes from the interface document
-  localparam int CQ_DEPTH = 16;
+  // Sizes from the interface document; the queue depth is read from the WATERMARK reset value (0 until then)
+  int cq_depth = 0;
   localparam int PROBE_SLOTS = 4;
   localparam int SETS = 256;
   localparam int WAYS = 8;

@@ -120,7 +120,7 @@
           bit          aborted;
           apb_access(1'b1, REG_WATERMARK, 32'h000E_000C, 1'b1, value, error, aborted);
           apb_read(REG_WATERMARK, value);
-          apb_write(REG_WATERMARK, 32'h0010_000F);
+          apb_write(REG_WATERMARK, watermark_reset_value());
           background_pause = 1'b0;
         end
       join_none
@@ -230,6 +230,7 @@
   task automatic finish_run();
     logic [31:0] value;
     stop_background();
+    apb_write(REG_CTRL, 32'h3);
     wb_percent = 100;
     rls_percent = 100;
     wait_requests();
@@ -317,7 +318,7 @@
     int          last_count;
     logic [31:0] value;
     int          absorbed;
-    watchdog_cycles = 9000;
+    watchdog_cycles = 20000;
     wait_core_ready();
     apb_write(REG_CTRL, 32'h3);
     sockets = '{1, 1, 1, 1, 1, 1, 1, 1};
@@ -335,7 +336,7 @@
     writes_before = accepted_writes;
     for (int u = 0; u < 8; u++) push_request(OP_WRITE, region_in_set(8'h5A, 26'h2B000 + 26'(u)), 3, 1, 0);
     for (int u = 0; u < 8; u++) push_request(OP_WRITE, region_in_set(8'h5B, 26'h2B000 + 26'(u)), 3, 1, 0);
-    for (int u = 8; u < 12; u++) push_request(OP_WRITE, region_in_set(8'h5A, 26'h2B000 + 26'(u)), 3, 1, 0);
+    for (int u = 8; u < cq_depth - 4; u++) push_request(OP_WRITE, region_in_set(8'h5A, 26'h2B000 + 26'(u)), 3, 1, 0);
     push_request(OP_READ, set_a[0], 0, 2, 0);
     idle = 0;
     last_count = accepted_writes;
@@ -349,7 +350,7 @@
     apb_read(REG_STATUS, value);
     $display("FIGURE overflows_absorbed %0d", absorbed);
     $display("FIGURE clean_queue_depth %0d", value[12:8]);
-    if (absorbed != CQ_DEPTH) fail($sformatf("%0d evicting writes absorbed, expected %0d", absorbed, CQ_DEPTH));
+    if (absorbed != cq_depth) fail($sformatf("%0d evicting writes absorbed, expected %0d", absorbed, cq_depth));
     if (!value[1]) fail("STATUS.HOLD clear with a full queue");
     wb_percent = 100;
     wait_requests();
@@ -369,7 +370,7 @@
     wb_percent = 20;
     wait_requests();
     wait_queue_empty();
-    apb_write(REG_WATERMARK, 32'h0010_000F);
+    apb_write(REG_WATERMARK, watermark_reset_value());
 
     // Hold with reads only waiting
     apb_write(REG_WATERMARK, 32'h0003_0001);
@@ -381,7 +382,7 @@
     wait_requests();
     wb_percent = 100;
     wait_queue_empty();
-    apb_write(REG_WATERMARK, 32'h0010_000F);
+    apb_write(REG_WATERMARK, watermark_reset_value());
 
     // Row order: sets s and s^1 with one history make row partners of their victims,
     // evicted in a shuffled order into a stalled queue
@@ -417,6 +418,43 @@
       if (i % 40 == 0) wb_percent = random_range(25, 75);
       push_request(OP_WRITE, region_in_set(8'hE0 + random_range(0, 15), 26'h30000 + 26'(i / 2)), random_range(0, 63), 1, 0);
       if (request_queue.size() > 4) step(4);
+    end
+    wb_percent = 100;
+    wait_requests();
+    wait_queue_empty();
+    row_churn(8'hC6, 1800);
+  endtask
+
+  // Row churn over the two sets of a row pair, whose regions of one tag are row partners. In phases of nine
+  // tags, nine rows share sixteen ways, so a row often has several entries queued; in phases of more tags,
+  // rows rarely meet. Most writes go to a region that is not tracked, so each evicts. A throttled wb_ready
+  // keeps the queue nearly full, so entries leave out of age order and their slots are taken again in a
+  // shuffled order.
+  task automatic row_churn(int set, int writes);
+    logic [25:0] base;
+    logic [33:0] region;
+    logic [33:0] untracked [$];
+    logic [33:0] tracked [$];
+    int          side;
+    int          tags;
+    base = 26'(random_word());
+    for (int i = 0; i < writes; i++) begin
+      if (i % 40 == 0) begin
+        wb_percent = random_range(10, 45);
+        tags = chance(50) ? 9 : random_range(12, 30);
+      end
+      side = random_range(0, 1);
+      untracked.delete();
+      tracked.delete();
+      for (int t = 0; t < tags; t++) begin
+        region = region_in_set(set ^ side, base + 26'(t));
+        if (tracked_way(region) < 0) untracked.push_back(region);
+        else tracked.push_back(region);
+      end
+      if (untracked.size() > 0 && (tracked.size() == 0 || chance(85))) region = untracked[random_range(0, untracked.size() - 1)];
+      else region = tracked[random_range(0, tracked.size() - 1)];
+      push_request(OP_WRITE, region, random_range(0, 3), 1, 0);
+      while (request_queue.size() > 0 || request_holding) @(step_done);
     end
     wb_percent = 100;
     wait_requests();
@@ -506,6 +544,7 @@
     logic [1:0]  op;
     int          burst;
     watchdog_cycles = 16000;
+    idle_copies = 1'b1;
     wait_core_ready();
     apb_write(REG_CTRL, 32'h3);
     ops[0] = OP_READ;
@@ -641,7 +680,7 @@
     int          sockets [8];
     int          n;
     logic [31:0] value;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 22000;
     wait_core_ready();
     apb_write(REG_CTRL, 32'h3);
     rls_percent = 100;
@@ -779,6 +818,7 @@
     wait_requests();
     apb_write(REG_CTRL, 32'h3);
     wait_queue_empty();
+    row_churn(8'h2C, 1200);
 
     // Mixed probes over queued regions with random stalls
     build_pool(3, 12, 4);
@@ -814,7 +854,7 @@
     apb_read(REG_CTRL, value);
     apb_write(REG_WATERMARK, 32'hFFEF_FFEF);
     apb_read(REG_WATERMARK, value);
-    apb_write(REG_WATERMARK, 32'h0010_000F);
+    apb_write(REG_WATERMARK, watermark_reset_value());
     apb_write(REG_STATUS, 32'hFFFF_FFFB);
     apb_read_all();
 
@@ -971,7 +1011,7 @@
       apb_read(REG_CTRL, value);
       apb_read(REG_WATERMARK, value);
     end
-    apb_write(REG_WATERMARK, 32'h0010_000F);
+    apb_write(REG_WATERMARK, watermark_reset_value());
     traffic_stop = 1'b1;
     while (traffic_running) @(step_done);
     traffic_stop = 1'b0;
@@ -1029,25 +1069,27 @@
     logic [33:0] regions [8];
     int          sockets [8];
     logic [31:0] value;
-    watchdog_cycles = 9000;
+    logic [25:0] base;
+    watchdog_cycles = 30000;
     wait_core_ready();
     apb_write(REG_CTRL, 32'h3);
     sockets = '{1, 1, 1, 1, 1, 1, 1, 1};
     fill_set(8'h12, 26'h6000, sockets, set_a);
     fill_set(8'h13, 26'h6000, sockets, set_b);
+    for (int set = 8'h14; set < 8'h12 + (cq_depth + 7) / 8; set++) fill_set(set, 26'h6000, sockets, regions);
     for (int i = 0; i < 6; i++) push_request(OP_READ, set_a[i], 40 + i, 3, 0);
     wait_requests();
     if (socket_count[3] != 3'd7) fail("bench: socket 3 counter not at 7");
 
+    // one eviction per queue entry
     wb_percent = 0;
-    for (int u = 0; u < 8; u++) push_request(OP_WRITE, region_in_set(8'h12, 26'h6100 + 26'(u)), u, 1, 0);
-    for (int u = 0; u < 8; u++) push_request(OP_WRITE, region_in_set(8'h13, 26'h6100 + 26'(u)), u, 1, 0);
+    for (int u = 0; u < cq_depth; u++) push_request(OP_WRITE, region_in_set(8'h12 + u / 8, 26'h6100 + 26'(u % 8)), u % 8, 1, 0);
     step(60);
     push_probe(set_a[0], 0);
     push_probe(set_b[1], 0);
     for (int u = 0; u < 30; u++) push_request(u % 3 == 0 ? OP_WRITE : OP_READ, set_a[u % 8], u, 8 + u % 4, 0);
     step(50);
-    if (live_entries.size() != CQ_DEPTH) fail($sformatf("bench: queue holds %0d entries before the reset", live_entries.size()));
+    if (live_entries.size() != cq_depth) fail($sformatf("bench: queue holds %0d entries before the reset", live_entries.size()));
     wb_percent = 100;
     step(1);
     core_reset(7, 1'b1, 1'b0);
@@ -1070,6 +1112,41 @@
     wait_requests();
     wait_queue_empty();
     apb_read_all();
+    set_isolation(8'h9C);
+
+    // Poison bits after a core reset: every set poisoned, then a read that misses in each set after the reset.
+    // The tree bits cannot be checked this way: no victim is chosen by the tree before all eight ways have
+    // been allocated, and those allocations write every bit.
+    base = 26'(random_word());
+    for (int set = 0; set < SETS; set++) begin
+      apb_write(REG_CTRL, 32'h7);
+      push_request(OP_WRITE, region_in_set(set, base), 1, 4, 0);
+      push_request(OP_READ, region_in_set(set, base + 26'd1), 1, 4, 0);
+      while (request_queue.size() > 0 || request_holding) @(step_done);
+    end
+    wait_requests();
+    core_reset(6, 1'b0, 1'b0);
+    wait_core_ready();
+    apb_write(REG_CTRL, 32'h3);
+    for (int set = 0; set < SETS; set++) push_request(OP_READ, region_in_set(set, base + 26'd2), 1, 4, 0);
+    wait_requests();
+  endtask
+
+  // Each set keeps its own pseudo-LRU tree and poison bit: after one set is poisoned, a read that misses in
+  // any other set is still predicted clean
+  task automatic set_isolation(int set);
+    logic [25:0] base;
+    apb_write(REG_CTRL, 32'h7);
+    push_request(OP_WRITE, region_in_set(set, 26'h6400), 2, 4, 0);
+    wait_requests();
+    push_request(OP_READ, region_in_set(set, 26'h6401), 2, 4, 0);
+    base = 26'(random_word());
+    for (int other = 0; other < SETS; other++) begin
+      if (other == set) continue;
+      push_request(OP_READ, region_in_set(set, 26'h6401), 2, 4, 0);
+      push_request(OP_READ, region_in_set(other, base), 0, 4, 0);
+    end
+    wait_requests();
   endtask
 
   // A core reset alone and an APB reset alone in mid-traffic, each followed by an access in its first cycle
@@ -1110,7 +1187,8 @@
   endtask
 
   initial begin
-    int seed;
+    int          seed;
+    logic [31:0] depth_value;
     void'($value$plusargs("test=%s", test_name));
     trace_on = $test$plusargs("trace");
     void'($value$plusargs("max_errors=%d", max_errors));
@@ -1140,6 +1218,14 @@
     reset_rise_edge = cyc + 1;
     reset_state = 3;
     trace($sformatf("%0d RST core 0", cyc));
+
+    // queue depth from the WATERMARK reset value
+    wait_core_ready();
+    apb_read(REG_WATERMARK, depth_value);
+    if (cq_depth == 0) begin
+      $display("BENCH FAIL the queue depth could not be read");
+      $finish;
+    end
 
     test_started = 1'b1;
   end
