@@ -5,9 +5,9 @@ import sys
 
 if __package__ in (None, ""):
     sys.path.insert(0, __file__.rsplit("/", 2)[0])
-    from model.drt_model import DrtModel, APB_RESET_SLACK
+    from model.drt_model import CQ_DEPTH, DrtModel, APB_RESET_SLACK
 else:
-    from .drt_model import DrtModel, APB_RESET_SLACK
+    from .drt_model import CQ_DEPTH, DrtModel, APB_RESET_SLACK
 
 # Widths of the hex fields, for range checks
 FIELDS = {
@@ -204,7 +204,7 @@ def main():
     parser.add_argument("trace", help="bench trace, or the whole simulation log with --log")
     parser.add_argument("--log", action="store_true",
                         help="skip lines that do not begin with TRACE")
-    parser.add_argument("--cq-depth", type=int, default=16)
+    parser.add_argument("--cq-depth", type=int, default=CQ_DEPTH)
     parser.add_argument("--apb-window", type=int, default=150,
                         help="largest number of clk edges between the core performing an APB "
                              "access and its completion")

@@ -29,10 +29,13 @@ COUNTERS = {
 MAPPED = {REG_CTRL, REG_STATUS, REG_HASH_SEED, REG_WATERMARK} | set(COUNTERS)
 
 INIT_SWEEP_CYCLES = 256
+CQ_DEPTH = 20
 
 # Slack of the model where the specification leaves an internal delay open.
-# A counter counts its event somewhere in [event edge, event edge + COUNT_SLACK].
-COUNT_SLACK = 6
+# A counter counts its event somewhere in [event edge, event edge + slack]:
+# eight edges after acceptance, two after a writeback transfer or a probe acceptance.
+COUNT_SLACK = 8
+COUNT_SLACK_SHORT = 2
 # STATUS fields are compared over the access window widened by this much.
 STATUS_SLACK = 3
 # The APB side sees a core reset through a synchronizer on pclk; an access
@@ -158,16 +161,19 @@ class Timeline:
         self.base = base
         self.changes = kept
 
-    def at(self, edge):
+    def at(self, edge, before=INFINITY):
+        """Values at edge; changes whose window begins at or after `before` are left out."""
         values = set(self.base)
         for lo, hi, value, definite in self.changes:
+            if lo >= before:
+                continue
             if edge >= hi:
                 values = {value} if definite else values | {value}
             elif edge >= lo:
                 values = values | {value}
         return values
 
-    def over(self, first, last):
+    def over(self, first, last, before=INFINITY):
         edges = {first}
         for lo, hi, _, _ in self.changes:
             for edge in (lo, hi):
@@ -175,14 +181,15 @@ class Timeline:
                     edges.add(edge)
         values = set()
         for edge in edges:
-            values |= self.at(edge)
+            values |= self.at(edge, before)
         return values
 
 
 # Counter whose count and clear edges are known only to within windows
 
 class Counter:
-    def __init__(self):
+    def __init__(self, slack=COUNT_SLACK):
+        self.slack = slack
         self.events = []
         self.clears = []
 
@@ -190,19 +197,26 @@ class Counter:
         bisect.insort(self.events, edge)
 
     def clear(self, lo, hi, definite=True):
-        self.clears.append((lo, hi, definite))
+        # A write's clear is known before the access ahead of it completes, so
+        # history is kept back to the definite clear before this one.
         if definite:
-            cut = bisect.bisect_right(self.events, lo - COUNT_SLACK - 1)
-            del self.events[:cut]
+            previous = [clear_lo for clear_lo, _, is_definite in self.clears if is_definite]
+            if previous:
+                self.clears = [clear for clear in self.clears if clear[1] >= previous[-1]]
+                del self.events[:bisect.bisect_right(self.events, previous[-1] - self.slack - 1)]
+        self.clears.append((lo, hi, definite))
 
     def bounds(self, first, last):
-        latest = max((hi for lo, hi, _ in self.clears), default=-INFINITY)
-        definite = [lo for lo, hi, is_definite in self.clears if is_definite]
-        earliest = max(definite, default=-INFINITY)
-        low = bisect.bisect_right(self.events, first - COUNT_SLACK - 1) \
+        """Count read by an access that the core performs in [first, last].
+
+        Clears whose window begins at or after `last` belong to later accesses."""
+        clears = [clear for clear in self.clears if clear[0] < last]
+        latest = max((hi for _, hi, _ in clears), default=-INFINITY)
+        earliest = max((lo for lo, _, is_definite in clears if is_definite), default=-INFINITY)
+        low = bisect.bisect_right(self.events, first - self.slack - 1) \
             - bisect.bisect_right(self.events, latest)
         high = bisect.bisect_right(self.events, last) \
-            - bisect.bisect_right(self.events, earliest - COUNT_SLACK - 1)
+            - bisect.bisect_right(self.events, earliest - self.slack - 1)
         return max(low, 0), max(high, 0)
 
 
@@ -240,7 +254,7 @@ class Prediction:
 
 
 class DrtModel:
-    def __init__(self, cq_depth=16, label="main"):
+    def __init__(self, cq_depth=CQ_DEPTH, label="main"):
         self.cq_depth = cq_depth
         self.label = label
         self.errors = []
@@ -257,6 +271,8 @@ class DrtModel:
         self.apb_in_reset = True
         self.apb_released_once = False
         self.counters = {name: Counter() for name in COUNTERS.values()}
+        for name in ("WRITEBACKS", "PROBES_HELD"):
+            self.counters[name] = Counter(COUNT_SLACK_SHORT)
         self.predict_enable = Timeline(0)
         self.clean_enable = Timeline(1)
         self.inject = Timeline(0)
@@ -286,6 +302,7 @@ class DrtModel:
         self.current = None
         self.choice_row = None
         self.choice_low = -INFINITY
+        self.choice_high = -INFINITY
         self.last_writeback = -INFINITY
         self.probes = []
         self.probe_count = 0
@@ -467,7 +484,12 @@ class DrtModel:
         if any(broken):
             self.poison[index] = True
             self.counters["PARITY_ERRORS"].count(cycle)
-            if self.parity_flag.at(cycle + 5) != {1}:
+            # A clear of STATUS.PARITY whose window reaches this error may come before or after it
+            clears = [hi for lo, hi, value, _ in self.parity_flag.changes
+                      if value != 1 and lo <= cycle + 5 and hi >= cycle]
+            if clears:
+                self.parity_flag.set(cycle, max(clears + [cycle + 5]), 1, definite=False)
+            elif self.parity_flag.at(cycle + 5) != {1}:
                 self.parity_flag.set(cycle, cycle + 5, 1)
 
         if op == OP_READ:
@@ -603,11 +625,20 @@ class DrtModel:
         self.last_writeback = cycle
 
     def next_entries(self, cycle):
+        """Entries that may be issued next, for a first line that transfers at cycle.
+
+        The choice is made at the edge that loads the last line before, somewhere in
+        [choice_low, choice_high], among the entries that entered before that edge. With no
+        entry there, it is made among the entries that entered before the first line is loaded."""
         edges = {self.choice_low}
-        edges |= {entry.enter for entry in self.entries if self.choice_low < entry.enter <= cycle - 1}
+        edges |= {entry.enter + 1 for entry in self.entries
+                  if self.choice_low < entry.enter + 1 <= self.choice_high}
+        edges = {edge for edge in edges if edge <= self.choice_high}
+        if not any(entry.enter < max(edges, default=-INFINITY) for entry in self.entries):
+            edges = {entry.enter + 1 for entry in self.entries if entry.enter + 1 <= cycle - 1}
         choices = []
         for edge in sorted(edges):
-            present = [entry for entry in self.entries if entry.enter <= edge]
+            present = [entry for entry in self.entries if entry.enter < edge]
             if not present:
                 continue
             same_row = [entry for entry in present
@@ -618,8 +649,10 @@ class DrtModel:
         return choices
 
     def take_line(self, cycle, entry, line):
-        if cycle < entry.enter + 1:
-            self.error(cycle, "writeback of %s before it entered the queue" % entry.name())
+        # First line loaded at the second edge after the entry entered, at the earliest
+        if cycle < entry.enter + 3:
+            self.error(cycle, "writeback of %s transfers before the third edge after it entered "
+                              "the queue" % entry.name())
         self.counters["WRITEBACKS"].count(cycle)
         entry.remaining.remove(line)
         if not entry.remaining:
@@ -627,7 +660,10 @@ class DrtModel:
             self.entries.remove(entry)
             self.current = None
             self.choice_row = entry.region >> 1
-            self.choice_low = max(self.last_writeback, entry.enter)
+            # The last line was loaded no earlier than the transfer before it, nor than
+            # the second edge after the entry entered
+            self.choice_low = max(self.last_writeback, entry.enter + 2)
+            self.choice_high = cycle - 1
             self.occupancy_changes[cycle] = self.occupancy_changes.get(cycle, 0) - 1
             for probe in self.probes:
                 if entry.number in probe.mask:
@@ -840,7 +876,7 @@ class DrtModel:
         fields = []
         if address == REG_CTRL:
             fields = [(self.predict_enable, lo, hi, 0, 1), (self.clean_enable, lo, hi, 1, 1),
-                      (self.inject, lo, hi + COUNT_SLACK, 2, 1)]
+                      (self.inject, lo, hi, 2, 1)]
         elif address == REG_STATUS:
             first, last = lo - STATUS_SLACK, hi
             hold = self.values_between(self.hold_history, first, last)
@@ -857,7 +893,8 @@ class DrtModel:
         used = 0
         for source, first, last, shift, width in fields:
             timeline = source if isinstance(source, Timeline) else None
-            values = timeline.over(first, last) if timeline else source
+            # Writes that begin after this access completes are left out
+            values = timeline.over(first, last, before=hi) if timeline else source
             mask = (1 << width) - 1
             used |= mask << shift
             value = (data >> shift) & mask

@@ -3,8 +3,8 @@
 import random
 
 from model.check_trace import parse_line, run
-from model.drt_model import (DrtModel, hash_mix, parity_ok, plru_touch, plru_way, region_from,
-                             set_index, tag_parity, tag_word)
+from model.drt_model import (CQ_DEPTH, DrtModel, hash_mix, parity_ok, plru_touch, plru_way,
+                             region_from, set_index, tag_parity, tag_word)
 
 START = 400
 BOOT = [
@@ -44,7 +44,7 @@ class Trace:
     def run(self, allow_pending=True):
         events = [(*parse_line(text), number) for number, text in enumerate(self.lines, 1)]
         events.sort(key=lambda event: event[0])
-        hypotheses, _, _ = run(events, 16, 150, allow_pending)
+        hypotheses, _, _ = run(events, CQ_DEPTH, 150, allow_pending)
         return hypotheses[0]
 
 
@@ -332,6 +332,48 @@ def test_same_row_first():
     passes(build([(row_a, 0), (row_a, 5), (row_b, 0), (other, 0)]), allow_pending=False)
 
 
+def test_next_entry_choice_edge():
+    index_a, index_b, index_c = 0x10, 0x11, 0x90
+    row_a = region_in_set(1, index_a)
+    row_b = row_a ^ 1
+    other = region_in_set(50, index_c)
+
+    def build(order, first):
+        trace = Trace()
+        trace.write(START, row_a, 0)
+        trace.write(START + 2, other, 0)
+        trace.write(START + 4, row_b, 0)
+        cycle = START + 6
+        for index in (index_a, index_b, index_c):
+            for way in range(1, 8):
+                trace.write(cycle, region_in_set(1 + way, index), 0)
+                cycle += 2
+        for index in (index_a, index_c, index_b):
+            trace.write(cycle, region_in_set(100, index), 0)
+            cycle += 2
+        # Entries enter at cycle - 1 (row_a), cycle + 1 (other) and cycle + 3 (row_b)
+        for number, region in enumerate(order):
+            trace.writeback(cycle + first + number, region, 0)
+        return trace
+
+    # Last line of row_a transferring at cycle + 4 was loaded by cycle + 3, when row_b entered
+    fails(build([row_a, row_b, other], 4), "expected line 0 of entry 1")
+    passes(build([row_a, other, row_b], 4), allow_pending=False)
+    passes(build([row_a, row_b, other], 5), allow_pending=False)
+
+
+def test_first_line_edge():
+    def build(distance):
+        trace = Trace()
+        regions, cycle = fill_set(trace, 0x46, START)
+        trace.write(cycle, region_in_set(100, 0x46), 9)
+        trace.writeback(cycle + 5 + distance, regions[0], 0)
+        return trace
+
+    fails(build(2), "before the third edge")
+    passes(build(3), allow_pending=False)
+
+
 def test_reserved_and_poison():
     trace = Trace()
     region = region_in_set(8, 0x50)
@@ -352,6 +394,25 @@ def test_reserved_and_poison():
     assert len(model.counters["PARITY_ERRORS"].events) == 3
 
 
+def test_parity_clear_against_error():
+    def build(status, after_read):
+        trace = Trace()
+        trace.add(START - 40, "APB W 000 00000007 0")
+        trace.write(START, region_in_set(8, 0x50), 0)
+        trace.write(START + 2, region_in_set(9, 0x50), 0)
+        if after_read:
+            trace.add(START + 50, "APB R 000 00000003 0")
+        trace.add(START + 100, "APB W 004 00000004 0")
+        trace.add(START + 300, "APB R 004 %08x 0" % status)
+        return trace
+
+    # The clear may come before or after the error that the second write finds
+    passes(build(0xC, False))
+    passes(build(0x8, False))
+    passes(build(0x8, True))
+    fails(build(0xC, True), "field [2:2] read 1, expected 0")
+
+
 def test_counter_clear():
     def build(reads):
         trace = Trace()
@@ -366,11 +427,20 @@ def test_counter_clear():
     passes(build(1))
     fails(build(3), "READS) read 3, expected 1 to 1")
 
+    # A clear written just after a read belongs to the next access
+    trace = Trace()
+    trace.read(START, region_in_set(1, 1), 0, 1, 1)
+    trace.read(START + 1, region_in_set(1, 1), 0, 2, 1)
+    trace.add(START + 400, "APB R 010 00000002 0")
+    trace.add(START + 460, "APB W 010 00000000 0")
+    trace.add(START + 560, "APB R 010 00000000 0")
+    passes(trace)
+
 
 def test_queue_full_and_watermark():
     trace = Trace()
     cycle = START
-    for number in range(17):
+    for number in range(CQ_DEPTH + 1):
         regions, cycle = fill_set(trace, 0x60 + number, cycle, 9)
     fails(trace, "no cleaning-queue credit left")
     trace = Trace()
@@ -488,7 +558,7 @@ def random_trace(seed, cycles):
             entry = oracle.current
             if entry is None:
                 choices = oracle.next_entries(cycle)
-                entry = choices[0] if choices else None
+                entry = choices[0] if choices and choices[0].enter + 3 <= cycle else None
             if entry is not None:
                 address = (entry.region << 6) | entry.remaining[0]
                 lines.append("TRACE %d WB %x" % (cycle, address))

@@ -1,9 +1,9 @@
 #!/bin/bash
-# Model checks: scripts/model_check.sh [all|unit|models|bad_inputs|xcheck|trace] (default all)
+# Model checks: [OUT=folder] scripts/model_check.sh [all|unit|models|bad_inputs|xcheck|trace] (default all, OUT build/model)
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-OUT=build/model
+OUT=${OUT:-build/model}
 THREADS=${THREADS:-2}
 PYTHON=${PYTHON:-python3}
 DESIGN=${DESIGN:-design.json}
@@ -64,7 +64,14 @@ trace() {
         echo "bench exit status $status"
         return 1
     fi
-    "$PYTHON" model/check_trace.py --log "$OUT/workload.log" > "$OUT/check_trace.log" 2>&1
+    # Queue depth: the top's parameter, as the design is built
+    local depth
+    depth=$(sed -n 's/^ *parameter CQ_DEPTH *= *\([0-9]*\).*/\1/p' rtl/gauge_drt.v)
+    if [ -z "$depth" ]; then
+        echo "no CQ_DEPTH parameter in rtl/gauge_drt.v"
+        return 1
+    fi
+    "$PYTHON" model/check_trace.py --cq-depth "$depth" --log "$OUT/workload.log" > "$OUT/check_trace.log" 2>&1
     status=$?
     head -n 40 "$OUT/check_trace.log"
     return $status

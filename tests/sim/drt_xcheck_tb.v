@@ -112,6 +112,14 @@ module drt_xcheck_tb;
         end
     end
 
+    // Ten failures are enough: a broken run stops here instead of waiting out its time-out
+    always @(failures) begin
+        if (failures >= 10) begin
+            $display("XCHECK FAIL %0d of %0d checks, stopped early", failures, checks);
+            $finish;
+        end
+    end
+
     // Downstream ready: writebacks held back for a while, releases every other cycle
     integer cycle = 0;
 
