@@ -30,6 +30,7 @@ module drt_cleanq #(
     genvar entry;
     genvar other;
     genvar level;
+    genvar pair;
     integer select;
 
     reg  [CQ_DEPTH-1:0]      entry_valid;
@@ -40,6 +41,7 @@ module drt_cleanq #(
     reg  [63:0]              work;
     reg  [33:0]              current_region;
     reg  [CQ_DEPTH-1:0]      port_last;
+    reg                      last_offered;
 
     // Push slot: lowest free entry
     wire [CQ_DEPTH-1:0] free_below;
@@ -99,7 +101,7 @@ module drt_cleanq #(
     assign push_probe_equal = push_region == probe_region;
 
     assign lookup_hit = |(entry_valid & lookup_equal) | (push_valid & push_lookup_equal);
-    assign probe_match = (entry_valid & ~free_mask & probe_equal) | (push_enter & {CQ_DEPTH{push_probe_equal}});
+    assign probe_match = (entry_valid & probe_equal | push_enter & {CQ_DEPTH{push_probe_equal}}) & ~free_mask;
 
     // Age order, one flop per pair: the lower entry entered first
     wire [CQ_DEPTH*CQ_DEPTH-1:0] older;
@@ -156,6 +158,46 @@ module drt_cleanq #(
     assign lowest_line[4] = |(lowest & 64'hFFFF_0000_FFFF_0000);
     assign lowest_line[5] = |(lowest & 64'hFFFF_FFFF_0000_0000);
 
+    // Line counts for the engine flags: a pairwise tree tells whether a vector
+    // has any line and more than one, for the pushed vector and for work_rest
+    wire [126:0] push_any;
+    wire [126:0] push_many;
+    wire [126:0] rest_any;
+    wire [126:0] rest_many;
+
+    assign push_any[63:0] = push_vector;
+    assign push_many[63:0] = 64'd0;
+    assign rest_any[63:0] = work_rest;
+    assign rest_many[63:0] = 64'd0;
+
+    generate
+        for (level = 0; level < 6; level = level + 1) begin : count_level
+            for (pair = 0; pair < (32 >> level); pair = pair + 1) begin : count_pair
+                localparam LOW = 128 - (128 >> level) + 2 * pair;
+                localparam UP = 128 - (64 >> level) + pair;
+
+                assign push_any[UP] = push_any[LOW] | push_any[LOW+1];
+                assign push_many[UP] = push_many[LOW] | push_many[LOW+1] | push_any[LOW] & push_any[LOW+1];
+                assign rest_any[UP] = rest_any[LOW] | rest_any[LOW+1];
+                assign rest_many[UP] = rest_many[LOW] | rest_many[LOW+1] | rest_any[LOW] & rest_any[LOW+1];
+            end
+        end
+    endgenerate
+
+    // Entry flags, written with the entry: no line, at most one line
+    reg [CQ_DEPTH-1:0] entry_empty;
+    reg [CQ_DEPTH-1:0] entry_single;
+
+    always @(posedge clk) begin
+        if (logic_reset) begin
+            entry_empty <= {CQ_DEPTH{1'b0}};
+            entry_single <= {CQ_DEPTH{1'b0}};
+        end else begin
+            entry_empty <= push_enter & {CQ_DEPTH{~push_any[126]}} | entry_empty & ~push_enter;
+            entry_single <= push_enter & {CQ_DEPTH{~push_many[126]}} | entry_single & ~push_enter;
+        end
+    end
+
     // Next entry: same row first, then age
     wire [CQ_DEPTH-1:0] waiting;
     wire [CQ_DEPTH-1:0] chosen;
@@ -192,67 +234,105 @@ module drt_cleanq #(
         end
     end
 
-    // Engine decisions. wb_ready comes late from the port, so each decision
-    // is made for both of its values and wb_ready selects at the end.
+    // Engine flags. wb_ready arrives late from the port, so only took_entry
+    // and work_moved depend on it. The flags of work are registered every
+    // cycle for each outcome (an entry taken, a line dropped, no move) and
+    // selected by those two after the edge, which keeps the line-count and
+    // entry-choice logic off the wb_ready paths.
+    reg  took_entry;
+    reg  work_moved;
+    reg  chosen_empty;
+    reg  chosen_single;
+    reg  chosen_any;
+    reg  rest_single;
+    reg  empty_before;
+    reg  single_before;
+    reg  any_before;
     wire work_empty;
     wire last_line;
-    wire load_when_ready;
-    wire load_when_held;
-    wire take_when_ready;
-    wire take_when_held;
-    wire drop_when_ready;
-    wire drop_when_held;
-    wire load_line;
-    wire take_next;
-    wire drop_current;
+    wire current_any;
 
-    assign work_empty = ~|work;
-    assign last_line = ~|work_rest;
-    assign load_when_ready = clean_enable & ~work_empty;
-    assign load_when_held = load_when_ready & ~wb_valid;
+    assign work_empty = took_entry ? chosen_empty : ~work_moved & empty_before;
+    assign last_line = took_entry ? chosen_single : work_moved ? rest_single : single_before;
+    assign current_any = took_entry ? chosen_any : any_before;
+
+    // Engine decisions: wb_ready enters only load_line, free_mask and
+    // credit_return
+    wire drop_current;
+    wire idle_take;
+    wire load_line;
+    wire move_work;
+    wire take_next;
 
     // An entry pushed with no dirty line frees without a writeback when the
-    // engine takes it, at an edge where no last line transfers.
-    assign drop_when_ready = work_empty & |current & ~|port_last;
-    assign drop_when_held = work_empty & |current;
-    assign take_when_ready = load_when_ready & last_line | work_empty & ~(|current & |port_last);
-    assign take_when_held = load_when_held & last_line | work_empty;
-
-    assign load_line = wb_ready ? load_when_ready : load_when_held;
-    assign take_next = wb_ready ? take_when_ready : take_when_held;
-    assign drop_current = wb_ready ? drop_when_ready : drop_when_held;
+    // engine reaches it and no last line is offered
+    assign drop_current = work_empty & current_any & ~last_offered;
+    assign idle_take = work_empty & ~(current_any & last_offered);
+    assign load_line = clean_enable & ~work_empty & (wb_ready | ~wb_valid);
+    assign move_work = load_line | idle_take;
+    assign take_next = work_empty | last_line;
 
     assign free_mask = port_last & {CQ_DEPTH{wb_ready}} | current & {CQ_DEPTH{drop_current}};
-    assign credit_return = wb_ready ? |port_last | drop_when_ready : drop_when_held;
+    assign credit_return = last_offered & wb_ready | drop_current;
     assign writeback_event = wb_valid & wb_ready;
 
-    // Engine and port
+    always @(posedge clk) begin
+        if (logic_reset) begin
+            took_entry <= 1'b0;
+            work_moved <= 1'b0;
+            chosen_empty <= 1'b1;
+            chosen_single <= 1'b1;
+            chosen_any <= 1'b0;
+            rest_single <= 1'b1;
+            empty_before <= 1'b1;
+            single_before <= 1'b1;
+            any_before <= 1'b0;
+        end else begin
+            took_entry <= move_work & take_next;
+            work_moved <= move_work;
+            chosen_empty <= ~|(chosen & ~entry_empty);
+            chosen_single <= ~|(chosen & ~entry_single);
+            chosen_any <= |waiting;
+            rest_single <= ~rest_many[126];
+            empty_before <= work_empty;
+            single_before <= last_line;
+            any_before <= current_any;
+        end
+    end
+
+    // Engine. When work moves, it takes the next entry if it is empty or
+    // loads its last line, else it keeps the lines after the one loaded.
+    // chosen is empty exactly when waiting is.
     always @(posedge clk) begin
         if (logic_reset) begin
             current <= {CQ_DEPTH{1'b0}};
-            work <= 64'd0;
             current_region <= 34'd0;
-        end else if (take_next) begin
+            work <= 64'd0;
+        end else if (move_work & take_next) begin
             current <= chosen;
-            work <= chosen_vector;
             current_region <= chosen_region;
-        end else if (load_line) begin
+            work <= chosen_vector;
+        end else if (move_work) begin
             work <= work_rest;
         end
     end
 
+    // Port. last_offered is the OR of port_last, kept in its own flop.
     always @(posedge clk) begin
         if (logic_reset) begin
             wb_valid <= 1'b0;
             wb_addr <= 40'd0;
             port_last <= {CQ_DEPTH{1'b0}};
+            last_offered <= 1'b0;
         end else if (load_line) begin
             wb_valid <= 1'b1;
             wb_addr <= {current_region, lowest_line};
             port_last <= current & {CQ_DEPTH{last_line}};
+            last_offered <= last_line;
         end else if (wb_ready) begin
             wb_valid <= 1'b0;
             port_last <= {CQ_DEPTH{1'b0}};
+            last_offered <= 1'b0;
         end
     end
 

@@ -20,7 +20,7 @@ module drt_probe #(
     output reg                 rls_valid,
     output reg  [7:0]          rls_id,
     output reg  [33:0]         probe_region,
-    output reg                 probe_held_event
+    output wire                probe_held_event
 );
 
     localparam SLOTS = 4;
@@ -31,6 +31,7 @@ module drt_probe #(
 
     reg [SLOTS-1:0] held;
     reg [SLOTS-1:0] searching;
+    reg [SLOTS-1:0] searched;
     reg [SLOTS-1:0] listed;
     reg [SLOTS-1:0] at_port;
 
@@ -60,13 +61,15 @@ module drt_probe #(
     assign held_next = held & ~transfer_slot | accept_slot;
 
     // Readiness
+    wire [SLOTS-1:0] waiting;
     wire [SLOTS-1:0] ready;
     wire [SLOTS-1:0] newly_ready;
     wire [SLOTS-1:0] candidate;
 
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : readiness
-            assign ready[slot] = held[slot] & ~searching[slot] & ~|mask[CQ_DEPTH*slot +: CQ_DEPTH];
+            assign waiting[slot] = |mask[CQ_DEPTH*slot +: CQ_DEPTH];
+            assign ready[slot] = held[slot] & ~searching[slot] & ~waiting[slot];
         end
     endgenerate
 
@@ -153,10 +156,12 @@ module drt_probe #(
         if (logic_reset) begin
             held <= {SLOTS{1'b0}};
             searching <= {SLOTS{1'b0}};
+            searched <= {SLOTS{1'b0}};
             listed <= {SLOTS{1'b0}};
         end else begin
             held <= held_next;
             searching <= accept_slot;
+            searched <= searching;
             listed <= (listed | ready) & ~transfer_slot;
         end
     end
@@ -213,13 +218,14 @@ module drt_probe #(
     end
 
     always @(posedge clk) begin
-        if (logic_reset) begin
+        if (logic_reset)
             probe_region <= 34'd0;
-            probe_held_event <= 1'b0;
-        end else begin
+        else
             probe_region <= prb_region;
-            probe_held_event <= |searching & |probe_match;
-        end
     end
+
+    // Held-probe event from the mask captured at the last edge, not from the
+    // late probe_match, in the same cycle as a registered event would be
+    assign probe_held_event = |(searched & waiting);
 
 endmodule
