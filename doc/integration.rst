@@ -12,10 +12,12 @@ in ``doc/plan.rst``.
 Outline
 -------
 
-The first-cut outline is a 220 x 190 um bounding box with a 134 x 104 um notch
-in its northeast corner, so both legs are 86 um wide and the L's area is
-27,864 um2. The die is the L polygon itself. The box is resized once at RTL
-freeze from the measured cell area; the shape and the pin edges stay. Signals
+The outline as built (``flow/floorplan.tcl``) is a 212.4 x 188.2 um bounding
+box with the notch in its northeast corner, so both legs are 84.2 um wide and
+the L's area is 26,608 um2. The die is the L polygon itself. At place-4 the
+utilization over the L is 55.1% against the 53% target, so the box is resized
+once at RTL freeze from the measured cell area; the shape and the pin edges
+stay. Signals
 use M1 to M7; M8 and M9 carry power, fed from the block's M9 pins.
 
 Ports and budgets
@@ -69,6 +71,11 @@ and every output sees 4 fF. Every output comes straight from a flop.
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk``, ``pclk``
      - 50% of the clock (func), 4 ns (shift)
+
+The cleaning queue has 20 entries (``CQ_DEPTH`` 20): the block absorbs 20
+back-to-back overflows before ``req_ready`` falls for lack of a queue credit
+(bench run ``+test=overflow``). One ready serves reads and writes, so a full
+queue, for instance behind a long ``wb_ready`` low, holds reads too.
 
 In the ``shift`` mode every port is held to 4 ns in and out on the 10 ns shift
 clock. The probe and release ports face the home agent across the notch, near
@@ -138,8 +145,9 @@ All registers live in the ``clk`` domain. The APB side holds each access as a
 level request with its address and data, the core samples them after a
 two-flop synchronizer, performs the access and answers with a level
 acknowledge that crosses back the same way. Both then fall before the next
-access. ``apb_pready`` is low for the whole crossing, which takes several
-cycles of each clock and is not fixed; software must not assume a latency.
+access. ``apb_pready`` is low for the whole crossing, which takes 5 ``pclk``
+cycles in this design; the interface promises no latency, and software must
+not assume one.
 Only the request, the acknowledge and the core's reset level cross through
 synchronizers; the address, data, read data and error are held stable while
 they are sampled.
@@ -178,7 +186,10 @@ None is committed.
      - Layout, streamed with KLayout
      - fill and the GDS stage have run
 
-So far the Makefile reaches synthesis, so only the synthesized netlist can be
-built; the other views appear as their stages are added. Figures that rest on
-the macros' abstract, typical-only models are estimates until the sign-off
-run.
+The flow now reaches detailed placement. Two views exist, built and not
+committed: the synthesized netlist (``make synth``) and the placed database
+(``make place``, run place-4 at commit 55e9331). Neither is a hand-off view:
+the hand-off netlist is the routed one. The LEF, Liberty, SPEF and GDS, and
+the final netlist, wait for the clock tree and routing, which have not run.
+Figures that rest on the macros' abstract, typical-only models are estimates
+until the sign-off run.

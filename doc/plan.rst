@@ -10,8 +10,9 @@ check. A write marks its line dirty. When a set overflows, a region is evicted
 into the cleaning queue, which writes its dirty lines back to memory and holds
 coherence probes to that region until the writebacks have issued.
 
-The block is one flat level, ``gauge_drt``, on ASAP7 at 900 MHz, about 48,000
-cells and 16 SRAM macros in an L-shaped outline, built to the long-life grade.
+The block is one flat level, ``gauge_drt``, on ASAP7 at 900 MHz, 34,599
+standard cells (planned about 48,000, see `Size`_) and 16 SRAM macros in an
+L-shaped outline, built to the long-life grade.
 The processor carries eight of them, one per channel. What is seen at the ports
 and registers, cycle by cycle, is specified in ``doc/interface.rst``; this
 document is the design behind it. Chip integration reads
@@ -35,8 +36,9 @@ else is answered not clean, which is always safe: the cost of a wrong "not
 clean" is one DRAM-cache tag check.
 
 Throughput is one request per cycle for reads and one per two cycles for
-writes. The cleaning queue absorbs ``CQ_DEPTH`` back-to-back overflows (16
-planned, 12 to 20 allowed) before ``req_ready`` holds the next request.
+writes. The cleaning queue absorbs ``CQ_DEPTH`` back-to-back overflows before
+``req_ready`` holds the next request. ``CQ_DEPTH`` is 20, the top of the
+accepted range of 12 to 20; the bench run ``+test=overflow`` absorbs 20.
 
 Clocks, resets and modes
 ------------------------
@@ -107,26 +109,27 @@ no stage can be added and no accepted request may wait. Every hold acts on
        enable and write registers are loaded, one copy per leg of the L.
    * - S2 read
      - E2
-     - The 16 macros sample the address at E2. The PLRU row of the set and
-       the requesting socket's counter are read. The region is looked up in
+     - The 16 macros sample the address at E2. The region is looked up in
        the cleaning-queue CAM.
    * - S3 compare
      - E3
      - Read data arrives about 250 ps after E2 (derated). Each way captures
        its words, compares the tag and checks parity. Per leg, the hit-gated
        vectors are ORed. Hit, valid, owner and parity flags of all eight ways
-       and the two leg vectors are registered at the corner.
+       and the two leg vectors are registered at the corner. The set's PLRU
+       row and poison bit are read from flops.
    * - S4 decide
      - E4
      - Legs combined. Forwarding from the two requests accepted just before.
-       Prediction (loaded into the ``pred_*`` flops at E4). New-bit merge,
+       The requesting socket's counter is read. Prediction (loaded into the ``pred_*`` flops at E4). New-bit merge,
        victim choice, PLRU and counter update, write decision, credit
        return. The victim's words are corrected from the same history and
        registered for S5.
    * - S5 write
      - E5
      - The merged vector, or tag and vector on an allocation, is written at
-       E5. The victim's tag and vector are gathered from the second capture
+       E5, with the set's PLRU row and poison bit. The victim's tag and
+       vector are gathered from the second capture
        rank (one-hot AND-OR per leg) and pushed into the cleaning queue at E5.
 
 The two capture ranks in each way (S3 and S4) keep the raw words until S5
@@ -160,8 +163,14 @@ With that correction:
 
 Requests accepted three or more slots earlier need nothing: a write at E(k-3)
 is impossible by the slot rule, and a write at E(k-4) or earlier has landed
-by E(k+1). PLRU rows and socket counters read at S2 are bypassed from the same
-two requests.
+by E(k+1). The PLRU row and poison bit that S4 decides wait one cycle in a
+pending register and are written at E(k+5), with the SRAM write. S3 reads them
+with that pending update bypassed, so S4 lacks only the update of the request
+one slot ahead, which it takes from the pending register. The socket counter
+is read at S4 with the same bypass.
+
+A write that hits a line whose bit is already set writes no SRAM; it still
+takes its two acceptance slots.
 
 Credits
 ~~~~~~~
@@ -226,7 +235,8 @@ folds it onto the low region bits::
 The stored tag and the index give back the full region (G[7:0] = index ^ f),
 which the victim path needs for its writebacks. The seed can be written only
 until the first write after a core reset, since a new seed would strand the
-regions already tracked.
+regions already tracked. ``SEED_LOCKED`` is set by the write's acceptance,
+not by its SRAM write.
 
 PLRU and victim choice
 ----------------------
@@ -272,6 +282,11 @@ region in the queue is predicted not clean; a write to it allocates the region
 again in the tracker, and the queue entry carries on. A region can therefore
 stand in the queue more than once.
 
+A pushed region takes the lowest free entry. The writeback engine takes an
+idle entry one edge after it enters and loads its first line one edge after
+that. An entry with an empty vector frees without a writeback; requests at
+the ports cannot make one.
+
 A probe records the mask of every matching entry, including an entry pushed
 at S5 in its search cycle and excluding one whose last line transfers in that
 cycle. Each free clears its bit in every mask, and the probe is released when
@@ -289,7 +304,13 @@ access. ``apb_pready`` stays low while an access crosses. After a core reset a
 request found already high gets an error acknowledge and no effect; after an
 APB reset the APB side waits for the acknowledge to be low before its next
 request, so a reset of one domain alone neither replays nor invents an access
-(DR-5). The register map (``CTRL``, ``STATUS``, ``HASH_SEED``, ``WATERMARK``
+(DR-5). An access that the core performs just before a core reset keeps its
+acknowledge high until the request falls, so it completes without error and
+its effect is then wiped by the reset. An APB access takes 5 ``pclk``
+cycles; the interface promises software no latency.
+
+Counter events are registered before they count, so a read of a counter
+lags its events by one edge. The register map (``CTRL``, ``STATUS``, ``HASH_SEED``, ``WATERMARK``
 and nine 32-bit counters) is in ``doc/interface.rst``.
 
 Clock gating and scan
@@ -338,13 +359,17 @@ layer report.
 Floorplan
 ---------
 
-The outline is an L around the home agent: a bounding box W x H whose
-northeast third is the notch. The die is drawn as the L polygon itself. The
-box is sized from the macro rows first and from the cell area second, because
-the macros cannot turn: their M4 pins and M4 supply stripes need R0 or MY.
+The outline is an L around the home agent: a bounding box whose northeast
+third is the notch. The die is the L polygon itself (``flow/floorplan.tcl``
+gives ``initialize_floorplan`` a polygon die and core). The box is sized from
+the macro rows first and from the cell area second, because the macros cannot
+turn: their M4 pins and M4 supply stripes need R0 or MY.
 
 A way is a tag macro, a 6 um pin channel and a vector macro side by side:
 8.93 + 6 + 16.72 = 31.65 um wide and 42 um tall.
+
+The box as built is sized from the cell area measured at the first placement
+(place-1, 32,061 synthesized cells):
 
 .. list-table::
    :header-rows: 1
@@ -352,38 +377,74 @@ A way is a tag macro, a 6 um pin channel and a vector macro side by side:
 
    * - Quantity
      - Value
-   * - Bounding box
-     - 220 x 190 um = 41,800 um2
-   * - Notch (northeast)
-     - 134 x 104 um = 13,936 um2 (41,800 / 3 = 13,933)
+   * - Notch height
+     - two rows of ways and a 20 um gap: 2 x 42 + 20 = 104 um
+   * - Cells at place-1
+     - 5,513 um2 (with scan flops, placement buffers and taps)
+   * - L at 53%
+     - (5,513 + 8,618) / 0.53 = 26,663 um2; box 1.5 x L = 39,994 um2,
+       notch 13,331 um2
+   * - Notch width
+     - 13,331 / 104 = 128.2 um, which holds the south row of ways
+       (4 x 31.65 + 1.08 = 127.7 um)
    * - Legs
-     - 220 - 134 = 86 um (west), 190 - 104 = 86 um (south)
+     - (leg + 128.2) x (leg + 104) = 39,994 gives 84.2 um
+   * - Bounding box
+     - 212.4 x 188.2 um, widths rounded down to whole sites and heights to
+       whole rows
    * - L area
-     - 41,800 - 13,936 = 27,864 um2
+     - 26,608 um2 (``scripts/utilization.tcl``)
    * - Macros
      - 8 x (8.93 + 16.72) x 42 = 8,618 um2
-   * - Cells at 53%
-     - 0.53 x 27,864 - 8,618 = 6,150 um2
-   * - Corner square (elbow)
-     - 86 x 86 um
 
-West arm, north of the corner square (86 x 104 um). Ways 0 to 3 stand two by
-two against the west edge: 2 x 31.65 = 63.3 um wide, which leaves a logic band
-of 86 - 63.3 = 22.7 um along the notch. The two rows take 2 x 42 = 84 um of
-the 104 um, which leaves a 20 um gap between them where the upper row's pin
-channels open.
+The rows stop 1.08 um inside every edge, so that the outermost rails and
+their vias lie inside the die, clear of the pins.
 
-South arm, east of the corner square (134 x 86 um). Ways 4 to 7 stand in one
-row along the south edge: 4 x 31.65 = 126.6 um of the 134 um. Above them,
-86 - 42 = 44 um is a logic band.
+West arm. Ways 0 and 1 sit on the corner square and ways 2 and 3 against the
+north edge, two by two against the west edge, with 20 um between the two rows
+where the channels open. The ways take 2 x 31.65 = 63.3 um of the arm's
+width, which leaves a logic band of about 18.7 um along the notch.
 
-The first draft's box of 204 x 204 um failed this (DR-8): its south arm was
-118 x 86 um, too short for four ways in a row (126.6 um), and two rows of 42
-um left about 2 um of band. Its area was also computed wrongly: at the cell
+South arm. Ways 4 to 7 stand in one row along the south edge from its east
+end, with 0.5 um to spare, which joins the corner square. The logic band lies
+above the row.
+
+Tag macros are placed MY (pins east) and vector macros R0 (pins west), so the
+two pin edges of a way face its 6 um channel. The channel has no rows, and
+soft blockages keep the placer out of the 8 um beyond each end of a channel,
+where its wires fan out. ``flow/floorplan.tcl`` stops with an error if the
+ways do not fit the outline.
+
+The first cut, 220 x 190 um with 86 um legs, gave 50.8% at place-1. The
+first draft's box of 204 x 204 um failed the macro rows (DR-8): its south arm
+was 118 x 86 um, too short for four ways in a row (126.6 um), and two rows of
+42 um left about 2 um of band. Its area was also computed wrongly: at the cell
 area then assumed, (5,300 + 8,618) / 0.53 = 26,260 um2, not 27,800 um2.
 
+At place-4 (``runs/utilization.txt``) the L is fuller than planned, since the
+queue grew to 20 entries after the box was sized:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - place-4
+   * - Cells and taps
+     - 6,052 um2
+   * - Macros
+     - 8,618 um2
+   * - Utilization over the L
+     - (6,052 + 8,618) / 26,608 = 55.1%, against the 53% target
+
+The box is to be resized at RTL freeze from the measured cell area, keeping
+the macro rows' fit; the shape and the pin edges stay.
+
 Each macro's pin edge faces a channel that opens into a logic band without
-crossing another macro on M1 to M4. The units are placed along the data flow:
+crossing another macro on M1 to M4. No unit is fenced; the placer puts them
+along the data flow, and the picture of place-4 (``runs/layout_placed.png``)
+shows the compare, merge and victim logic in the corner square. The plan for
+the units:
 
 * ``drt_ingress`` between the west pins and the elbow;
 * each ``drt_way`` beside its two macros, in the band its channel opens into;
@@ -413,11 +474,14 @@ crossing another macro on M1 to M4. The units are placed along the data flow:
 
 Buses cross macros on M5 to M7 only where needed. M6 and M7 also carry the
 clock trunk from the west edge to the elbow and both arms, so trunk and buses
-are planned together at the elbow. Power: M1 and M2 rails, an M8/M9 mesh fed
-from the block's M9 pins, straps over the macros down to their M4 pins, and a
-static drop of at most 2% per rail with 4 mW per vector macro and 2.5 mW per
-tag macro. The box is resized at RTL freeze from the measured cell area,
-keeping the macro rows' fit.
+are planned together at the elbow.
+
+The power grid (``flow/pdn.tcl``) has M1 and M2 rails, M5, M6 and M7 straps,
+and an M8/M9 mesh fed from the block's M9 pins, with M5 straps over the macros
+down to their M4 pins. The vias use a cut pitch of 0.078 um between M6 and M7
+and 0.114 um between M8 and M9. The static drop is planned at most 2% per
+rail, with 4 mW per vector macro and 2.5 mW per tag macro; it has not been
+measured.
 
 Budgets
 -------
@@ -440,8 +504,8 @@ the capturing flop's setup, (800 + 80) x 1.1025 = 970 ps, and
 1111 - 30 - 970 = 111 ps remain for the skew between gated branches of the
 tree, about 100 ps. The same sum at the first draft's 850 ps leaves about
 55 ps, against 84 ps of skew measured on this kit with 72 gated branches
-(DR-9). The 80 ps allowance is a planning figure until the first placed
-timing run.
+(DR-9). The 80 ps allowance and the skew remain planning figures until the
+clock tree has run.
 
 Ports count from the mean clock arrival at their registers: 500 ps in and out
 on the west, 445 ps on the notch edges, 610 ps on the south, 4 ns on APB.
@@ -452,13 +516,68 @@ elbow); S5 (S4 register to the far macros' write data, four macros per leg,
 the CAM (34-bit compare x ``CQ_DEPTH`` x 2 ports); the 256:1 PLRU read. A
 path that misses is fixed in the RTL or the floorplan, never by a stage.
 
+Placed timing of place-4 (commit 55e9331, ``runs/placed_timing.txt``): setup
+at SS at 1111 ps, ideal clocks, placement parasitics, every grade derate and
+30 ps uncertainty. No endpoint fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Path group
+     - Worst slack, ps
+     - Note
+   * - ``S3_read``
+     - +198.1
+     - macro output to the corner registers
+   * - ``macro_write``
+     - +575.0
+     -
+   * - ``clk``
+     - +90.4
+     -
+   * - ``pclk``
+     - +9591.5
+     -
+   * - ``inputs``
+     - +5.8
+     - worst of the block: ``wb_ready`` to ``u_cleanq/current_region[0]``
+   * - ``outputs``
+     - +104.3
+     -
+
+The margin on ``wb_ready`` is thin: placed variants of the same RTL gave
+between -18 and +9 ps, because ABC merges the port into the shared enable tree
+of about 120 flops in the queue. The next fix is a module boundary around the
+flops that ``wb_ready`` selects, so that ABC cannot restructure across it
+(P-5 in ``doc/review.rst``). SLVT is 31.0% of cells at synthesis and 22.3%
+after placement in place-4 (``runs/slvt_share.txt``), under the 35% limit.
+
 Size
 ----
 
-The first synthesis is counted per unit. ``CQ_DEPTH`` is then set within 12
-to 20 to come nearest 48,000 cells. If the design is still off, the planned
-size in this table is corrected with the measured counts; nothing is padded
-or cut.
+The first synthesis was counted per unit, and ``CQ_DEPTH`` was then set
+within 12 to 20 to come nearest 48,000 cells. The first full RTL gave 32,061
+cells at ``CQ_DEPTH`` 16 (place-1). Each queue entry costs about 600 cells, so
+48,000 would need more than 40 entries. ``CQ_DEPTH`` is now 20, the top of its
+range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Synthesis
+     - ``CQ_DEPTH``
+     - Standard cells
+   * - cq16 (RTL of commit 55e9331, ``runs/unit_cells_cq16.txt``)
+     - 16
+     - 32,189
+   * - place-4 (commit 55e9331)
+     - 20
+     - 34,599
+
+Synthesis at ``CQ_DEPTH`` 20 (commit 55e9331, run place-4,
+``runs/unit_cells.txt``), standard cells per unit with macros apart:
 
 .. list-table::
    :header-rows: 1
@@ -470,44 +589,54 @@ or cut.
      - Note
    * - ``drt_ingress``
      - 900
-     - not yet measured
+     - 1,164
      -
    * - ``drt_way`` (x8)
      - 8 x 650 = 5,200
-     - not yet measured
+     - 8 x 795 = 6,360
      -
    * - ``drt_merge``
      - 2,500
-     - not yet measured
+     - 2,891
      -
    * - ``drt_plru``
      - 4,500
-     - not yet measured
-     -
+     - 6,789
+     - 256 clock gates
    * - ``drt_victim``
      - 600
-     - not yet measured
+     - 492
      -
    * - ``drt_cleanq``
-     - 1,500 + 600 x 16 = 11,100
-     - not yet measured
-     - scales with ``CQ_DEPTH``
+     - 1,500 + 600 x ``CQ_DEPTH``
+       (11,100 at 16)
+     - 12,708
+     - at ``CQ_DEPTH`` 20
    * - ``drt_probe``
      - 700
-     - not yet measured
+     - 991
      -
    * - ``drt_apb``, ``drt_regs``
      - 2,800
-     - not yet measured
+     - 374 + 2,606 = 2,980
      -
    * - ``drt_ctrl``
      - 600
-     - not yet measured
+     - 201
+     -
+   * - ``drt_reset_sync`` (x2), top
+     -
+     - 2 x 7 + 9 = 23
      -
    * - Total
      - 28,900
-     - not yet measured
-     - ASAP7 mapping for delay typically adds 30 to 60%
+     - 34,599
+     - 4,999 um2, 7,658 flops, 16 macros
+
+The measured total counts 315 clock gates and synchronizer flops. The design
+is 34,599 standard cells and 16 macros, about 28% under the planned 48,000
+with ``CQ_DEPTH`` at the top of its range. The planned size is corrected to
+this measured count; nothing is padded or cut.
 
 Protocol model checking
 -----------------------
@@ -559,11 +688,13 @@ What we decided while writing them:
   scalarsets. Parity, poison, the seed, the watermark, ``CTRL`` and the APB
   crossing are not modelled.
 * The pipeline model corrects PLRU and counters at S4 from both history
-  entries. A bypass at S2 of the update in that same cycle is equivalent.
+  entries. The RTL's read in S3 with the pending update bypassed, and the
+  counter read at S4 with the same bypass, are equivalent.
 * The CAM lookup at S2 never needs the entry pushed in the same cycle: that
   push belongs to a write accepted three slots before the lookup's request,
   and the write-slot rule leaves that request's slot empty. The probe search
-  does need it.
+  does need it. The lookup keeps the term all the same (P-1 in
+  ``doc/review.rst``).
 
 On the plan, all four configurations finish without error; the largest, the
 message model with three entries, explores 11.1 million states in 211 s. Each

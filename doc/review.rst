@@ -6,10 +6,13 @@ working from the requirements and the plan alone. They worked cases through
 it and reported nine faults, each with its failing case. The fixes are in
 ``doc/plan.rst`` and ``doc/interface.rst``. No requirement was eased.
 
-Each finding below names the test or run that must show it closed. Bench runs
-are named by their plusargs and flow runs by their stage; the names are the
-planned ones. The Murphi runs are ``make model`` targets, described in
-``doc/plan.rst``. Status says only what has run.
+Each finding below names the bench run or flow run that shows it closed.
+Bench runs are named by their plusargs; all ten passed in
+``signoff run signoff/gauge_drt.toml --only lock,design,bench,coverage,mutants``
+at commit 55e9331, as at 9f117fb before it. The flow run is place-4 (commit
+55e9331, ``runs/place-4.rst``). The Murphi runs are ``make model`` targets,
+described in ``doc/plan.rst`` and run outside CI. Status says only what has
+run; no whole sign-off run has been made.
 
 Findings of the design review
 -----------------------------
@@ -34,11 +37,11 @@ Findings of the design review
        E(k+3); credit, watermark and init holds act one cycle ahead through
        ``req_ready``.
      - ``+test=hazards`` (every read/write mix at distances 1 to 4, same set,
-       same region, other set; latency exactly 5) and ``+test=throughput``
-       (``pred_latency_max_cycles``, ``read_interval_cycles``,
-       ``newbit_write_interval_cycles``). Murphi: ``pipeline_requests``,
-       ``pipeline_no_write_slot``.
-     - Murphi runs done; bench not run
+       same region, other set, with allocation and eviction variants; latency
+       exactly 5) and ``+test=throughput`` (``pred_latency_max_cycles`` 5,
+       ``read_interval_cycles`` 1, ``newbit_write_interval_cycles`` 2).
+       Murphi: ``pipeline_requests``, ``pipeline_no_write_slot``.
+     - Bench runs passed; Murphi runs done
    * - DR-2
      - A region twice in the cleaning queue releases its held probe early
      - With ``wb_ready`` low, V is evicted into entry A, allocated again,
@@ -47,10 +50,10 @@ Findings of the design review
      - The probe records the mask of all matching entries, including the one
        pushed in its search cycle and excluding one freeing then; release when
        the mask is empty.
-     - ``+test=probe_twice`` (this sequence; release only after B's last
-       writeback transfers). Murphi: ``messages``,
-       ``messages_probe_one_entry``.
-     - Murphi runs done; bench not run
+     - ``+test=queue`` (a region twice in the queue with a probe; the release
+       comes two edges after the transfer of the last entry's last line).
+       Murphi: ``messages``, ``messages_probe_one_entry``.
+     - Bench run passed; Murphi runs done
    * - DR-3
      - The last writeback waiting at the ``wb`` port drops out of the CAM
      - Entry E's last line sits in the ``wb_*`` flops with ``wb_ready`` low;
@@ -58,10 +61,11 @@ Findings of the design review
        writeback and a probe to the region is released at once.
      - A writeback has issued when it transfers; an entry frees, and returns
        its credit, at the transfer of its last line.
-     - ``+test=wb_last_line`` (hold ``wb_ready`` low on the last line, then a
-       read of the line and a probe to the region). Murphi: ``messages``,
-       ``messages_free_at_offer``, ``pipeline_free_at_load``.
-     - Murphi runs done; bench not run
+     - ``+test=queue`` (last line held at the port with ``wb_ready`` low; a
+       read of the line accepted at F-2 is not clean and one accepted at F-1
+       is clean, where F is the edge of its transfer; probes released at F+2 and F+3). Murphi:
+       ``messages``, ``messages_free_at_offer``, ``pipeline_free_at_load``.
+     - Bench run passed; Murphi runs done
    * - DR-4
      - Victim words corrected from a history that no longer holds the write
        they missed
@@ -71,10 +75,10 @@ Findings of the design review
      - At S4, match the history of the two requests before against the
        victim one-hot, register the corrected words for S5, never use the
        request's own write.
-     - ``+test=victim_history`` (this sequence, and with W an allocation into
-       the victim way; writebacks carry every dirty line). Murphi:
-       ``pipeline_requests``, ``pipeline_victim_at_s5``.
-     - Murphi runs done; bench not run
+     - ``+test=hazards`` (both sequences, W at k-1 and at k-2, and W an
+       allocation into the victim way; writebacks carry every dirty line).
+       Murphi: ``pipeline_requests``, ``pipeline_victim_at_s5``.
+     - Bench run passed; Murphi runs done
    * - DR-5
      - A reset of one domain alone replays or invents an APB access
      - A ``CTRL`` write enabling prediction is done by the core; ``rst_n``
@@ -84,10 +88,11 @@ Findings of the design review
      - Four-phase level handshake. After a core reset a request found high
        gets an error acknowledge and no effect; after an APB reset the APB
        side waits for the acknowledge to be low.
-     - ``+test=reset_core_apb`` and ``+test=reset_apb`` (each reset alone
-       during an APB write in flight, and an access in the first cycle after
-       each reset; register contents and PSLVERR).
-     - Not run
+     - ``+test=dr5`` (long and short core resets and an APB reset, each
+       during a ``CTRL`` or ``WATERMARK`` write, with an access in the first
+       cycle after each reset; register contents and PSLVERR) and
+       ``+test=resets``.
+     - Bench runs passed
    * - DR-6
      - Ready flops accept a transfer at the edge where the logic enters reset
      - ``prb_valid`` and ``prb_ready`` high when the synchronized reset
@@ -97,29 +102,36 @@ Findings of the design review
      - Three-flop reset synchronizer: stage two clears the ready flops, stage
        three resets the rest; ready rises after reset only from the logic's
        own state.
-     - ``+test=reset_core`` (each reset with ``req_valid`` and ``prb_valid``
-       high; no transfer into logic in reset, every accepted probe released
-       or discarded as specified).
-     - Not run
+     - ``+test=dr6`` (each reset with ``req_valid`` and ``prb_valid`` high; no
+       transfer into logic in reset, every accepted probe released or
+       discarded as specified).
+     - Bench run passed
    * - DR-7
      - Flops behind a closed clock gate miss their synchronous reset
      - A queue entry, a counter bank or a PLRU row whose gate enable is low
        during reset keeps its old state.
      - Every clock gate's enable includes its domain's logic reset.
-     - ``+test=reset_core`` in mid-traffic with a full queue and counting
-       counters; afterwards the queue is empty, counters are zero and the
-       PLRU is in its reset state, seen through ports and registers.
-     - Not run
+     - ``+test=dr7`` (core reset with a full queue, counting counters and
+       held probes, checked through ports and registers; a poison sweep over
+       all 256 sets across a core reset; set isolation).
+     - Bench run passed. Weakness: the PLRU tree's reset value cannot be seen
+       at the ports, since the lowest-invalid-way rule makes the first eight
+       allocations after the sweep rewrite all seven tree bits. The PLRU
+       reset is checked only indirectly, through the poison bits and the
+       gate-enable mutants that the poison sweep catches.
    * - DR-8
      - Ways 4 to 7 do not fit the south leg; the outline arithmetic was wrong
      - A 204 x 204 um box gives a 118 x 86 um south arm; four ways in a row
        need 126.6 um and two rows leave about 2 um of band.
        (5,300 + 8,618) / 0.53 is 26,260 um2, not 27,800.
-     - Box sized from the macro rows: 220 x 190 um, legs 86 um, notch 134 x
-       104 um; west arm two by two, south arm one row; resized at RTL freeze.
-     - Flow: first placement on this floorplan, its picture, a legal macro
-       placement, and the project's utilization measure over the L.
-     - Not run
+     - Box sized from the macro rows and the measured cell area: 212.4 x
+       188.2 um, legs 84.2 um, L area 26,608 um2; west arm two by two, south
+       arm one row; resized at RTL freeze.
+     - Flow run place-4: legal macro placement, its picture
+       ``runs/layout_placed.png``, and utilization over the L from
+       ``scripts/utilization.tcl`` (``runs/utilization.txt``).
+     - Done in place-4: macros legal, utilization 55.1% against the 53%
+       target; the L is to be resized at RTL freeze
    * - DR-9
      - One 850 ps stage budget is too kind for S3 and leaves no skew margin
      - S3 starts 252 ps after the edge and crosses 150 to 170 um, so logic
@@ -127,9 +139,10 @@ Findings of the design review
        against 84 ps measured with 72 gated branches.
      - S3 at about 700 ps before derates, wire included; other stages about
        800 ps, keeping about 100 ps for skew.
-     - Flow: placed timing at SS with every derate in, with S3 reported as
-       its own path group.
-     - Not run
+     - Flow run place-4: placed timing at SS with every derate in, S3
+       reported as its own path group (``runs/placed_timing.txt``).
+     - Done in place-4 with ideal clocks: S3 +198.1 ps worst slack, worst of
+       all groups +5.8 ps. Skew waits for the clock tree, which has not run
 
 Murphi results
 --------------
@@ -201,7 +214,8 @@ draft put back into a model; the run must stop on the property named.
 Project findings
 ----------------
 
-Faults found by the project itself after the review, with their cases.
+Faults and weaknesses found by the project itself after the review, with their
+cases.
 
 .. list-table::
    :header-rows: 1
@@ -213,28 +227,92 @@ Faults found by the project itself after the review, with their cases.
      - Fix or reason for none
    * - P-1
      - The S2 CAM lookup's term for the entry pushed in the same cycle can
-       never fire
+       never fire for a lookup (found while writing the Murphi models)
      - A request in S2 during E(k+1) to E(k+2) meets a push at E(k+2) only if
        a write was accepted at E(k-3), and that write leaves slot k empty.
-     - Drop the term from the lookup compare; keep it in the probe search,
-       which needs it (``pipeline_probe_misses_push``).
+     - None: the probe search needs the term (``pipeline_probe_misses_push``),
+       and the lookup keeps it in the RTL as ``doc/plan.rst`` states. Listed
+       here as logic that cannot act for a lookup.
    * - P-2
      - A region can stand in the queue twice only with three or more entries
      - Allocating V again evicts some other region first, so A (V), B (other)
        and C (V) are needed while A still holds lines.
-     - None needed at ``CQ_DEPTH`` 12 to 20. The bench's ``+test=probe_twice``
-       needs three free entries; the message model runs with three.
+     - None needed at ``CQ_DEPTH`` 12 to 20. ``+test=queue`` makes the case
+       at ``CQ_DEPTH`` 20; the message model runs with three entries.
    * - P-3
-     - The reset edges in ``doc/interface.rst`` are one edge early
+     - The reset edges in ``doc/interface.rst`` were one edge early
      - ``rst_n`` falls before edge 1: stage one is set at edge 1, stage two
        at edge 2, so the ready flops clear at edge 3 and the other flops at
-       edge 4, where the interface says the second and third edges.
-     - Interface to be corrected (``req_ready`` low from the third edge,
-       every other flop reset from the fourth), with one more edge allowed
-       for the synchronizer's first stage.
+       edge 4, where the interface said the second and third edges.
+     - Fixed: the interface now has the ready flops low from edge 3 and every
+       other flop reset at edge 4.
    * - P-4
-     - The watermark hold is not defined when ``HIGH`` is not above ``LOW``
+     - The watermark hold was not defined when ``HIGH`` is not above ``LOW``
      - ``WATERMARK.HIGH`` = 2, ``LOW`` = 4, ``OCCUPANCY`` = 3: the hold
        should both set (3 >= 2) and clear (3 <= 4).
-     - Interface to state which wins, or that a write with ``HIGH`` <=
-       ``LOW`` fails with PSLVERR.
+     - Fixed: the interface now says that the hold sets.
+   * - P-5
+     - The setup margin on ``wb_ready`` is thin
+     - place-4 meets with +5.8 ps on ``wb_ready`` to
+       ``u_cleanq/current_region[0]``. Placed variants of the same RTL gave
+       between -18 and +9 ps, because ABC merges ``wb_ready`` into the shared
+       enable tree of about 120 flops. Earlier: place-1 -168.0 ps, place-2
+       -74.0 ps, place-3 -165.7 ps.
+     - Next: a module boundary around the flops that ``wb_ready`` selects,
+       so that ABC cannot restructure across it.
+   * - P-6
+     - The model check covers one bench trace only
+     - ``scripts/model_check.sh`` checks the trace of ``+test=workload``. The
+       traces of ``+test=registers``, ``dr5``, ``dr6``, ``dr7`` and ``resets``
+       disagree with the trace checker in reset and APB timing.
+     - Not investigated; listed as a weakness. Those runs are checked by the
+       bench's own checks.
+   * - P-7
+     - The block is well under its planned size
+     - At ``CQ_DEPTH`` 20, the top of the accepted range, synthesis gives
+       34,599 standard cells and 16 macros (place-4, ``runs/unit_cells.txt``),
+       about 28% under the planned 48,000.
+     - The planned size is corrected to the measured count in
+       ``doc/plan.rst``; nothing is padded or cut.
+
+Mutant survivors
+----------------
+
+``signoff run --only mutants`` passes (28 of 30 over all modules, 19 of 20 in
+control logic, default draw). Across the default draw and seeds 1 to 3 these
+mutants survive. Each was looked at for a port-level test; none was found, for
+the reason given. The design was not changed for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Why no port-level test catches it
+   * - ``drt_regs_counter.v``: bit 23 of a counter's increment stuck at 0
+     - It needs 2^23 events; the counters cannot be preloaded.
+   * - ``drt_clkgate.v``: a PLRU set's gate clock inverted
+     - The set's flops capture the same data half a cycle early. Data and
+       enable both come from flops and same-set reads use the bypass, so a
+       zero-delay simulation shows no difference.
+   * - ``drt_cleanq.v``: ``~|port_last`` stuck at 0 in the drop of an entry
+       with no dirty line
+     - Requests at the ports cannot make such an entry.
+   * - ``drt_cleanq.v``: ``any_before`` and ``current_any`` (when the next
+       entry is chosen while a last line waits unsent)
+     - The bench accepts the choice at any edge from the one before the last
+       line's load to the next first load. A tighter rule in the
+       specification would let the bench catch them.
+   * - Counter bank 5: a clear that does not clear the pending event (seed 1)
+     - It looks the same as the clear acting one cycle earlier, which the
+       crossing delay of the APB access allows.
+   * - Counter bank 1: the pending event loses its reset (seed 3)
+     - The event sources are in reset for at least two cycles of the logic
+       reset and overwrite the flag with 0.
+   * - ``s3_op`` reset value (seed 3)
+     - ``s3_valid`` is reset, so the value is not used; not proved.
+   * - PLRU pending-valid stuck at 1 (``drt_merge.v``, ``drt_plru.v``;
+       seeds 1 and 3)
+     - No port-level difference was found; probably equivalent, not proved.
+   * - ``drt_merge.v`` line 183 (seed 3)
+     - Not analysed.
