@@ -44,7 +44,7 @@ in their rows.
 | SLVT share | at most 35% | 31.0% synthesized, 22.3% placed | place-4 |
 | Grade only tightens the kit | script check | pass; fails on `tests/cases/grade_loose.tcl` | `make check-grade check-grade-bad` |
 | Constraints, both modes | `signoff --early` clean | SIGNOFF PARTIAL (lock, placement taps, constrained, exceptions, sdc pass) | `make ci-early` |
-| Scan | 8 chains, full scan | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk | place-4; shift simulated on the previous placement |
+| Scan | 8 chains, full scan | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk; every chain shifts its pattern | place-4, `make -f mk/scan.mk scan-shift` |
 
 Figures are from commit 55e9331 (bench, coverage and mutants from
 `signoff run --only lock,design,bench,coverage,mutants` on that RTL; the flow
