@@ -278,8 +278,8 @@ cases.
 Mutant survivors
 ----------------
 
-``signoff run --only mutants`` passes (28 of 30 over all modules, 19 of 20 in
-control logic, default draw). Across the default draw and seeds 1 to 3 these
+``signoff run --only mutants`` passes (27 of 30 over all modules, 19 of 20 in
+control logic, default draw, commit 55e9331). Across the default draw and seeds 1 to 3 these
 mutants survive. Each was looked at for a port-level test; none was found, for
 the reason given. The design was not changed for any of them.
 

@@ -36,7 +36,7 @@ in their rows.
 | Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | bench, all runs |
 | Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | bench `+test=overflow` |
 | Coverage | 90% lines and branches | 100% lines (620), 100% branches (224) | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 19 of 20 (95%) | `signoff --only mutants` |
 | Size | about 48,000 cells | 34,599 standard cells + 16 macros at CQ_DEPTH 20, 28% under plan (32,189 at 16) | synthesis of place-4 |
 | Utilization over the L | 53% | 55.1% (box to be resized at RTL freeze) | place-4 |
 | Setup at SS, 1111 ps, all derates | met (trial: -55 ps or better at placement) | +5.8 ps worst, no failing endpoint | place-4, ideal clocks |
