@@ -1,10 +1,9 @@
 Gauge-DRT review
 ================
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working from the requirements and the plan alone. They worked cases through
-it and reported nine faults, each with its failing case. The fixes are in
-``doc/plan.rst`` and ``doc/interface.rst``. No requirement was eased.
+The design review of the plan, held before design work on the requirements
+and the plan alone, found nine faults, each with its failing case. The fixes
+are in ``doc/plan.rst`` and ``doc/interface.rst``. No requirement was eased.
 
 Each finding below names the bench run or flow run that shows it closed.
 Bench runs are named by their plusargs; all ten passed in
