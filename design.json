@@ -67,7 +67,9 @@
       "+test=dr5",
       "+test=dr6",
       "+test=dr7",
-      "+test=resets"
+      "+test=resets",
+      "+test=core_reset_loss",
+      "+test=apb_reset_sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -129,9 +129,23 @@ Core reset alone (``rst_n``):
 * an APB access during the reset fails with PSLVERR, and one left pending by
   the reset fails the same way; none is performed twice.
 
-Because the queue is emptied without writebacks, the tracker knows only about
-writes it has seen since the reset. Software should set ``CTRL.PREDICT_EN``
-only once the DRAM cache holds no dirty line from before the reset.
+A core reset alone loses the tracked regions, the queued writebacks and the
+held probes, while the DRAM cache keeps its dirty lines. Two rules therefore
+bind the rest of the system:
+
+* software must clean or invalidate every line of the DRAM cache that can be
+  dirty from before the reset before it sets ``CTRL.PREDICT_EN``. Seeing
+  ``STATUS.INIT_BUSY`` fall is not enough: with prediction enabled and no
+  cleaning, a line that was dirty before the reset is predicted clean and the
+  read returns stale data from memory (bench run ``+test=core_reset_loss``);
+* the home agent must reissue every probe that was accepted and not released
+  when the core reset came. No release will come for it, and the reissued
+  probe waits only for entries made after the reset.
+
+An APB access that meets a core reset fails with PSLVERR exactly when it was
+not performed, so software can repeat every access that failed. A write
+performed just before the reset completes normally and is then undone by the
+reset, like any earlier write.
 
 APB reset alone (``presetn``): only the APB side is reset and ``apb_pready``
 stays low until it has left reset. The core, its registers and the request,
@@ -150,7 +164,9 @@ cycles in this design; the interface promises no latency, and software must
 not assume one.
 Only the request, the acknowledge and the core's reset level cross through
 synchronizers; the address, data, read data and error are held stable while
-they are sampled.
+they are sampled. The synchronizer flops have no reset, so a request that is
+still high when the core leaves reset is seen high, and the core refuses it
+with an error instead of taking it for a new access.
 
 Hand-off views
 --------------

@@ -338,7 +338,11 @@ reserved request reads its set; a read or write that finds a parity error in any
 way of its set poisons the set, counts once in ``PARITY_ERRORS``, and sets
 ``STATUS.PARITY``. Every later read of a poisoned set is predicted not clean.
 Poison bits are cleared only by a core reset and its init sweep. The vector word
-has no parity: a flipped vector bit is not detected.
+has no parity: a flipped vector bit is not detected. A dirty bit upset to 0
+loses its line, which is then predicted clean and never written back; a bit
+upset to 1 adds the writeback of a clean line. When the lost bit was the
+region's only dirty bit, the region's eviction makes a queue entry with no
+dirty line (see `Cleaning queue`_).
 
 ``CTRL.INJECT`` produces a parity error from the ports: while it is 1, the next
 allocation writes its tag word with parity bit 31 inverted, and ``CTRL.INJECT``
@@ -364,9 +368,16 @@ following choice. While ``CTRL.CLEAN_EN`` is 0, no new line is loaded, and a
 line already offered stays offered.
 
 A writeback has issued when it transfers. An entry frees, and returns its
-credit, at the edge where its last line transfers. An entry with no dirty line,
-which requests at the ports cannot make, frees without a writeback. ``STATUS.OCCUPANCY`` counts
+credit, at the edge where its last line transfers. ``STATUS.OCCUPANCY`` counts
 entries not yet freed.
+
+Requests at the ports cannot make an entry with no dirty line, but an upset in
+a vector SRAM can (see `Parity`_). Such an entry enters the queue, counts in
+``EVICTIONS`` and is seen by reads and probes like any other. It is taken in
+its turn, in the order above, and frees without a writeback, returning its
+credit, at the later of two edges: the second edge after it entered the queue,
+and the edge after the entry taken before it freed. A probe held on it is
+then released as on any freed entry.
 
 A read accepted at *k* sees region G in the queue when an entry for G was made by
 a request accepted before it and has not freed at or before E\ :sub:`k+1`.
@@ -532,6 +543,33 @@ Core reset alone (``rst_n``):
   that was crossing when the reset came fails the same way or, if the core had
   already performed it, completes. An access found pending after the reset
   fails with PSLVERR and is not performed. No access is performed twice.
+* So PSLVERR is given exactly when the access was not performed. A write that
+  the core performed before the reset completes without PSLVERR, and the reset
+  then returns the register to its reset value, as it does after any earlier
+  write. This can only happen to an access that began before ``rst_n``
+  fell.
+* The flops of the crossing synchronizers (request, acknowledge and the core's
+  reset level) take no reset; they keep following their inputs through a reset
+  of either domain. After a core reset the core performs no access until it has
+  seen the request low, in a cycle at least two cycles after its logic left
+  reset. A request that it finds high before that is answered with an error
+  acknowledge, and the APB side raises no new request until that acknowledge
+  has fallen.
+
+A core reset alone loses what the tracker knows, while the DRAM cache keeps
+its contents. The init sweep invalidates every tracked region, the writebacks
+still queued are never issued, and held probes are never released. A line that
+was dirty before the reset is therefore predicted clean once prediction is
+enabled again. Two rules follow for the rest of the system:
+
+* Software must clean or invalidate every line of the DRAM cache that can be
+  dirty from before the reset before it sets ``CTRL.PREDICT_EN``. Until then
+  every read is predicted not clean, since ``PREDICT_EN`` resets to 0.
+  ``STATUS.INIT_BUSY`` falling does not make prediction safe.
+* The home agent must reissue every probe that was accepted and not released
+  when the core reset came. A reissued probe is held only on entries made
+  after the reset, so one reissued before any new eviction is released at
+  once.
 
 APB reset alone (``presetn``):
 

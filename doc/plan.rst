@@ -550,7 +550,7 @@ The margin on ``wb_ready`` is thin: placed variants of the same RTL gave
 between -18 and +9 ps, because ABC merges the port into the shared enable tree
 of about 120 flops in the queue. The next fix is a module boundary around the
 flops that ``wb_ready`` selects, so that ABC cannot restructure across it
-(P-5 in ``doc/review.rst``). SLVT is 31.0% of cells at synthesis and 22.3%
+(P-5 in ``doc/design_review.rst``). SLVT is 31.0% of cells at synthesis and 22.3%
 after placement in place-4 (``runs/slvt_share.txt``), under the 35% limit.
 
 Size
@@ -694,11 +694,11 @@ What we decided while writing them:
   push belongs to a write accepted three slots before the lookup's request,
   and the write-slot rule leaves that request's slot empty. The probe search
   does need it. The lookup keeps the term all the same (P-1 in
-  ``doc/review.rst``).
+  ``doc/design_review.rst``).
 
 On the plan, all four configurations finish without error; the largest, the
 message model with three entries, explores 11.1 million states in 211 s. Each
 fault of the earlier drafts is kept as a numbered fault in the models, and
 ``make model`` requires each to stop its model on the property it breaks. The
 models found no fault in the plan; writing them found the last two points
-above. The figures are in ``doc/review.rst``.
+above. The figures are in ``doc/design_review.rst``.

@@ -16,11 +16,12 @@ FIELDS = {
     "WB": ((40, "addr"),),
     "PRB": ((34, "region"), (8, "id")),
     "RLS": ((8, "id"),),
+    "UPSET": ((8, "set"), (3, "way"), (6, "line")),
 }
 
 # Processing order at one clk edge: transfers on wb and rls first, so that a
 # request accepted at k is processed after everything up to edge k+1 is known.
-ORDER = {"WB": 0, "RLS": 1, "REQ": 2, "PRB": 2, "PRED": 3, "APB": 4, "RST": 5}
+ORDER = {"WB": 0, "RLS": 1, "REQ": 2, "PRB": 2, "UPSET": 2, "PRED": 3, "APB": 4, "RST": 5}
 
 MAX_HYPOTHESES = 64
 INFINITY = float("inf")
@@ -153,6 +154,8 @@ def dispatch(model, kind, cycle, values, window):
         model.probe(cycle, values[0], values[1])
     elif kind == "RLS":
         model.release(cycle, values[0])
+    elif kind == "UPSET":
+        model.vector_upset(cycle, *values)
     elif kind == "RST":
         if values[0] == "core":
             model.core_reset(cycle, values[1])

@@ -304,6 +304,7 @@ class DrtModel:
         self.choice_low = -INFINITY
         self.choice_high = -INFINITY
         self.last_writeback = -INFINITY
+        self.last_free = -INFINITY
         self.probes = []
         self.probe_count = 0
         self.predictions = {}
@@ -343,6 +344,7 @@ class DrtModel:
                            % (prediction.tag, prediction.accept))
         if self.reset_fall is not None and self.phase == "resetting" and cycle > self.reset_fall + 4:
             self.apply_core_reset()
+        self.drop_empty(cycle)
 
     # Occupancy and watermark hold, step by step over change points
 
@@ -638,7 +640,7 @@ class DrtModel:
             edges = {entry.enter + 1 for entry in self.entries if entry.enter + 1 <= cycle - 1}
         choices = []
         for edge in sorted(edges):
-            present = [entry for entry in self.entries if entry.enter < edge]
+            present = [entry for entry in self.entries if entry.enter < edge and entry.lines]
             if not present:
                 continue
             same_row = [entry for entry in present
@@ -648,6 +650,39 @@ class DrtModel:
                 choices.append(choice)
         return choices
 
+    def vector_upset(self, cycle, index, way, line):
+        """An upset in a vector SRAM clears one dirty bit, which nothing detects."""
+        self.vectors[index][way] &= ~(1 << line)
+        self.note(cycle, "vector upset: line %d of set %x way %d cleared" % (line, index, way))
+
+    def drop_empty(self, cycle):
+        """Free entries with no dirty line up to edge `cycle`.
+
+        Such an entry frees without a writeback at the later of the second edge after it
+        entered and the edge after the entry before it freed. The model takes empty entries
+        in age order, which holds while no row partner of the entry before is waiting."""
+        while self.entries and self.current is None and not self.entries[0].lines:
+            entry = self.entries[0]
+            edge = max(entry.enter + 2, self.last_free + 1)
+            if edge > cycle:
+                return
+            self.free_entry(edge, entry)
+            self.choice_low = edge
+            self.choice_high = edge
+
+    def free_entry(self, cycle, entry):
+        entry.free = cycle
+        self.entries.remove(entry)
+        self.current = None
+        self.last_free = cycle
+        self.choice_row = entry.region >> 1
+        self.occupancy_changes[cycle] = self.occupancy_changes.get(cycle, 0) - 1
+        for probe in self.probes:
+            if entry.number in probe.mask:
+                probe.mask.discard(entry.number)
+                if not probe.mask:
+                    probe.ready = cycle
+
     def take_line(self, cycle, entry, line):
         # First line loaded at the second edge after the entry entered, at the earliest
         if cycle < entry.enter + 3:
@@ -656,20 +691,11 @@ class DrtModel:
         self.counters["WRITEBACKS"].count(cycle)
         entry.remaining.remove(line)
         if not entry.remaining:
-            entry.free = cycle
-            self.entries.remove(entry)
-            self.current = None
-            self.choice_row = entry.region >> 1
+            self.free_entry(cycle, entry)
             # The last line was loaded no earlier than the transfer before it, nor than
             # the second edge after the entry entered
             self.choice_low = max(self.last_writeback, entry.enter + 2)
             self.choice_high = cycle - 1
-            self.occupancy_changes[cycle] = self.occupancy_changes.get(cycle, 0) - 1
-            for probe in self.probes:
-                if entry.number in probe.mask:
-                    probe.mask.discard(entry.number)
-                    if not probe.mask:
-                        probe.ready = cycle
         self.last_writeback = cycle
         self.prune_credits(cycle)
 

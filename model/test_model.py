@@ -257,6 +257,38 @@ def test_probe_at_last_transfer():
     fails(trace, "earlier than 2 edges")
 
 
+def test_entry_with_no_dirty_line():
+    # Region A with only line 5 dirty in way 0; an upset clears the bit, and A's eviction at k
+    # makes an entry with no line, which frees at k+7 without a writeback
+    def case(trace):
+        region = region_in_set(1, 0x44)
+        trace.write(START, region, 5)
+        trace.add(START + 6, "UPSET 44 0 5")
+        trace.read(START + 8, region, 5, 0x40, 1)
+        for way in range(1, 8):
+            trace.write(START + 10 + 2 * way, region_in_set(1 + way, 0x44), way)
+        cycle = START + 40
+        trace.write(cycle, region_in_set(100, 0x44), 0)
+        trace.read(cycle + 4, region, 5, 0x41, 0)
+        trace.read(cycle + 6, region, 5, 0x42, 1)
+        trace.add(cycle + 4, "PRB %x 09" % region)
+        return region, cycle
+
+    trace = Trace()
+    case(trace)
+    trace.add(START + 49, "RLS 09")
+    passes(trace, allow_pending=False)
+    trace = Trace()
+    case(trace)
+    trace.add(START + 48, "RLS 09")
+    fails(trace, "earlier than 2 edges")
+    trace = Trace()
+    region, cycle = case(trace)
+    trace.add(START + 49, "RLS 09")
+    trace.writeback(cycle + 20, region, 5)
+    fails(trace, "writeback")
+
+
 def test_region_twice_in_queue():
     def build(release):
         trace = Trace()

@@ -1,39 +1,48 @@
 #!/bin/bash
-# Shows the testbench failing on a bad input: the block with its predictions one cycle late.
-# Run from the repository root; works in build/tb2/bad. Exits 0 when the bench fails as it must.
+# Shows the testbench failing on each bad input of tests/cases: the block with its predictions one cycle late,
+# and the RTL edits of the review cases. Run from the repository root; works in build/tb2/bad. Exits 0 when
+# every run fails as it must.
 set -euo pipefail
 
 work=build/tb2/bad
 rm -rf "$work"
 mkdir -p "$work"
+failures=0
+
+# expect_failure NAME TEST PATTERN TOP BUILD_ARGUMENTS...: the run must end in BENCH FAIL and print PATTERN
+expect_failure() {
+    local name=$1 test=$2 pattern=$3 top=$4 log
+    shift 4
+    log="$work/$name/run.log"
+    if ! tb/bench_build.sh "$work/$name" "$top" "$@"; then
+        echo "$name: the bench with this bad input was not built"
+        failures=$((failures + 1))
+        return
+    fi
+    timeout 120 "$work/$name/obj/bench" "+test=$test" +period_ns=1.111 > "$log" 2>&1 || true
+    if grep -q "BENCH FAIL" "$log" && ! grep -q "^BENCH PASS" "$log" && grep -q "$pattern" "$log"; then
+        echo "$name: +test=$test fails as it must: $(grep -m 1 "$pattern" "$log")"
+    else
+        echo "$name: +test=$test did not fail with '$pattern' (see $log)"
+        failures=$((failures + 1))
+    fi
+}
 
 # The real top, renamed, under the bad wrapper of tests/cases
-sed 's/^module gauge_drt\b/module gauge_drt_under_test/' rtl/gauge_drt.v > "$work/gauge_drt_under_test.v"
-rtl=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f != "rtl/gauge_drt.v"))')
+echo 's/^module gauge_drt\b/module gauge_drt_under_test/' > "$work/rename_top.sed"
+expect_failure late_prediction throughput "^ERROR" gauge_drt_tb \
+    "$work/rename_top.sed:rtl/gauge_drt.v" -- tests/cases/late_prediction.v
 
-# Memory and clock-gate models from the kit, with the write corrected to replace the word
-for macro in fakeram7_256x34 fakeram_256x64; do
-    sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' "$FLOW_HOME/platforms/asap7/verilog/$macro.v" > "$work/$macro.v"
-done
-cat > "$work/ICGx1_ASAP7_75t_L.v" <<'MODEL'
-module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg enable_latch;
-  always_latch if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
+# Review cases, each on an RTL copy edited to bring the fault back
+expect_failure init_sweep_keeps_tags core_reset_loss "predicted not clean, expected clean" gauge_drt_tb \
+    tests/cases/init_sweep_keeps_tags.sed:rtl/drt_ctrl.v
+expect_failure request_taken_after_reset apb_reset_sweep "PSLVERR, yet the write took effect" gauge_drt_tb \
+    tests/cases/request_taken_after_reset.sed:rtl/drt_regs.v
+expect_failure empty_entry_kept vector_upset "expected release of probe" gauge_drt_upset_tb \
+    tests/cases/empty_entry_kept.sed:rtl/drt_cleanq.v -- tb/gauge_drt_upset_tb.sv
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -O1 -j 2 --Mdir "$work/obj" --top-module gauge_drt_tb -o bench -Itb -Irtl \
-    "$work"/*.v $rtl tests/cases/late_prediction.v tb/gauge_drt_tb.sv > "$work/build.log" 2>&1
-
-"$work/obj/bench" +test=throughput +period_ns=1.111 > "$work/run.log" 2>&1 || true
-if grep -q "BENCH FAIL" "$work/run.log" && ! grep -q "BENCH PASS" "$work/run.log"; then
-    grep -m 1 "ERROR" "$work/run.log"
-    echo "the testbench fails on tests/cases/late_prediction.v, as it must"
-else
-    echo "the testbench did not fail on tests/cases/late_prediction.v"
+if [ $failures -ne 0 ]; then
+    echo "$failures bad inputs were not caught"
     exit 1
 fi
+echo "the testbench fails on every bad input, as it must"

@@ -117,6 +117,11 @@
   int          live_entries [$];
   int          occupancy = 0;
   bit          hold = 1'b0;
+  int          last_free_edge = -100;
+
+  // Entries with no dirty line, which only an upset in a vector macro can make
+  bit          vector_upset_seen = 1'b0;
+  int          empty_free_edge = -100;
 
   // Writeback port as last seen
   bit          port_valid = 1'b0;
@@ -147,6 +152,7 @@
   prediction_t predictions [$];
   int          latency_max = 0;
   int          predictions_seen = 0;
+  bit          prediction_log [logic [11:0]];
 
   // Credits and the write slot
   credit_t     credits [$];
@@ -406,7 +412,7 @@
     entry_dead[slot] = 1'b0;
     entry_started[slot] = 1'b0;
     live_entries.push_back(id);
-    if (vector == 64'b0) fail("bench: an evicted region with no dirty line");
+    if (vector == 64'b0 && !vector_upset_seen) fail("bench: an evicted region with no dirty line");
     return id;
   endfunction
 
@@ -439,6 +445,7 @@
     int seq;
     slot = slot_of(id);
     entry_free[slot] = e;
+    last_free_edge = e;
     foreach (live_entries[i]) begin
       if (live_entries[i] == id) begin
         live_entries.delete(i);
@@ -457,6 +464,18 @@
         end
       end
     end
+  endfunction
+
+  // An entry with no dirty line frees without a writeback two edges after it entered the queue, or one edge
+  // after the entry before it freed. The bench makes such entries only where no row partner can go first.
+  function automatic void drop_empty_entry(int e);
+    int slot;
+    if (live_entries.size() == 0) return;
+    slot = slot_of(live_entries[0]);
+    if (entry_left[slot] != '0 || entry_started[slot]) return;
+    if (e < entry_enter[slot] + 2 || e < last_free_edge + 1) return;
+    free_entry(live_entries[0], e);
+    empty_free_edge = e;
   endfunction
 
   function automatic void enter_entries(int e);
@@ -690,6 +709,8 @@
     reset_tracker();
     reset_registers();
     credits.delete();
+    last_free_edge = -100;
+    empty_free_edge = -100;
     for (int i = 0; i < 16; i++) write_edge_ring[i] = -100;
     apb_inflight_effective = 1'b0;
     reset_state = 2;
@@ -725,9 +746,10 @@
         fail($sformatf("writeback of region %0h stopped before its last line", entry_region[slot_of(current_entry)]));
         return;
       end
+      if (e <= empty_free_edge + 1) return;
       foreach (live_entries[i]) begin
         slot = slot_of(live_entries[i]);
-        if (!entry_started[slot] && entry_enter[slot] <= e - 4) begin
+        if (!entry_started[slot] && entry_left[slot] != '0 && entry_enter[slot] <= e - 4) begin
           fail($sformatf("queued region %0h not issued on wb", entry_region[slot]));
           return;
         end
@@ -749,7 +771,7 @@
     end else begin
       foreach (live_entries[i]) begin
         slot = slot_of(live_entries[i]);
-        if (!entry_started[slot] && entry_enter[slot] <= e - 1) candidates.push_back(live_entries[i]);
+        if (!entry_started[slot] && entry_left[slot] != '0 && entry_enter[slot] <= e - 1) candidates.push_back(live_entries[i]);
       end
       if (candidates.size() == 0) begin
         fail($sformatf("wb offers %0h with no region waiting in the queue", seen_wb_addr));
@@ -814,6 +836,7 @@
         return;
       end
       predictions_seen++;
+      prediction_log[p.tag] = seen_pred_clean;
       if (e - p.k > latency_max) latency_max = e - p.k;
       trace($sformatf("%0d PRED %0h %0d", e, seen_pred_tag, seen_pred_clean));
       if (seen_pred_tag != p.tag) begin
@@ -1042,6 +1065,8 @@
     if (reset_state == 1 && reset_first_edge > 1 && e == reset_first_edge + 2) decide_reset_delay();
     flush_now = reset_state == 1 && reset_delay >= 0 && e == reset_first_edge + 2 + reset_delay;
     if (reset_state == 3 && e > reset_rise_edge + INIT_CYCLES + 10) reset_state = 0;
+
+    if (checking) drop_empty_entry(e);
 
     if (checking) begin
       check_prediction(e);

@@ -121,6 +121,9 @@ module gauge_drt_tb;
   real   clk_high_ns = 0.556;
 
   // Clocks: pclk runs slightly off 10 ns, so its phase drifts against clk
+  localparam real PCLK_HIGH_NS = 5.006;
+  localparam real PCLK_LOW_NS = 5.007;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
     clk_low_ns = $floor(period_ns * 500.0) / 1000.0;
@@ -135,9 +138,9 @@ module gauge_drt_tb;
     #3.217;
     forever begin
       pclk = 1'b1;
-      #5.006;
+      #(PCLK_HIGH_NS);
       pclk = 1'b0;
-      #5.007;
+      #(PCLK_LOW_NS);
     end
   end
 

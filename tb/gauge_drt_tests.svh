@@ -20,6 +20,28 @@
     repeat (count) @(step_done);
   endtask
 
+  // Transfers on wb and rls, by region and by probe identifier, for the tests that name them
+  int          writeback_log [logic [33:0]];
+  bit          release_log [logic [7:0]];
+
+  always @(posedge clk) begin
+    if (wb_valid && wb_ready && !writeback_log.exists(wb_addr[39:6])) writeback_log[wb_addr[39:6]] = 0;
+    if (wb_valid && wb_ready) writeback_log[wb_addr[39:6]]++;
+    if (rls_valid && rls_ready) release_log[rls_id] = 1'b1;
+  end
+
+  // A read whose prediction the test states
+  task automatic expect_read(logic [33:0] region, int line, bit clean, string what);
+    logic [11:0] tag;
+    tag = 12'(next_tag);
+    prediction_log.delete(tag);
+    push_request(OP_READ, region, line, 1, 0);
+    wait_requests();
+    if (!prediction_log.exists(tag)) fail($sformatf("%s: no prediction", what));
+    else if (prediction_log[tag] != clean) fail($sformatf("%s: predicted %s, expected %s", what,
+                                                          prediction_log[tag] ? "clean" : "not clean", clean ? "clean" : "not clean"));
+  endtask
+
   function automatic void push_request(logic [1:0] op, logic [33:0] region, int line, int socket, int gap,
                                        int at_edge = 0, bit mark = 1'b0);
     request_t item;
@@ -1186,6 +1208,307 @@
     traffic_stop = 1'b0;
   endtask
 
+  // DR-10: a core reset alone forgets tracked regions, queued writebacks and held probes, while the
+  // DRAM cache keeps its dirty lines
+  task automatic test_core_reset_loss();
+    logic [33:0] regions [8];
+    int          sockets [8];
+    logic [33:0] tracked;
+    logic [33:0] queued;
+    int          queued_line;
+    logic [7:0]  lost_probe;
+    logic [7:0]  reissued_probe;
+    logic [31:0] value;
+    watchdog_cycles = 5000;
+    wait_core_ready();
+    apb_write(REG_CTRL, 32'h3);
+
+    // Line 5 of one region dirty and tracked; another region in the queue with wb_ready low and a probe held on it
+    tracked = region_in_set(8'h3E, 26'h7000);
+    push_request(OP_WRITE, tracked, 5, 2, 0);
+    sockets = '{1, 1, 1, 1, 1, 1, 1, 1};
+    fill_set(8'h3F, 26'h7100, sockets, regions);
+    wb_percent = 0;
+    queued = victim_region(8'h3F, 4'd1);
+    queued_line = -1;
+    for (int w = 0; w < 8; w++)
+      if (regions[w] == queued) queued_line = w + 40;
+    push_request(OP_WRITE, region_in_set(8'h3F, 26'h7200), 9, 1, 0);
+    wait_requests();
+    if (queued_line < 0 || live_entries_of(queued) != 1) fail("bench: the region is not in the queue");
+    lost_probe = 8'(next_probe_id);
+    push_probe(queued, 0);
+    step(8);
+    if (held_probes.size() != 1 || ready_probes.size() != 0) fail("bench: the probe is not held");
+    expect_read(tracked, 5, 1'b0, "dirty line of a tracked region before the reset");
+    expect_read(queued, queued_line, 1'b0, "dirty line of a queued region before the reset");
+
+    // wb_ready and rls_ready rise once the reset has acted
+    fork
+      begin
+        while (reset_state != 2) @(step_done);
+        wb_percent = 100;
+        rls_percent = 100;
+      end
+    join_none
+    core_reset(8, 1'b0, 1'b0);
+    wait_core_ready();
+    step(20);
+    if (writeback_log.exists(queued)) fail("a writeback queued before the core reset was issued after it");
+    if (release_log.exists(lost_probe)) fail("a probe held before the core reset was released after it");
+    apb_read(REG_STATUS, value);
+    if (value[12:8] != 5'd0) fail($sformatf("STATUS.OCCUPANCY %0d after the core reset", value[12:8]));
+
+    // PREDICT_EN is 0 after the reset, so neither line is predicted clean
+    expect_read(tracked, 5, 1'b0, "dirty line after the reset with PREDICT_EN 0");
+    expect_read(queued, queued_line, 1'b0, "line of a region queued before the reset, PREDICT_EN 0");
+
+    // Software sets PREDICT_EN without cleaning the DRAM cache: both lines, still dirty there, are now
+    // predicted clean. The interface forbids software to do this.
+    apb_write(REG_CTRL, 32'h3);
+    expect_read(tracked, 5, 1'b1, "dirty line after PREDICT_EN without cleaning");
+    expect_read(queued, queued_line, 1'b1, "line of a region queued before the reset, after PREDICT_EN");
+
+    // The home agent reissues the probe that got no release; the queue is empty, so it is released at once
+    reissued_probe = 8'(next_probe_id);
+    push_probe(queued, 0);
+    wait_probes();
+    step(2);
+    if (!release_log.exists(reissued_probe)) fail("the reissued probe was not released");
+    if (release_log.exists(lost_probe)) fail("a probe held before the core reset was released after it");
+  endtask
+
+  // DR-12: one CTRL write (PREDICT_EN 1) against a core reset. t0 is the pclk edge at which the write's
+  // request rises; rst_n is low from t0 + start for length. Once the core is out of reset and its init sweep is
+  // done, CTRL is read back: PSLVERR must come exactly when the write has no effect. A write that the core
+  // performed before the reset completes without PSLVERR and is undone by the reset; that can only happen when
+  // the reset began after the request rose.
+  realtime     sweep_response = 0.0;
+  bit          sweep_reset_done = 1'b0;
+
+  always @(posedge pclk) begin
+    if (apb_psel && apb_penable && apb_pready) sweep_response = $realtime;
+  end
+
+  // A time for an rst_n edge, kept off the clk edges so that the bench's bookkeeping sees one order
+  function automatic real off_clk_edges(real at);
+    real phase;
+    phase = at - period_ns * $floor(at / period_ns);
+    if (phase < 0.05 || phase > period_ns - 0.05 || (phase > clk_low_ns - 0.05 && phase < clk_low_ns + 0.05))
+      return at + 0.1;
+    return at;
+  endfunction
+
+  task automatic core_reset_at(real fall_at, real rise_at);
+    #(off_clk_edges(fall_at) - $realtime);
+    rst_n = 1'b0;
+    reset_fall_cycle.push_back(cyc);
+    reset_first_edge = cyc + 1;
+    reset_state = 1;
+    reset_delay = -1;
+    trace($sformatf("%0d RST core 1", cyc));
+    #(off_clk_edges(rise_at) - $realtime);
+    if (reset_state != 2) fail("bench: the core reset was released before it acted");
+    rst_n = 1'b1;
+    reset_rise_cycle.push_back(cyc);
+    reset_rise_edge = cyc + 1;
+    reset_state = 3;
+    resets_done++;
+    trace($sformatf("%0d RST core 0", cyc));
+    sweep_reset_done = 1'b1;
+  endtask
+
+  task automatic apb_reset_point(real start_ns, real length_ns, bit show, inout int outcomes [3]);
+    real         t0;
+    real         response_ns;
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    @(negedge pclk);
+    t0 = $realtime + PCLK_LOW_NS + PCLK_HIGH_NS + PCLK_LOW_NS;
+    sweep_reset_done = 1'b0;
+    fork
+      core_reset_at(t0 + start_ns, t0 + start_ns + length_ns);
+    join_none
+    @(negedge pclk);
+    apb_access(1'b1, REG_CTRL, 32'h3, 1'b1, value, error, aborted);
+    response_ns = sweep_response - t0;
+    wait (sweep_reset_done);
+    wait_core_ready();
+    ctrl_unknown = 1'b1;
+    ctrl_unknown_value = 3'b011;
+    apb_read(REG_CTRL, value);
+    if (show)
+      $display("NOTE cycle %0d: request at t0 = %0.3f ns, pclk edges at t0 + 10.013, 20.026, 30.039; rst_n low from t0 + %0.2f to t0 + %0.2f; response at t0 + %0.3f, PSLVERR %0d; PREDICT_EN %0d after the init sweep",
+               cyc, t0, start_ns, start_ns + length_ns, response_ns, error, value[0]);
+    if (aborted) fail($sformatf("reset at t0 + %0.2f for %0.2f ns: the write was cut by an APB reset", start_ns, length_ns));
+    else if (error && value[0]) fail($sformatf("reset at t0 + %0.2f for %0.2f ns: PSLVERR, yet the write took effect", start_ns, length_ns));
+    else if (!error && !value[0] && start_ns < 0.0)
+      fail($sformatf("reset at t0 + %0.2f for %0.2f ns: no PSLVERR and no effect, though the reset began before the request", start_ns, length_ns));
+    else if (error) outcomes[0]++;
+    else if (value[0]) outcomes[1]++;
+    else outcomes[2]++;
+  endtask
+
+  // Reset start from t0 - 10.25 to t0 + 14.75 ns and length from 5 to 27 ns, both in 0.5 ns steps. Each start
+  // is run with four lengths spread over the range, so that every length is run too; +sweep=full runs all pairs.
+  task automatic test_apb_reset_sweep();
+    int outcomes [3];
+    int points;
+    bit full;
+    full = $test$plusargs("sweep=full");
+    watchdog_cycles = full ? 1200000 : 110000;
+    wait_core_ready();
+    outcomes = '{0, 0, 0};
+    apb_reset_point(0.0, 25.0, 1'b1, outcomes);
+    points = 1;
+    for (int start = 0; start <= 50; start++) begin
+      for (int length = 0; length <= 44; length++) begin
+        if (!full && length != (start * 7) % 45 && length != (start * 7 + 11) % 45 && length != (start * 7 + 22) % 45
+            && length != (start * 7 + 33) % 45)
+          continue;
+        apb_reset_point(-10.25 + 0.5 * start, 5.0 + 0.5 * length, 1'b0, outcomes);
+        points++;
+      end
+    end
+    $display("NOTE cycle %0d: %0d reset points: %0d refused with PSLVERR, %0d performed after the reset, %0d performed before it and undone",
+             cyc, points, outcomes[0], outcomes[1], outcomes[2]);
+    if (outcomes[0] == 0 || outcomes[1] == 0) fail("bench: the sweep did not reach both sides of the reset");
+  endtask
+
+  // DR-11: one dirty bit cleared inside a vector macro, so that an evicted region has no dirty line.
+  // tb/gauge_drt_upset_tb.sv instantiates this bench and makes the upset; this run needs it.
+  bit          upset_pending = 1'b0;
+  bit          upset_done = 1'b0;
+  int          upset_set = 0;
+  int          upset_line = 0;
+
+  task automatic vector_upset(int set, int line);
+    upset_set = set;
+    upset_line = line;
+    upset_done = 1'b0;
+    upset_pending = 1'b1;
+    step(2);
+    upset_pending = 1'b0;
+    if (!upset_done) begin
+      $display("BENCH FAIL the vector upset was not made: +test=vector_upset runs under tb/gauge_drt_upset_tb.sv");
+      $finish;
+    end
+    way_vector[set][0][line] = 1'b0;
+    vector_upset_seen = 1'b1;
+    trace($sformatf("%0d UPSET %0h 0 %0h", cyc, set, line));
+  endtask
+
+  task automatic test_vector_upset();
+    logic [33:0] upset_region;
+    logic [33:0] first_queued;
+    logic [33:0] last_queued;
+    logic [33:0] regions [8];
+    int          sockets [8];
+    logic [7:0]  probe;
+    logic [11:0] tags [4];
+    logic [31:0] value;
+    int          n;
+    int          writes_before;
+    int          idle;
+    int          last_count;
+    watchdog_cycles = 8000;
+    wait_core_ready();
+    apb_write(REG_CTRL, 32'h3);
+    sockets = '{1, 1, 1, 1, 1, 1, 1, 1};
+
+    // Region A with only line 5 dirty, in way 0 of an empty set; the upset clears that bit. The flip is not
+    // detected, so line 5 is then predicted clean.
+    upset_region = region_in_set(8'h52, 26'h7400);
+    push_request(OP_WRITE, upset_region, 5, 1, 0);
+    wait_requests();
+    if (tracked_way(upset_region) != 0) fail("bench: region A is not in way 0");
+    vector_upset(8'h52, 5);
+    expect_read(upset_region, 5, 1'b1, "line 5 after its bit was cleared");
+
+    // A evicted with the queue empty: its entry frees two edges after it entered, with no writeback
+    for (int w = 1; w < 8; w++) push_request(OP_WRITE, region_in_set(8'h52, 26'h7400 + 26'(w)), w, 1, 0);
+    wait_requests();
+    if (victim_region(8'h52, 4'd1) != upset_region) fail("bench: region A is not the next victim");
+    apb_write(REG_READS + 12'h14, 32'h0);
+    apb_write(REG_READS + 12'h18, 32'h0);
+    apb_write(REG_READS + 12'h1C, 32'h0);
+    @(step_done);
+    n = cyc + 2;
+    for (int i = 0; i < 4; i++) tags[i] = 12'(next_tag + 1 + i);
+    push_request(OP_WRITE, region_in_set(8'h52, 26'h7480), 0, 1, 0, n);
+    push_request(OP_READ, upset_region, 5, 1, 0, n + 1);
+    push_request(OP_READ, upset_region, 5, 1, 0, n + 4);
+    push_request(OP_READ, upset_region, 5, 1, 0, n + 5);
+    push_request(OP_READ, upset_region, 5, 1, 0, n + 6);
+    probe = 8'(next_probe_id);
+    push_probe(upset_region, 0, n + 4);
+    wait_requests();
+    wait_probes();
+    step(2);
+    if (prediction_log[tags[0]] || prediction_log[tags[1]] || prediction_log[tags[2]] || !prediction_log[tags[3]])
+      fail("reads around the empty entry do not see it in the queue from E(k+5) to E(k+7)");
+    if (!release_log.exists(probe)) fail("the probe to the region of the empty entry was not released");
+    if (writeback_log.exists(upset_region)) fail("a writeback was issued for the empty entry");
+    step(10);
+    apb_read(REG_STATUS, value);
+    if (value[12:8] != 5'd0) fail($sformatf("STATUS.OCCUPANCY %0d after the empty entry", value[12:8]));
+    apb_read(REG_READS + 12'h14, value);
+    if (value != 32'd1) fail($sformatf("EVICTIONS %0d, expected 1 for the empty entry", value));
+    apb_read(REG_READS + 12'h18, value);
+    if (value != 32'd0) fail($sformatf("WRITEBACKS %0d, expected 0 for the empty entry", value));
+    apb_read(REG_READS + 12'h1C, value);
+    if (value != 32'd1) fail($sformatf("PROBES_HELD %0d, expected 1 for the probe on the empty entry", value));
+
+    // An empty entry between two entries with lines, wb_ready low: cleaning goes on past it
+    upset_region = region_in_set(8'h53, 26'h7500);
+    push_request(OP_WRITE, upset_region, 7, 1, 0);
+    for (int w = 1; w < 8; w++) push_request(OP_WRITE, region_in_set(8'h53, 26'h7500 + 26'(w)), w, 1, 0);
+    fill_set(8'h54, 26'h7600, sockets, regions);
+    for (int w = 0; w < 8; w++)
+      for (int line = 1; line < 4; line++) push_request(OP_WRITE, regions[w], line, 1, 0);
+    wait_requests();
+    vector_upset(8'h53, 7);
+    if (victim_region(8'h53, 4'd1) != upset_region) fail("bench: region B is not the next victim");
+    wb_percent = 0;
+    first_queued = victim_region(8'h54, 4'd1);
+    push_request(OP_WRITE, region_in_set(8'h54, 26'h7680), 0, 1, 0);
+    push_request(OP_WRITE, region_in_set(8'h53, 26'h7580), 0, 1, 0);
+    wait_requests();
+    last_queued = victim_region(8'h54, 4'd1);
+    push_request(OP_WRITE, region_in_set(8'h54, 26'h7681), 0, 1, 0);
+    wait_requests();
+    if (live_entries_of(first_queued) != 1 || live_entries_of(upset_region) != 1 || live_entries_of(last_queued) != 1)
+      fail("bench: the three entries are not queued");
+    step(10);
+    wb_percent = 100;
+    wait_queue_empty();
+    if (!writeback_log.exists(first_queued) || writeback_log[first_queued] != 4) fail("the entry before the empty one was not written back");
+    if (!writeback_log.exists(last_queued) || writeback_log[last_queued] != 4) fail("the entry after the empty one was not written back");
+    if (writeback_log.exists(upset_region)) fail("a writeback was issued for the empty entry");
+
+    // Every credit is back: CQ_DEPTH evicting writes are absorbed with wb_ready low
+    fill_set(8'h55, 26'h7700, sockets, regions);
+    fill_set(8'h56, 26'h7700, sockets, regions);
+    wb_percent = 0;
+    step(4);
+    writes_before = accepted_writes;
+    for (int u = 0; u < cq_depth; u++) push_request(OP_WRITE, region_in_set(u % 2 == 0 ? 8'h55 : 8'h56, 26'h7800 + 26'(u)), 2, 1, 0);
+    idle = 0;
+    last_count = accepted_writes;
+    while (idle < 40) begin
+      @(step_done);
+      if (accepted_writes != last_count) idle = 0;
+      else idle++;
+      last_count = accepted_writes;
+    end
+    if (accepted_writes - writes_before != cq_depth)
+      fail($sformatf("%0d evicting writes absorbed after the empty entries, expected %0d", accepted_writes - writes_before, cq_depth));
+    wb_percent = 100;
+    wait_requests();
+    wait_queue_empty();
+  endtask
+
   initial begin
     int          seed;
     logic [31:0] depth_value;
@@ -1313,7 +1636,32 @@
 
   initial begin
     wait (test_started);
-    if (!(test_name inside {"workload", "throughput", "overflow", "hazards", "queue", "registers", "dr5", "dr6", "dr7", "resets"})) begin
+    if (test_name == "core_reset_loss") begin
+      test_core_reset_loss();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "apb_reset_sweep") begin
+      test_apb_reset_sweep();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "vector_upset") begin
+      test_vector_upset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (!(test_name inside {"workload", "throughput", "overflow", "hazards", "queue", "registers", "dr5", "dr6", "dr7", "resets",
+                         "core_reset_loss", "apb_reset_sweep", "vector_upset"})) begin
       $display("ERROR: unknown test %s", test_name);
       $display("BENCH FAIL unknown test");
       $finish;

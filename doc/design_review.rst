@@ -1,5 +1,5 @@
-Gauge-DRT review
-================
+Gauge-DRT design review
+=======================
 
 The design review of the plan, held before design work on the requirements
 and the plan alone, found nine faults, each with its failing case. The fixes
@@ -210,6 +210,86 @@ draft put back into a model; the run must stop on the property named.
      - stops: probe released while a matching entry still holds lines
      - 116,460 states, 5 s
 
+Second review
+-------------
+
+A second review of the plan, again by reading alone, brought three cases. Each
+was then run as a directed test on the RTL as it stood (commit 3ce9d2c), and
+each passed, so the RTL was not changed. What the cases showed to be open in
+the specification is now settled in ``doc/interface.rst`` (Resets, Cleaning
+queue, Parity) and ``doc/integration.rst``. Every new test was also seen to
+fail on a copy of the RTL with the fault put back (``tb/check_bench_fails.sh``,
+bad inputs in ``tests/cases/``). With the two new runs, all twelve passed in
+``signoff run signoff/gauge_drt.toml --only lock,design,bench,coverage,mutants``
+on that RTL: 636 of 636 lines and 234 of 234 branches covered, 27 of 30
+mutants caught over all modules and 19 of 20 in control logic, 4.3 s of
+simulation for all runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 26 22 20 10
+
+   * - #
+     - Finding
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - DR-10
+     - A core reset alone forgets dirty lines and held probes
+     - Line 5 of region A is dirty and tracked. ``rst_n`` pulses alone and
+       the DRAM cache keeps its contents; the sweep invalidates every tag and
+       the queue drops its unissued writebacks. Software sees ``INIT_BUSY``
+       fall and sets ``PREDICT_EN``; a read of line 5 is predicted clean and
+       returns stale data. Held probes never get their release.
+     - None in the RTL, since the reset is meant to clear the tracker. The
+       interface and the integration notes now require software to clean or
+       invalidate the DRAM cache before setting ``PREDICT_EN``, and the home
+       agent to reissue every probe left unreleased.
+     - ``+test=core_reset_loss``: no writeback and no release after the
+       reset, both lines not clean while ``PREDICT_EN`` is 0 and clean once
+       it is set without cleaning, a reissued probe released at once. Fails
+       on ``init_sweep_keeps_tags.sed``.
+     - Behaves as now specified; bench run passed
+   * - DR-11
+     - An upset vector bit can leave a queue entry that never frees
+     - Region A has only line 5 dirty; an upset clears that bit in the
+       vector SRAM, which has no parity. A is evicted with a good tag, so an
+       entry with no dirty line enters the queue. If entries freed only at
+       the transfer of their last line, its credit would be lost, a probe to
+       A held forever and cleaning stopped behind it.
+     - Already handled: the queue drops an entry with no dirty line when it
+       comes to it. The interface now gives the edge at which it frees, and
+       that it counts in ``EVICTIONS`` only. The lost line stays the listed
+       limit of an upset vector bit.
+     - ``+test=vector_upset``, by ``tb/run_vector_upset.sh`` (the bench
+       clears the bit in the macro's model, which a sign-off run may not
+       do): the entry frees at the stated edge, the probe on it is released,
+       ``OCCUPANCY`` returns to 0, no writeback is issued for it, the entries
+       around it are written back, and ``CQ_DEPTH`` evictions are absorbed
+       afterwards. Fails on ``empty_entry_kept.sed``.
+     - Already handled; run passed
+   * - DR-12
+     - An APB write answered with PSLVERR during a core reset can still take
+       effect
+     - ``pclk`` edges at 0, 10, 20 and 30 ns; the request setting
+       ``PREDICT_EN`` rises at 0 as the core enters reset, the APB side sees
+       the reset by 20 ns and ends the access with PSLVERR, and the core
+       leaves reset at 25 ns. A core whose request synchronizer were reset
+       would see the request low, then rising, and perform the write.
+     - Already handled: ``drt_sync`` has no reset, the core refuses a request
+       that it has not seen low since the reset, and the APB side waits for
+       the acknowledge to fall before each request. The interface now says
+       that PSLVERR comes exactly when the access was not performed and that
+       the synchronizer flops are not reset.
+     - ``+test=apb_reset_sweep``: the case itself, then 204 points with the
+       reset starting from 10.25 ns before to 14.75 ns after the request and
+       lasting 5 to 27 ns, both in 0.5 ns steps; ``CTRL`` is read after the
+       init sweep. With ``+sweep=full``, all 2,295 pairs: 982 refused, 8
+       performed after the reset, 1,306 performed before it and undone.
+       Fails on ``request_taken_after_reset.sed``.
+     - Already handled; run passed
+
 Project findings
 ----------------
 
@@ -296,7 +376,10 @@ the reason given. The design was not changed for any of them.
        zero-delay simulation shows no difference.
    * - ``drt_cleanq.v``: ``~|port_last`` stuck at 0 in the drop of an entry
        with no dirty line
-     - Requests at the ports cannot make such an entry.
+     - Requests at the ports cannot make such an entry. ``+test=vector_upset``
+       makes one through an upset in the macro's model and fails on the same
+       change (``tests/cases/empty_entry_kept.sed``), but it reaches inside
+       the design, so it cannot be a run of the sign-off bench.
    * - ``drt_cleanq.v``: ``any_before`` and ``current_any`` (when the next
        entry is chosen while a last line waits unsent)
      - The bench accepts the choice at any edge from the one before the last

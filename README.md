@@ -61,7 +61,7 @@ Open items:
 - Utilization over the L is 55.1% against 53%; the box is resized at RTL
   freeze.
 - Eight mutant survivors across three draws have no port-level test; each
-  has its reason in `doc/review.rst`. The PLRU tree's reset value cannot be
+  has its reason in `doc/design_review.rst`. The PLRU tree's reset value cannot be
   seen at the ports.
 - The model's trace check covers the workload run only.
 
@@ -70,7 +70,7 @@ Open items:
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; SRAMs, clock gates and synchronizers behind `drt_sram_*`, `drt_clkgate`, `drt_sync`, `drt_reset_sync` |
-| `tb/` | Self-checking testbench written from `doc/interface.rst` (ten runs) |
+| `tb/` | Self-checking testbench written from `doc/interface.rst` (twelve runs, and `+test=vector_upset` under `tb/gauge_drt_upset_tb.sv`) |
 | `model/` | Python model at the ports and its trace checker; `model/murphi/` the protocol models |
 | `constraints/` | SDC for the modes `func` and `shift`, in ps and fF |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
