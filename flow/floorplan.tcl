@@ -49,6 +49,9 @@ source $platform/openRoad/make_tracks.tcl
 # Ways 0 and 1 sit on the corner square, ways 2 and 3 against the north edge,
 # and ways 4 to 7 along the south edge from the east end, so the spare width
 # of the south arm joins the corner square.
+# The clock pin is at the macro's top. Ways 2 and 3 are mirrored about the x
+# axis (tag R180, vector MX), so that their clock pins, too, sit at the
+# channel end that opens into rows, where the macro clock buffer stands.
 set block [ord::get_db_block]
 set channel 6.0
 set tag_width [expr {[[[ord::get_db] findMaster fakeram7_256x34] getWidth] / 1000.0}]
@@ -87,12 +90,14 @@ foreach inst [$block getInsts] {
     error "macro [$inst getName] is not in a way"
   }
   lassign [way_origin $way] x y
+  set mirrored [expr {$way == 2 || $way == 3}]
   if {$master eq "fakeram7_256x34"} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+    set orientation [expr {$mirrored ? "R180" : "MY"}]
   } else {
     set x [expr {$x + $tag_width + $channel}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    set orientation [expr {$mirrored ? "MX" : "R0"}]
   }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   incr way_macros
 }
 if {$way_macros != 16} {

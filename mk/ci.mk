@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/gauge_drt.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-function ci-early check-grade check-grade-bad check-bench-bad model-check model-check-bad
+.PHONY: ci ci-function ci-early check-grade check-grade-bad check-bench-bad bench-upset model-check model-check-bad
 
 # Grade only tightens the kit
 check-grade: grade
@@ -16,9 +16,13 @@ check-grade-bad:
 	@grep -q "GRADE CHECK FAIL" $(BUILD)/check_grade_bad.log
 	@echo "case grade_loose: fails as it must"
 
-# Bench fails on a design that answers one cycle late
+# Bench fails on each bad input of tests/cases
 check-bench-bad:
 	tb/check_bench_fails.sh
+
+# The vector upset run reaches into a macro model, so it runs outside the sign-off bench
+bench-upset:
+	tb/run_vector_upset.sh
 
 # Behavioural model: unit tests, a bench trace against the model, and the
 # four-state check of the control outputs after reset
@@ -41,5 +45,6 @@ ci:
 	$(MAKE) check-grade check-grade-bad
 	$(MAKE) model-check model-check-bad
 	$(MAKE) ci-function
+	$(MAKE) bench-upset check-bench-bad
 	$(MAKE) ci-flow
 	$(MAKE) ci-early

@@ -1,7 +1,7 @@
 # Scan shift simulation through every chain of the placed, stitched database
 
 SCAN_BUILD ?= build/scan
-SCAN_DATABASE ?= build/gauge_drt/6_dpl.odb
+SCAN_DATABASE ?= $(BUILD)/final.odb
 SCAN_CHAINS ?= build/gauge_drt/scan_chains.txt
 SCAN_CHECK = scripts/scan_shift_check.sh
 

@@ -86,7 +86,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Macros: tag MY facing its vector macro R0 across the channel
+# Macros: tag MY facing its vector macro R0 across the channel; ways 2 and 3
+# mirrored about the x axis (R180 and MX), clock pins toward the rows
 set ways {}
 foreach inst $macros {
   if {![regexp {u_way_(\d+)/} [$inst getName] -> way]} {
@@ -95,11 +96,14 @@ foreach inst $macros {
   }
   set master [[$inst getMaster] getName]
   set orient [$inst getOrient]
-  if {$master eq "fakeram7_256x34" && $orient ne "MY"} {
-    miss "tag macro [$inst getName] is $orient, not MY"
+  set mirrored [expr {$way == 2 || $way == 3}]
+  set tag_orient [expr {$mirrored ? "R180" : "MY"}]
+  set vector_orient [expr {$mirrored ? "MX" : "R0"}]
+  if {$master eq "fakeram7_256x34" && $orient ne $tag_orient} {
+    miss "tag macro [$inst getName] is $orient, not $tag_orient"
   }
-  if {$master eq "fakeram_256x64" && $orient ne "R0"} {
-    miss "vector macro [$inst getName] is $orient, not R0"
+  if {$master eq "fakeram_256x64" && $orient ne $vector_orient} {
+    miss "vector macro [$inst getName] is $orient, not $vector_orient"
   }
   dict set ways $way $master $inst
 }

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 switch $::env(FAULT) {
   orientation {
     # a tag macro turned to R0, its pins away from the channel
-    set tag [$block findInst u_way_2/u_tag_ram/u_ram]
+    set tag [$block findInst u_way_0/u_tag_ram/u_ram]
     $tag setPlacementStatus PLACED
     $tag setOrient R0
     $tag setPlacementStatus LOCKED

@@ -1,0 +1,73 @@
+# Clock tree, timing repair after it, global and detailed route
+
+.PHONY: cts route-global route eco final gds clock-layers test-clock-layers setup-report
+
+INPUTS_tree = $(BUILD)/6_dpl.odb flow/cts.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
+$(STAMPS)/tree.sum: | $(BUILD)/6_dpl.odb
+
+$(BUILD)/7_tree.odb: $(STAMPS)/tree.sum
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/7_tree.log
+
+INPUTS_cts = $(BUILD)/7_tree.odb flow/repair_timing.tcl flow/layers.tcl $(SDC) $(GRADE)
+$(STAMPS)/cts.sum: | $(BUILD)/7_tree.odb
+
+cts: $(BUILD)/7_cts.odb
+
+$(BUILD)/7_cts.odb: $(STAMPS)/cts.sum
+	$(OPENROAD) flow/repair_timing.tcl 2>&1 | tee $(BUILD)/7_cts.log
+
+INPUTS_grt = $(BUILD)/7_cts.odb flow/route_global.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
+$(STAMPS)/grt.sum: | $(BUILD)/7_cts.odb
+
+route-global: $(BUILD)/8_grt.odb
+
+$(BUILD)/8_grt.odb: $(STAMPS)/grt.sum
+	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(BUILD)/8_grt.log
+
+INPUTS_drt = $(BUILD)/8_grt.odb flow/route_detail.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
+$(STAMPS)/drt.sum: | $(BUILD)/8_grt.odb
+
+route: $(BUILD)/9_drt.odb
+
+$(BUILD)/9_drt.odb: $(STAMPS)/drt.sum
+	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(BUILD)/9_drt.log
+
+INPUTS_eco = $(BUILD)/9_drt.odb flow/eco.tcl flow/layers.tcl $(SDC) $(GRADE)
+$(STAMPS)/eco.sum: | $(BUILD)/9_drt.odb
+
+eco: $(BUILD)/10_eco.odb
+
+$(BUILD)/10_eco.odb: $(STAMPS)/eco.sum
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/10_eco.log
+
+INPUTS_final = $(BUILD)/10_eco.odb flow/finish.tcl $(STAGE_COMMON)
+$(STAMPS)/final.sum: | $(BUILD)/10_eco.odb
+
+final: $(BUILD)/final.odb
+
+$(BUILD)/final.odb: $(STAMPS)/final.sum
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/final.log
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(BUILD)/final_gds.log
+
+# Grade report: clock trunk wire per layer
+clock-layers: $(BUILD)/final.odb
+	mkdir -p $(REPORTS)
+	CHECK_DB=$(BUILD)/final.odb REPORT=$(REPORTS)/clock_layers.txt $(CHECK) scripts/clock_layers.tcl
+
+# Grade report: setup at SS with every derate, on extracted wires
+setup-report: $(BUILD)/final.odb
+	mkdir -p $(REPORTS)
+	CHECK_DB=$(BUILD)/final.odb SDC=$(SDC) REPORT=$(REPORTS)/setup_ss.txt $(CHECK) scripts/setup_report.tcl
+
+# The report must fail on a trunk net given a long M3 wire
+test-clock-layers: CHECK_DB = $(BUILD)/final.odb
+test-clock-layers: $(BUILD)/final.odb
+	@mkdir -p $(TESTS)
+	$(call fault_database,clock_trunk_fault.tcl,clock_trunk_low)
+	$(call expect_failure,clock_trunk_low,CHECK_DB=$(TESTS)/clock_trunk_low.odb REPORT=$(TESTS)/clock_trunk_low.txt $(CHECK) scripts/clock_layers.tcl,nets above the last buffer level have wire below)
