@@ -10,11 +10,16 @@ if {[file extension $::env(DESIGN)] eq ".odb"} {
   link_design gauge_drt
 }
 
-# Taps and fillers are left out; they carry no logic.
+# Logic cells and tie cells count. Fill, decap (LEF class CORE SPACER) and
+# taps are physical only and left out, as are the macros.
 set counts {L 0 R 0 SL 0}
+set left_out 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} {
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      incr left_out
+    }
     continue
   }
   if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
@@ -24,8 +29,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
 set share [expr {100.0 * [dict get $counts SL] / $total}]
-set line [format "SLVT %.1f%% of %d cells (LVT %d, RVT %d, SLVT %d) in %s; limit %.0f%%" \
-  $share $total [dict get $counts L] [dict get $counts R] [dict get $counts SL] $::env(DESIGN) $limit_pct]
+set line [format "SLVT %.1f%% of %d cells (LVT %d, RVT %d, SLVT %d; %d fill, decap and tap cells left out) in %s; limit %.0f%%" \
+  $share $total [dict get $counts L] [dict get $counts R] [dict get $counts SL] $left_out $::env(DESIGN) $limit_pct]
 puts $line
 if {[info exists ::env(REPORT)]} {
   set report [open $::env(REPORT) w]
@@ -34,5 +39,6 @@ if {[info exists ::env(REPORT)]} {
   close $report
 }
 if {$share > $limit_pct} {
+  puts [format "MISS: SLVT share %.1f%% is above %.0f%%" $share $limit_pct]
   exit 1
 }

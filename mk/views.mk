@@ -1,0 +1,33 @@
+# Hand-off views: GDS, abstract LEF, Liberty per corner, netlists, SPEF and SDC
+
+FINAL_DB ?= $(BUILD)/final.odb
+FINAL_GDS ?= $(BUILD)/final.gds
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typical fast
+VIEW_SESSION = CHECK_DB=$(FINAL_DB) SDC=constraints/gauge_drt.func.sdc WORK=$(VIEWS)/work VIEWS=$(VIEWS) $(CHECK)
+VIEW_INPUTS = $(FINAL_DB) scripts/corner_session.tcl constraints/gauge_drt.func.sdc
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/gauge_drt.$(corner).lib)
+VIEW_FILES = $(addprefix $(VIEWS)/gauge_drt.,gds lef v pg.v sdc spef) $(VIEW_LIBERTY)
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+	@for view in $(VIEW_FILES); do \
+		test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; \
+	done
+	VIEWS=$(VIEWS) CORNERS="$(VIEW_CORNERS)" sta -no_init -no_splash -exit scripts/check_liberty.tcl
+	@echo "views: $(VIEW_FILES)"
+
+$(VIEWS)/gauge_drt.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/gauge_drt.lef $(VIEWS)/gauge_drt.v $(VIEWS)/gauge_drt.pg.v $(VIEWS)/gauge_drt.sdc $(VIEWS)/gauge_drt.spef &: \
+		$(VIEW_INPUTS) scripts/write_views.tcl | $(GRADE)
+	@mkdir -p $(VIEWS)
+	$(VIEW_SESSION) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/write_views.log
+
+# Each corner in a session of its own, with only its views loaded
+$(VIEWS)/gauge_drt.%.lib: $(VIEW_INPUTS) scripts/timing_model.tcl | $(GRADE)
+	@mkdir -p $(VIEWS)
+	CORNER=$* $(VIEW_SESSION) scripts/timing_model.tcl 2>&1 | tee $(VIEWS)/timing_model_$*.log
