@@ -327,6 +327,35 @@ separate chains, and no chain ends on the first stage of a synchronizer. The
 chains are stitched by location after global placement by the project's own
 odb script; ``scan_out`` is tied low in the RTL.
 
+Clock tree
+----------
+
+``clk`` enters at the west edge and ``pclk`` at the north edge of the west
+arm; each port drives one BUFx16f beside it, and the tree builder
+(``flow/cts.tcl``) starts from there with LVT buffers only. Nets above the
+last buffer level (buffers and clock gates only) are routed on M6 and M7,
+and the estimates price them at those layers; leaf nets use the signal
+layers. The clock layer report (``make clock-layers``) lists every net of
+the tree by layer.
+
+Two steps follow the builder, each measured on the tree it built:
+
+* The builder delays the branch of the free registers (behind no clock
+  gate) to match its estimate of the gated branches and overshoots. Series
+  delay buffers on the free branch are taken out until the means of free and
+  gated registers agree, so that scan paths between them need fewer hold
+  buffers and the port registers sit near the mean.
+* The 16 way macros are left off the tree while it is built and then hung
+  on it, two to a BUFx12f just beyond the channel end where their clock pins
+  sit, about 100 ps before the mean register arrival. A macro needs 50 ps of
+  hold on its inputs and gives 218 ps from clock to output, and its write
+  paths have some 500 ps of setup to spare, so the early clock removes the
+  hold buffers on its inputs and gives the read paths the same time.
+
+The SDC is read again after the tree, so that port budgets count from the
+mean register arrival, and timing is repaired at SS for setup and at SS and
+FF for hold, with ``scan_en`` free so that shift paths are covered.
+
 Vt and grade
 ------------
 
@@ -368,8 +397,10 @@ turn: their M4 pins and M4 supply stripes need R0 or MY.
 A way is a tag macro, a 6 um pin channel and a vector macro side by side:
 8.93 + 6 + 16.72 = 31.65 um wide and 42 um tall.
 
-The box as built is sized from the cell area measured at the first placement
-(place-1, 32,061 synthesized cells):
+The box as built is sized from the cell area measured after the clock tree
+and its repair in run route-1 (the frozen netlist at the first outline),
+since the tree, the repair and above all the hold buffers add 18% to the
+cells of the placed design:
 
 .. list-table::
    :header-rows: 1
@@ -378,22 +409,23 @@ The box as built is sized from the cell area measured at the first placement
    * - Quantity
      - Value
    * - Notch height
-     - two rows of ways and a 20 um gap: 2 x 42 + 20 = 104 um
-   * - Cells at place-1
-     - 5,513 um2 (with scan flops, placement buffers and taps)
-   * - L at 53%
-     - (5,513 + 8,618) / 0.53 = 26,663 um2; box 1.5 x L = 39,994 um2,
-       notch 13,331 um2
+     - two rows of ways and a 20 um gap: 2 x 42 + 20 = 104 um, plus 0.5 um
+       that the rounding of rows and macro tracks takes
+   * - Cells
+     - 7,114 um2 after the tree and repair (6,052 um2 placed)
+   * - L
+     - 28,800 um2: (7,114 + 8,618) / 28,800 = 54.6% after the tree,
+       (6,052 + 8,618) / 28,800 = 50.9% placed, both within 53% +/- 3
+   * - Box and notch
+     - box 1.5 x L = 43,200 um2, notch 14,400 um2
    * - Notch width
-     - 13,331 / 104 = 128.2 um, which holds the south row of ways
-       (4 x 31.65 + 1.08 = 127.7 um)
+     - 14,400 / 104.5 = 137.8 um, which holds the south row of ways
+       (4 x 31.65 + 1.08 = 127.7 um) with 10 um to spare
    * - Legs
-     - (leg + 128.2) x (leg + 104) = 39,994 gives 84.2 um
+     - (leg + 137.8) x (leg + 104.5) = 43,200 gives 87.36 um
    * - Bounding box
-     - 212.4 x 188.2 um, widths rounded down to whole sites and heights to
-       whole rows
-   * - L area
-     - 26,608 um2 (``scripts/utilization.tcl``)
+     - 225.16 x 191.86 um, widths rounded down to whole sites and heights
+       to whole rows
    * - Macros
      - 8 x (8.93 + 16.72) x 42 = 8,618 um2
 
@@ -403,42 +435,29 @@ their vias lie inside the die, clear of the pins.
 West arm. Ways 0 and 1 sit on the corner square and ways 2 and 3 against the
 north edge, two by two against the west edge, with 20 um between the two rows
 where the channels open. The ways take 2 x 31.65 = 63.3 um of the arm's
-width, which leaves a logic band of about 18.7 um along the notch.
+width, which leaves a logic band of about 22 um along the notch.
 
 South arm. Ways 4 to 7 stand in one row along the south edge from its east
-end, with 0.5 um to spare, which joins the corner square. The logic band lies
+end, with about 10 um to spare, which joins the corner square. The logic band lies
 above the row.
 
 Tag macros are placed MY (pins east) and vector macros R0 (pins west), so the
-two pin edges of a way face its 6 um channel. The channel has no rows, and
+two pin edges of a way face its 6 um channel. A macro's clock pin is at its
+top, so ways 2 and 3, whose channels open only to the south, are mirrored
+about the x axis (tag R180, vector MX): every way's clock pins then sit at
+the channel end that opens into rows. The channel has no rows, and
 soft blockages keep the placer out of the 8 um beyond each end of a channel,
 where its wires fan out. ``flow/floorplan.tcl`` stops with an error if the
 ways do not fit the outline.
 
 The first cut, 220 x 190 um with 86 um legs, gave 50.8% at place-1. The
-first draft's box of 204 x 204 um failed the macro rows (DR-8): its south arm
-was 118 x 86 um, too short for four ways in a row (126.6 um), and two rows of
-42 um left about 2 um of band. Its area was also computed wrongly: at the cell
-area then assumed, (5,300 + 8,618) / 0.53 = 26,260 um2, not 27,800 um2.
-
-At place-4 (``runs/utilization.txt``) the L is fuller than planned, since the
-queue grew to 20 entries after the box was sized:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Quantity
-     - place-4
-   * - Cells and taps
-     - 6,052 um2
-   * - Macros
-     - 8,618 um2
-   * - Utilization over the L
-     - (6,052 + 8,618) / 26,608 = 55.1%, against the 53% target
-
-The box is to be resized at RTL freeze from the measured cell area, keeping
-the macro rows' fit; the shape and the pin edges stay.
+second, 212.4 x 188.2 um with 84.2 um legs, was sized from the placed cells
+of place-1 and gave 55.1% at place-4 and 59.1% after the tree (route-1),
+where global routing overflowed in the corner square. The first draft's box
+of 204 x 204 um failed the macro rows (DR-8): its south arm was 118 x 86 um,
+too short for four ways in a row (126.6 um), and two rows of 42 um left
+about 2 um of band. Its area was also computed wrongly: at the cell area then
+assumed, (5,300 + 8,618) / 0.53 = 26,260 um2, not 27,800 um2.
 
 Each macro's pin edge faces a channel that opens into a logic band without
 crossing another macro on M1 to M4. No unit is fenced; the placer puts them

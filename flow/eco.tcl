@@ -72,9 +72,8 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair on the global routes, then legalize the changed cells only
+# Repair on the extracted wires, then legalize the changed cells only
 global_route -start_incremental
-estimate_parasitics -global_routing
 if {$setup < 0} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -verbose

@@ -7,25 +7,28 @@ link_design gauge_drt
 # L outline
 # The notch, the home agent's place, is the northeast rectangle of one third
 # of the bounding box. The box is sized from the macro rows and the cell area
-# measured at placement:
-#   notch height: two rows of ways and a 20 um gap, 2 x 42 + 20 = 104 um
-#   cells 5,513 um2 (32,061 synthesized cells, scan flops, placement buffers,
-#   taps) + macros 8,618 um2 = 14,131 um2
-#   L at 53%: 14,131 / 0.53 = 26,663 um2; box 1.5 x L = 39,994 um2;
-#   notch 13,331 um2
-#   notch width 13,331 / 104 = 128.2 um, which holds the south row of four
-#   ways (4 x 31.65 + 1.08 margin = 127.7 um)
-#   legs: (leg + 128.2) x (leg + 104) = 39,994, so leg = 84.2 um
-#   box 212.4 x 188.2 um
-# The first cut, 220 x 190 um with 86 um legs, gave 50.8% at placement.
+# measured after the clock tree and its repair (run route-1, netlist of
+# commit 55e9331):
+#   notch height: two rows of ways and a 20 um gap, 2 x 42 + 20 = 104 um,
+#   plus 0.5 um that the rounding of rows and macro tracks takes
+#   cells 7,114 um2 (with tree, repair and hold buffers) + macros 8,618 um2
+#   = 15,732 um2, and 14,670 um2 at placement
+#   L of 28,800 um2: 54.6% after the tree and 50.9% placed, both within
+#   the 53% +/- 3 band; box 1.5 x L = 43,200 um2, notch 14,400 um2
+#   notch width 14,400 / 104.5 = 137.8 um, which holds the south row of
+#   four ways (4 x 31.65 + 1.08 margin = 127.7 um)
+#   legs: (leg + 137.8) x (leg + 104.5) = 43,200, so leg = 87.36 um
+#   box 225.16 x 191.86 um
+# The first cut, 212.4 x 188.2 um with 84.2 um legs, was sized from the
+# cells at placement alone and gave 59.1% after the tree.
 # Widths are rounded down to whole sites and heights to whole rows, so that
 # rows fill the L exactly.
 set site_width 0.054
 set row_height 0.27
-set box_width [expr {floor(212.4 / $site_width) * $site_width}]
-set box_height [expr {floor(188.2 / $row_height) * $row_height}]
-set west_leg [expr {floor(84.2 / $site_width) * $site_width}]
-set south_leg [expr {floor(84.2 / $row_height) * $row_height}]
+set box_width [expr {floor(225.16 / $site_width) * $site_width}]
+set box_height [expr {floor(191.86 / $row_height) * $row_height}]
+set west_leg [expr {floor(87.36 / $site_width) * $site_width}]
+set south_leg [expr {floor(87.36 / $row_height) * $row_height}]
 set outline [list 0 0  $box_width 0  $box_width $south_leg  $west_leg $south_leg \
   $west_leg $box_height  0 $box_height]
 

@@ -31,9 +31,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Way macros
 # Their supply pins are M4 stripes running east-west over the whole macro;
-# M5 straps cross them and join the M6 straps of the core grid above.
+# M5 straps cross them and join the M6 straps of the core grid above. Ways
+# 2 and 3 are mirrored (MX, R180), so every orientation in use is listed.
 define_pdn_grid -name ways -voltage_domains CORE -macro \
-  -cells {fakeram7_256x34 fakeram_256x64} -orient {R0 MY} -halo {1 1 1 1}
+  -cells {fakeram7_256x34 fakeram_256x64} -orient {R0 MY MX R180} -halo {1 1 1 1}
 add_pdn_stripe -grid ways -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid ways -layers {M4 M5}
 add_pdn_connect -grid ways -layers {M5 M6}

@@ -146,8 +146,8 @@ report_corners "After design repair"
 # sign-off holds it; shift runs at 10 ns. With scan_en free, its paths into
 # pclk registers fall under the crossing's 1111 ps bound and would keep the
 # repair busy on paths that no mode times. Hold is repaired with scan_en
-# free, so that shift paths are covered, with 10 ps to spare at either
-# corner against the difference between this estimate and the routed one.
+# free, so that shift paths are covered, with 5 ps to spare at either
+# corner; the ECO stage on the routed database takes what routing moves.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -verbose
 unset_case_analysis [get_ports scan_en]
@@ -155,7 +155,11 @@ detailed_placement
 estimate_parasitics -placement
 report_corners "After setup repair"
 
-repair_timing -hold -hold_margin 10 -verbose
+# The hold cells HB1xp67 to HB4xp67 give several buffers' delay in one
+# cell; the *xp* pattern above bars them, so they are freed for this step.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 5 -verbose
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
