@@ -44,89 +44,65 @@ proc worst_slacks {} {
 lassign [worst_slacks] setup hold
 puts [format "routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 
-set hold_margin 5
-if {$setup >= 0 && $hold >= $hold_margin} {
-  puts "eco: nothing to repair"
-  write_db $::env(BUILD)/10_eco.odb
-  exit
-}
-
-# Cells and connections before the edits
+# Hold by Vt swap
+# Routing the hold buffers of a repair back into this database with the
+# incremental global and detailed routers did not work: the detailed router
+# laid new routes over the existing wires (over a million violations before
+# it was stopped). The ECO therefore changes no connection. Launching flops
+# of the hold paths that still fail are swapped from LVT to RVT, which has
+# the same footprint and pins, so every wire stays as routed; their later
+# clock to output mends the small misses. Setup has over 90 ps to spare.
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set pins_before [$net getName] [net_pins $net]
-}
-
-# Repair on the extracted wires, then legalize the changed cells only
-global_route -start_incremental
-if {$setup < 0} {
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -verbose
-  unset_case_analysis [get_ports scan_en]
-}
-repair_timing -hold -hold_margin $hold_margin -verbose
-
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_connect
-
-# Wires of every net whose pins changed, or whose cells moved or changed size
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set key [$inst getName]
-      if {![dict exists $before $key] || [dict get $before $key] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        set changed 1
-        break
-      }
+set swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+  set startpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
     }
+    set cell [get_cells -of_objects $start]
+    dict set startpoints [get_full_name $cell] $cell
   }
-  if {$changed} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set round_swaps 0
+  foreach cell [dict values $startpoints] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master_name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master_name]} {
+      continue
     }
-    lappend touched $name
+    set slower [[ord::get_db] findMaster [string range $master_name 0 end-1]R]
+    if {$slower eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $slower
+    incr round_swaps
+  }
+  incr swapped $round_swaps
+  lassign [worst_slacks] setup hold
+  puts [format "eco round %d: %d flops to RVT, worst setup %.1f ps, worst hold %.1f ps" $round $round_swaps $setup $hold]
+  if {$round_swaps == 0 || $hold >= 0} {
+    break
   }
 }
-puts "eco: [llength $touched] nets to route again"
+puts "eco: $swapped flops swapped to RVT in all"
 
-global_route -end_incremental -congestion_report_file $::env(BUILD)/10_eco_congestion.rpt
-detailed_route -output_drc $::env(BUILD)/10_eco_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+# Hold paths left, by endpoint pin
+set left {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [lindex [split [get_full_name [get_property $path endpoint]] /] end]
+  dict incr left $pin
+}
+puts "eco: hold endpoints left by pin: $left"
 
-# The database is written before extraction, which drops the router's patches.
-write_db $::env(BUILD)/10_eco.odb
-extract_parasitics -ext_model_file $rules
-lassign [worst_slacks] setup hold
-puts [format "after eco: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+# The swaps are applied to the routed database in a session of its own
+# (flow/eco_apply.tcl), since extraction here has dropped the router's
+# patches from this copy.
+set swap_file [open $::env(BUILD)/10_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDF*_ASAP7_75t_R $master_name]} {
+    puts $swap_file "[$inst getName] $master_name"
+  }
+}
+close $swap_file

@@ -2,10 +2,25 @@
 source flow/setup.tcl
 read_db $::env(BUILD)/10_eco.odb
 
-# Decap first, where the gaps allow, then plain fillers
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decap first, where the gaps allow, then plain fillers, in every Vt
+# flavour, since a gap takes the implant of the cells beside it
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
+
+# Nets named like an instance
+# The scan enable tree of the repair stage named each buffer and its output
+# net alike, which a Verilog netlist cannot hold, so such nets get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from their instances"
 
 write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def

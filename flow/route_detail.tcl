@@ -22,9 +22,7 @@ if {$guided_nets == 0} {
 puts "detailed route: $guided_nets nets with guides"
 
 # Route
-detailed_route -output_drc $::env(BUILD)/9_drt_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(BUILD)/9_drt_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Violations left, one entry each in the router's report
 set report [open $::env(BUILD)/9_drt_drc.rpt]

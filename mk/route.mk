@@ -32,13 +32,14 @@ route: $(BUILD)/9_drt.odb
 $(BUILD)/9_drt.odb: $(STAMPS)/drt.sum
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(BUILD)/9_drt.log
 
-INPUTS_eco = $(BUILD)/9_drt.odb flow/eco.tcl flow/layers.tcl $(SDC) $(GRADE)
+INPUTS_eco = $(BUILD)/9_drt.odb flow/eco.tcl flow/eco_apply.tcl flow/layers.tcl $(SDC) $(GRADE)
 $(STAMPS)/eco.sum: | $(BUILD)/9_drt.odb
 
 eco: $(BUILD)/10_eco.odb
 
 $(BUILD)/10_eco.odb: $(STAMPS)/eco.sum
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/10_eco.log
+	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee -a $(BUILD)/10_eco.log
 
 INPUTS_final = $(BUILD)/10_eco.odb flow/finish.tcl $(STAGE_COMMON)
 $(STAMPS)/final.sum: | $(BUILD)/10_eco.odb
@@ -52,7 +53,7 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/final.def $@ 2>&1 | tee $(BUILD)/final_gds.log
 
 # Grade report: clock trunk wire per layer
