@@ -123,14 +123,15 @@ Findings of the design review
      - A 204 x 204 um box gives a 118 x 86 um south arm; four ways in a row
        need 126.6 um and two rows leave about 2 um of band.
        (5,300 + 8,618) / 0.53 is 26,260 um2, not 27,800.
-     - Box sized from the macro rows and the measured cell area: 212.4 x
-       188.2 um, legs 84.2 um, L area 26,608 um2; west arm two by two, south
-       arm one row; resized at RTL freeze.
+     - Box sized from the macro rows and the measured cell area; west arm
+       two by two, south arm one row. Resized at RTL freeze from the cells
+       after the tree: 225.16 x 191.86 um, legs 87.36 um, L 28,757 um2.
      - Flow run place-4: legal macro placement, its picture
        ``runs/layout_placed.png``, and utilization over the L from
        ``scripts/utilization.tcl`` (``runs/utilization.txt``).
-     - Done in place-4: macros legal, utilization 55.1% against the 53%
-       target; the L is to be resized at RTL freeze
+     - Done. place-4: macros legal, 55.1%. route-2 on the resized L:
+       macros legal (sign-off ``macros`` passes), utilization 54.3% after
+       routing
    * - DR-9
      - One 850 ps stage budget is too kind for S3 and leaves no skew margin
      - S3 starts 252 ps after the edge and crosses 150 to 170 um, so logic
@@ -138,10 +139,13 @@ Findings of the design review
        against 84 ps measured with 72 gated branches.
      - S3 at about 700 ps before derates, wire included; other stages about
        800 ps, keeping about 100 ps for skew.
-     - Flow run place-4: placed timing at SS with every derate in, S3
-       reported as its own path group (``runs/placed_timing.txt``).
-     - Done in place-4 with ideal clocks: S3 +198.1 ps worst slack, worst of
-       all groups +5.8 ps. Skew waits for the clock tree, which has not run
+     - Flow runs place-4 and route-2: timing at SS with every derate in, S3
+       reported as its own path group (``runs/placed_timing.txt``,
+       ``runs/setup_ss.txt``).
+     - S3 done: +198.1 ps at place-4 (ideal clocks) and +364.5 ps routed in
+       route-2, with the macros clocked 102 ps early. Skew in route-2: 100.4
+       ps among clk registers at SS; the whole design misses setup by 75.9 ps
+       on other paths at sign-off (pending)
 
 Murphi results
 --------------

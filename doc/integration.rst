@@ -12,13 +12,12 @@ in ``doc/plan.rst``.
 Outline
 -------
 
-The outline as built (``flow/floorplan.tcl``) is a 212.4 x 188.2 um bounding
-box with the notch in its northeast corner, so both legs are 84.2 um wide and
-the L's area is 26,608 um2. The die is the L polygon itself. At place-4 the
-utilization over the L is 55.1% against the 53% target, so the box is resized
-once at RTL freeze from the measured cell area; the shape and the pin edges
-stay. Signals
-use M1 to M7; M8 and M9 carry power, fed from the block's M9 pins.
+The outline as built (``flow/floorplan.tcl``) is a 225.13 x 191.70 um bounding
+box with the notch in its northeast corner, so both legs are 87.35 um wide and
+the L's area is 28,757 um2. The die is the L polygon itself. The box was
+resized at RTL freeze from the cell area measured after the clock tree, for
+53% utilization (``doc/plan.rst``, Floorplan). Signals use M1 to M7; M8 and
+M9 carry power, fed from the block's M9 pins.
 
 Ports and budgets
 -----------------
@@ -202,10 +201,20 @@ None is committed.
      - Layout, streamed with KLayout
      - fill and the GDS stage have run
 
-The flow now reaches detailed placement. Two views exist, built and not
-committed: the synthesized netlist (``make synth``) and the placed database
-(``make place``, run place-4 at commit 55e9331). Neither is a hand-off view:
-the hand-off netlist is the routed one. The LEF, Liberty, SPEF and GDS, and
-the final netlist, wait for the clock tree and routing, which have not run.
-Figures that rest on the macros' abstract, typical-only models are estimates
-until the sign-off run.
+``make views`` writes them into ``build/gauge_drt/views/``: the GDS copied
+from the final stage, the abstract LEF, the routed netlist with and without
+supply pins, the SDC of the ``func`` mode, the SPEF and one Liberty file per
+corner, each written in an OpenROAD session that holds that corner's views
+alone, so that the fast model does not take the slow clock-to-output times.
+Every view is checked to exist, and each Liberty file is read back and its
+pins compared with the LEF's.
+
+Two points for the top level:
+
+* The abstract LEF is drawn with the L's exact shapes, so its bounding box
+  covers the notch but no obstruction does: the notch is free for the home
+  agent on every layer.
+* The Liberty models and the SDC carry the block's grade derates (aging and
+  OCV). The top must not derate the block's arcs again.
+
+Figures that rest on the macros' abstract, typical-only models are estimates.

@@ -356,6 +356,12 @@ The SDC is read again after the tree, so that port budgets count from the
 mean register arrival, and timing is repaired at SS for setup and at SS and
 FF for hold, with ``scan_en`` free so that shift paths are covered.
 
+In route-2 (``runs/measures.txt``, extracted wires) the ``clk`` registers
+see a mean insertion delay of 331 ps at SS and 201 ps at FF, with 100.4 ps
+and 71.6 ps of skew; the port registers lie within 48.3 ps of the mean, and
+the macros 102 ps before it. ``pclk`` has 2.6 ps of skew over its 86
+registers.
+
 Vt and grade
 ------------
 
@@ -499,8 +505,9 @@ The power grid (``flow/pdn.tcl``) has M1 and M2 rails, M5, M6 and M7 straps,
 and an M8/M9 mesh fed from the block's M9 pins, with M5 straps over the macros
 down to their M4 pins. The vias use a cut pitch of 0.078 um between M6 and M7
 and 0.114 um between M8 and M9. The static drop is planned at most 2% per
-rail, with 4 mW per vector macro and 2.5 mW per tag macro; it has not been
-measured.
+rail, with 4 mW per vector macro and 2.5 mW per tag macro. Sign-off's ``ir``
+check on route-2, fed at the M9 block pins, gave 1.849% (12.9 mV), worst at
+the supply pin of way 2's tag macro (``make measure-ir``).
 
 Budgets
 -------
@@ -656,6 +663,21 @@ The measured total counts 315 clock gates and synchronizer flops. The design
 is 34,599 standard cells and 16 macros, about 28% under the planned 48,000
 with ``CQ_DEPTH`` at the top of its range. The planned size is corrected to
 this measured count; nothing is padded or cut.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 55e9331: ``rtl/`` has not changed since, and
+every figure of the routed runs (route-1, route-2) comes from that RTL. The
+second review's three cases (DR-10 to DR-12) were run on it and needed no
+change. From here on, every RTL change names its reason in its commit and in
+``doc/design_review.rst``: a report, a review finding or a failing test.
+
+The outline joined the design at the freeze. It was sized from the cell
+area measured after the clock tree and repair of route-1 (section
+Floorplan): a box of 225.16 x 191.86 um, legs of 87.36 um, the notch the
+northeast third (137.8 x 104.5 um), and the south row of four ways fitting
+with 10 um to spare.
 
 Protocol model checking
 -----------------------

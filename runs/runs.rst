@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Timing is setup at
-SS at 1111 ps after detailed placement, with ideal clocks, placement
-parasitics, every grade derate and 30 ps uncertainty
-(``scripts/placed_timing.tcl``). Hold, overflow and DRC wait for the clock
-tree and routing, which have not run.
+Every run of the flow that decided something, newest last. For the place
+runs, timing is setup at SS at 1111 ps after detailed placement, with ideal
+clocks, placement parasitics, every grade derate and 30 ps uncertainty
+(``scripts/placed_timing.tcl``). For the route runs, WNS and TNS are setup at
+SS after the stage named, hold is the worst at SS and FF, and the last row
+gives sign-off's own figures on the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +63,46 @@ tree and routing, which have not run.
      - 34,599
      - 4,999 + 8,618
 
-Cells are the synthesized standard cells (macros apart). The records:
-``place-1.rst``, ``place-2-3.rst`` and ``place-4.rst``. Report excerpts of
-place-4: ``placed_timing.txt`` (groups and worst ten paths),
+   * - route-1
+     - 7d8f6fd
+     - global route (stopped)
+     - +0.3 (after tree)
+     - 0
+     - +20.9 / +9.3
+     - 12,392 (no extra rounds)
+     - not run
+     - 34,599
+     - 7,180 + 8,618
+   * - route-2
+     - 643ab8c (flow), 55e9331 (RTL)
+     - GDS, whole sign-off run
+     - -36.8 (global route)
+     - -561.4
+     - -8.2 (SS, global route)
+     - 0
+     - 0 (router)
+     - 34,599
+     - 7,004 + 8,618
+   * - route-2, sign-off
+     - as route-2
+     - ``signoff run``, both modes, every corner
+     - -75.9
+     - -1,474
+     - -11.1 (SS), -26.8 (FF)
+     - 0
+     - see ``route-2.rst``
+     - 44,685 placed
+     - 7,004 + 8,618
+
+Cells are the synthesized standard cells (macros apart); for the route runs
+the area is that of the placed standard cells after the tree and repair. The records:
+``place-1.rst``, ``place-2-3.rst``, ``place-4.rst``, ``route-1.rst`` and
+``route-2.rst``. Report excerpts of route-2: ``setup_ss.txt`` (derated SS
+setup on the flow's extraction), ``clock_layers.txt`` (failing trunk nets),
+``measures.txt`` (utilization, skew and insertion, SLVT), ``signoff.txt``
+(the whole run's verdicts) and ``signoff.csv`` (its recorded figures); the
+picture ``layout_placed.png`` is route-2's detailed placement. Of place-4:
+``placed_timing.txt`` (groups and worst ten paths),
 ``unit_cells.txt`` (cells per unit), ``utilization.txt`` (over the L),
-``slvt_share.txt``, and the picture ``layout_placed.png``.
+``slvt_share.txt``.
 ``unit_cells_cq16.txt`` is the same RTL synthesized at ``CQ_DEPTH`` 16.

@@ -17,17 +17,22 @@ an L-shaped outline around the home agent.
 
 ![Placed design](runs/layout_placed.png)
 
-The picture is the detailed placement of run place-4 (commit 55e9331): tag macros (narrow) and
-vector macros (wide) of ways 0 to 3 in the west arm and ways 4 to 7 along the
-south edge, with the compare, merge and victim logic in the corner square.
+The picture is the detailed placement of run route-2: tag macros (narrow)
+and vector macros (wide) of ways 0 to 3 in the west arm and ways 4 to 7 along
+the south edge, with the compare, merge, queue and victim logic in the
+corner square.
 
 ## State
 
-This is the trial netlist: RTL, testbench, constraints and the flow through
-detailed placement. The design is **not signed off**. Clock tree, routing,
-GDS and the hand-off views are not built yet, so `make signoff` cannot run and
-no whole `signoff run` has been made. Figures below come from the runs named
-in their rows.
+The RTL is frozen at commit 55e9331 (`doc/plan.rst`, RTL freeze); every RTL
+change from here names its reason. The full-size design has been taken to
+GDS and through one whole `signoff run` in both modes at every corner (run
+route-2, `runs/route-2.rst`). The design is **not signed off**: the run ended
+SIGNOFF FAIL with slack, clocks and electrical failing, and each failing
+item now stands in `signoff/pending` with its figure and cause, so that the
+same database gives SIGNOFF OPEN. Figures below come from the runs named in
+their rows. route-2 was built with the flow scripts of commit ac6f18c and the
+RTL of 55e9331; its sign-off figures are recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,49 +40,59 @@ in their rows.
 | New-bit write throughput | 1 per 2 cycles | FIGURE newbit_write_interval_cycles 2 | bench `+test=throughput` |
 | Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | bench, all runs |
 | Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | bench `+test=overflow` |
-| Coverage | 90% lines and branches | 100% lines (620), 100% branches (224) | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 19 of 20 (95%) | `signoff --only mutants` |
-| Size | about 48,000 cells | 34,599 standard cells + 16 macros at CQ_DEPTH 20, 28% under plan (32,189 at 16) | synthesis of place-4 |
-| Utilization over the L | 53% | 55.1% (box to be resized at RTL freeze) | place-4 |
-| Setup at SS, 1111 ps, all derates | met (trial: -55 ps or better at placement) | +5.8 ps worst, no failing endpoint | place-4, ideal clocks |
-| S3 group (macro to corner registers) | reported apart | +198.1 ps | place-4 |
-| SLVT share | at most 35% | 31.0% synthesized, 22.3% placed | place-4 |
+| Coverage | 90% lines and branches | 100% lines (636), 100% branches (234) | route-2 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (four survivors listed in `doc/design_review.rst`) | route-2 sign-off |
+| Gate-level simulation | every run on both netlists | 24 of 24 | route-2 sign-off |
+| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-2 sign-off |
+| Crossings | every crossing listed | 7 of 7 | route-2 sign-off |
+| Size | about 48,000 cells | 34,599 synthesized, 44,685 placed with tree, repair and hold cells; 16 macros | route-2 |
+| Utilization over the L | 53% | 54.3% (cells 7,004 + macros 8,618 um2 over 28,757 um2) | route-2, `make measure-utilization` |
+| Setup at SS, 1111 ps, all derates | met | **-75.9 ps**, 85 endpoints (sign-off); +93.0 ps on the flow's extraction | route-2 |
+| Hold at SS and FF, 8 ps uncertainty | met | **-11.1 ps** (SS), **-26.8 ps** (FF, 154 endpoints) | route-2 sign-off |
+| S3 group (macro to corner registers) | reported apart | +364.5 ps (flow's extraction) | route-2, `runs/setup_ss.txt` |
+| Transition | 100 ps data, 60 ps clock | **752 data pins** over at SS (worst 262 ps); **32 clock pins** over at TT (76.7 ps) | route-2 sign-off |
+| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **87 of 829 trunk nets** fail | route-2, `make clock-layers` |
+| Clock skew and insertion | port registers within 5% of the mean | clk: 331 ps mean insertion, 100.4 ps skew at SS (71.6 at FF), port registers within 48.3 ps; pclk 2.6 ps | route-2, `make measure-clock-skew`, sign-off clocks |
+| SLVT share | at most 35% | 19.2% of placed cells | route-2, `make measure-slvt` |
+| Static IR drop | at most 2% per rail | 1.849% (12.9 mV) | route-2 sign-off, `make measure-ir` |
+| Power | reported | 107.0 mW (93.5 mW the macros' stated power) | route-2 sign-off |
+| Routing, DRC, LVS | clean | router 0 violations; drc and lvs pass | route-2 sign-off |
+| Global route | no overflow | 0 on every layer | route-2 |
+| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk; every chain shifts its pattern, both bad inputs fail | route-2, `make scan-shift scan-shift-bad` |
 | Grade only tightens the kit | script check | pass; fails on `tests/cases/grade_loose.tcl` | `make check-grade check-grade-bad` |
-| Constraints, both modes | `signoff --early` clean | SIGNOFF PARTIAL (lock, placement taps, constrained, exceptions, sdc pass) | `make ci-early` |
-| Scan | 8 chains, full scan | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk; every chain shifts its pattern | place-4, `make -f mk/scan.mk scan-shift` |
 
-Figures are from commit 55e9331 (bench, coverage and mutants from
-`signoff run --only lock,design,bench,coverage,mutants` on that RTL; the flow
-from run place-4, recorded in `runs/`).
-
-Open items:
-- Clock tree, routing, hold, IR drop, DRC, LVS, gate-level simulation,
-  equivalence, crossings and power have not been run, and there is no GDS.
-- The design is about 28% under the planned 48,000 cells with `CQ_DEPTH` at
-  20, the top of its range; `doc/plan.rst` (Size) corrects the planned size.
-- The `wb_ready` paths meet by a few picoseconds only: variants of the same
-  RTL placed between -18 and +9 ps. The next fix is a module boundary around
-  the flops that `wb_ready` selects (`runs/place-4.rst`).
-- Utilization over the L is 55.1% against 53%; the box is resized at RTL
-  freeze.
-- Eight mutant survivors across three draws have no port-level test; each
-  has its reason in `doc/design_review.rst`. The PLRU tree's reset value cannot be
-  seen at the ports.
+Open items (all in `signoff/pending`):
+- Setup: sign-off's extraction finds 170 ps more on the long paths from the
+  corner square to ways 2 and 3 and back than the flow's own; the flow has to
+  repair against sign-off's parasitics.
+- Hold: the repair before routing kept 5 ps; routing took more, and the ECO
+  on the routed database could only swap 62 flops to RVT, since routing new
+  hold buffers into it failed (`runs/route-2.rst`).
+- Transition on 752 data pins, 49 inputs without a port buffer, and clock
+  slew on 32 clock pins at TT.
+- 87 clock trunk nets with wire on M4 and M5, and clk skew of 100.4 ps.
+- The planned size of 48,000 cells was not reached: 34,599 synthesized at
+  `CQ_DEPTH` 20, the top of its range (`doc/plan.rst`, Size).
+- Four mutant survivors have no port-level test; each has its reason in
+  `doc/design_review.rst`. The PLRU tree's reset value cannot be seen at the
+  ports.
 - The model's trace check covers the workload run only.
+- `make signoff` from a clean checkout was not run in this session; the
+  recorded run was made stage by stage with the committed scripts.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; SRAMs, clock gates and synchronizers behind `drt_sram_*`, `drt_clkgate`, `drt_sync`, `drt_reset_sync` |
-| `tb/` | Self-checking testbench written from `doc/interface.rst` (twelve runs, and `+test=vector_upset` under `tb/gauge_drt_upset_tb.sv`) |
+| `tb/` | Self-checking testbench written from `doc/interface.rst` (twelve sign-off runs and the vector upset run) |
 | `model/` | Python model at the ports and its trace checker; `model/murphi/` the protocol models |
 | `constraints/` | SDC for the modes `func` and `shift`, in ps and fF |
-| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `scripts/` | Grade derivation and check, reports, floorplan and scan checks |
-| `signoff/` | Sign-off configuration and the locked limits |
-| `doc/` | Specification (`plan.rst`, `interface.rst`), review table, integration notes |
-| `runs/` | Run table, run records, layout picture and report excerpts |
+| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages, floorplan to fill |
+| `scripts/` | Grade derivation and check, GDS stream, reports, own measures, hand-off views, floorplan and scan checks |
+| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `doc/` | Specification (`plan.rst`, `interface.rst`), design review (`design_review.rst`), integration notes |
+| `runs/` | Run table, run records, layout pictures, report excerpts and the sign-off record `signoff.csv` |
 | `tests/` | Inputs the project writes (`cases/`) and its own simulation models (`sim/`) |
 
 ## Tools
@@ -96,19 +111,34 @@ The test command, which CI runs on a clean clone:
 
 It runs the grade check and its bad input, the model checks (unit tests, a
 bench trace against the model, the four-state check and their bad inputs),
-`signoff run --only lock,design,bench,coverage,mutants`, the flow through
-global placement with its checks, and `signoff run --early` on the placed
-database. It takes about 20 minutes on 8 threads.
+`signoff run --only lock,design,bench,coverage,mutants`, the vector upset run
+and the bench's bad inputs, the flow through global placement with its
+checks, and `signoff run --early` on the placed database. It took 29 minutes
+on 8 threads on a loaded machine.
+
+The whole sign-off, from a clean checkout (about three hours on 8 threads):
+
+    make signoff
+
+It runs every stage to GDS, the whole `signoff run signoff/gauge_drt.toml`,
+and the project's own checks: scan shift through every chain of the final
+netlist and its bad inputs, the clock layer report and its bad input, the
+derated SS setup report, the own measures and their bad inputs, and the
+hand-off views.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place` | Grade, synthesis and every stage through detailed placement; each stage reruns only when its inputs' checksum changes |
-| `make reports` | Per-unit cells, SLVT share, utilization over the L, placed timing, layout picture |
+| `make cts`, `make route-global`, `make route`, `make eco`, `make final`, `make gds` | Clock tree and repair, global route, detailed route, ECO on the routed database, fill, GDS stream |
+| `make clock-layers`, `make setup-report` | The two grade reports, into `build/gauge_drt/reports/` |
+| `make measures`, `make test-measures` | Utilization over the L, skew and insertion per clock, SLVT share, IR report; each measure's bad input |
+| `make views` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC into `build/gauge_drt/views/` |
+| `make scan-shift`, `make scan-shift-bad` | Shift simulation through every scan chain of the final database; broken chains that must fail |
+| `make reports` | Per-unit cells, SLVT share, utilization, placed timing, layout picture |
 | `make test-checks` | Shows each flow check failing on its bad input in `tests/cases/` |
-| `make -f mk/scan.mk scan-shift` | Shift simulation through every scan chain of the placed database |
-| `make check-bench-bad` | Shows the bench failing on a design that answers one cycle late |
+| `make check-bench-bad`, `make bench-upset` | The bench's bad inputs; the vector upset run |
 | `make model` | Murphi models of the protocol and pipeline (outside CI) |
 
 Threads are pinned to 8 so that runs repeat exactly.
