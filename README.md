@@ -56,7 +56,7 @@ RTL of 55e9331; its sign-off figures are recorded in `runs/signoff.csv`.
 | SLVT share | at most 35% | 19.2% of placed cells | route-2, `make measure-slvt` |
 | Static IR drop | at most 2% per rail | 1.849% (12.9 mV) | route-2 sign-off, `make measure-ir` |
 | Power | reported | 107.0 mW (93.5 mW the macros' stated power) | route-2 sign-off |
-| Routing, DRC, LVS | clean | router 0 violations; drc and lvs pass | route-2 sign-off |
+| Routing, DRC, LVS | clean | router 0 violations; routing, drc (92 of 460 windows drawn) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-2 sign-off |
 | Global route | no overflow | 0 on every layer | route-2 |
 | Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk; every chain shifts its pattern, both bad inputs fail | route-2, `make scan-shift scan-shift-bad` |
 | Grade only tightens the kit | script check | pass; fails on `tests/cases/grade_loose.tcl` | `make check-grade check-grade-bad` |
