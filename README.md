@@ -113,8 +113,8 @@ It runs the grade check and its bad input, the model checks (unit tests, a
 bench trace against the model, the four-state check and their bad inputs),
 `signoff run --only lock,design,bench,coverage,mutants`, the vector upset run
 and the bench's bad inputs, the flow through global placement with its
-checks, and `signoff run --early` on the placed database. It took 29 minutes
-on 8 threads on a loaded machine.
+checks, and `signoff run --early` on the placed database. It took 19 minutes
+on 8 threads on a clean clone of commit 9764c4f.
 
 The whole sign-off, from a clean checkout (about three hours on 8 threads):
 
