@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/gauge_drt.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-function ci-early check-grade check-grade-bad check-bench-bad bench-upset model-check model-check-bad
+.PHONY: ci ci-function ci-early check-grade check-grade-bad check-bench-bad bench-upset model-check model-check-bad check-markers
 
 # Grade only tightens the kit
 check-grade: grade
@@ -15,6 +15,12 @@ check-grade-bad:
 		echo "case grade_loose: the grade check passed a looser grade"; exit 1; fi
 	@grep -q "GRADE CHECK FAIL" $(BUILD)/check_grade_bad.log
 	@echo "case grade_loose: fails as it must"
+
+# The ECO's reader of the router's marker report, on a good and a bad report
+check-markers:
+	@mkdir -p $(TESTS)
+	tclsh scripts/test_markers.tcl tests/cases/eco_markers.rpt tests/cases/eco_markers.expected
+	$(call expect_failure,eco_markers_bad,tclsh scripts/test_markers.tcl tests/cases/eco_markers_bad.rpt tests/cases/eco_markers.expected,line not understood)
 
 # Bench fails on each bad input of tests/cases, built two threads each, THREADS in all
 check-bench-bad:
@@ -42,7 +48,7 @@ ci-early: $(BUILD)/5_gpl.odb
 
 ci:
 	@mkdir -p $(BUILD)
-	$(MAKE) check-grade check-grade-bad
+	$(MAKE) check-grade check-grade-bad check-markers
 	$(MAKE) model-check model-check-bad
 	$(MAKE) ci-function
 	$(MAKE) bench-upset check-bench-bad
