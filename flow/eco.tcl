@@ -144,6 +144,29 @@ foreach net [$block getNets] {
     lappend touched $net
   }
 }
+# Trunk nets with wire below the trunk layers beyond pin access are routed
+# again too. Their global route guides lie on M6 and M7 but for each pin's
+# via stack (route-4c's 8_grt.odb: clk_regs and clknet_0_clk), so the full
+# detailed route left the guides for them; here the rest of the wiring stands
+# and each such net has its guides' tracks to itself. Same rule and reach
+# as the clock layer report (flow/clock_nets.tcl, scripts/clock_layers.tcl).
+source flow/clock_nets.tcl
+set trunk_reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set lowest_trunk_level [[[[ord::get_db] getTech] findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+set low_trunks {}
+foreach net [lindex [clock_tree_nets $block] 0] {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[lindex [net_wire $net $trunk_reach $lowest_trunk_level] 1] > 0} {
+    lappend low_trunks [$net getName]
+    if {$net ni $touched} {
+      lappend touched $net
+    }
+  }
+}
+puts "eco: [llength $low_trunks] trunk nets with wire below [lindex $trunk_layers 0] beyond pin access, routed again"
+
 set unwired 0
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
@@ -198,7 +221,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net] || $name in $low_trunks} {
     lappend touched $net
     if {[llength [$net getGuides]] == 0 && [$net getITermCount] + [$net getBTermCount] > 1} {
       lappend unguided $name

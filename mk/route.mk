@@ -38,7 +38,7 @@ $(BUILD)/9_drt.odb: $(STAMPS)/drt.sum
 	$(OPENROAD_ROUTE) flow/route_detail.tcl 2>&1 | tee $(BUILD)/9_drt.log
 
 INPUTS_eco = $(BUILD)/9_drt.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/markers.tcl flow/extract.tcl flow/corners.tcl \
-	flow/clock_slew.tcl scripts/clock_slew_drivers.tcl scripts/corner_session.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
+	flow/clock_slew.tcl flow/clock_nets.tcl scripts/clock_slew_drivers.tcl scripts/corner_session.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
 $(STAMPS)/eco.sum: | $(BUILD)/9_drt.odb
 
 eco: $(BUILD)/10_eco.odb

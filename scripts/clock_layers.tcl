@@ -27,124 +27,8 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Clock nets, from the clock ports through buffers, inverters and gates
-set tree_cell_pattern {^(BUF|INV|CKINV|ICG)}
-set trunk_nets {}
-set leaf_nets {}
-set frontier {}
-foreach port {clk pclk} {
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL"} {
-    error "no clock port $port"
-  }
-  lappend frontier [$bterm getNet]
-}
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    set reaches_sink 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[regexp $tree_cell_pattern [$master getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-        continue
-      }
-      set lib_pin [get_lib_pins -quiet */[get_property [get_cells [$inst getName]] ref_name]/[[$iterm getMTerm] getName]]
-      if {[$master isBlock] || ([llength $lib_pin] && [get_property [lindex $lib_pin 0] is_register_clock])} {
-        set reaches_sink 1
-      } else {
-        error "clock net [$net getName] reaches [$inst getName]/[[$iterm getMTerm] getName], neither a tree cell nor a clock pin"
-      }
-    }
-    if {$reaches_sink} {
-      lappend leaf_nets $net
-    } else {
-      lappend trunk_nets $net
-    }
-  }
-  set frontier $next
-}
-if {![llength $trunk_nets]} {
-  error "no clock net above the last buffer level found"
-}
-
-# Pin boxes grown by the pin access reach
-proc access_boxes {net} {
-  global reach
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  return $boxes
-}
-
-proc within_access {boxes x1 y1 x2 y2} {
-  foreach box $boxes {
-    lassign $box left bottom right top
-    if {$x1 >= $left && $x1 <= $right && $y1 >= $bottom && $y1 <= $top
-        && $x2 >= $left && $x2 <= $right && $y2 >= $bottom && $y2 <= $top} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Wire of one net: {layer length ...} and the length below the trunk layers
-# outside pin access, in database units
-proc net_wire {net} {
-  global tech lowest_trunk_level
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    error "clock net [$net getName] has no routed wire"
-  }
-  set boxes [access_boxes $net]
-  set lengths {}
-  set outside 0
-  set layer ""
-  set previous {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set layer [$decoder getLayer]
-      set previous {}
-    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-      set layer [$decoder getLayer]
-    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $previous]} {
-        lassign $previous x1 y1
-        lassign $point x2 y2
-        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-        dict incr lengths [$layer getName] $length
-        if {[$layer getRoutingLevel] < $lowest_trunk_level && ![within_access $boxes $x1 $y1 $x2 $y2]} {
-          incr outside $length
-        }
-      }
-      set previous $point
-    }
-  }
-  return [list $lengths $outside]
-}
+source flow/clock_nets.tcl
+lassign [clock_tree_nets $block] trunk_nets leaf_nets
 
 # Report
 set report [open $::env(REPORT) w]
@@ -156,7 +40,7 @@ puts $report [format "%-48s %s %9s %9s  %s" net [join [lmap name $layers {format
 set failed 0
 set trunk_total 0
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunk_nets] {
-  lassign [net_wire $net] lengths outside
+  lassign [net_wire $net $reach $lowest_trunk_level] lengths outside
   set total 0
   set columns {}
   foreach name $layers {
