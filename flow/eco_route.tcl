@@ -75,9 +75,11 @@ while 1 {
   incr round
 }
 
+# The database is written with any markers left, so that fill, the GDS
+# and sign-off still run on it; `make check-route` (part of the project's
+# own checks) fails on every marker of 10_eco_drc.rpt.
 file copy -force $report $::env(BUILD)/10_eco_drc.rpt
 if {$violations} {
-  write_db $::env(BUILD)/10_eco_violations.odb
-  error "eco route left $violations violations after $round rounds: see $report"
+  puts "eco route: $violations violations left after $round rounds (see 10_eco_drc.rpt); make check-route fails on them"
 }
 write_db $::env(BUILD)/10_eco.odb

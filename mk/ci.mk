@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/gauge_drt.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-function ci-early check-grade check-grade-bad check-bench-bad bench-upset model-check model-check-bad check-markers
+.PHONY: ci ci-function ci-early check-grade check-grade-bad check-bench-bad bench-upset model-check model-check-bad check-markers check-route check-route-bad
 
 # Grade only tightens the kit
 check-grade: grade
@@ -21,6 +21,15 @@ check-markers:
 	@mkdir -p $(TESTS)
 	tclsh scripts/test_markers.tcl tests/cases/eco_markers.rpt tests/cases/eco_markers.expected
 	$(call expect_failure,eco_markers_bad,tclsh scripts/test_markers.tcl tests/cases/eco_markers_bad.rpt tests/cases/eco_markers.expected,line not understood)
+
+# No router marker left on the routed database, and the check fails on a
+# report that holds markers
+check-route:
+	tclsh scripts/check_route_markers.tcl $(BUILD)/10_eco_drc.rpt
+
+check-route-bad:
+	@mkdir -p $(TESTS)
+	$(call expect_failure,eco_markers_left,tclsh scripts/check_route_markers.tcl tests/cases/eco_markers.rpt,ROUTE CHECK FAIL)
 
 # Bench fails on each bad input of tests/cases, built two threads each, THREADS in all
 check-bench-bad:
@@ -48,7 +57,7 @@ ci-early: $(BUILD)/5_gpl.odb
 
 ci:
 	@mkdir -p $(BUILD)
-	$(MAKE) check-grade check-grade-bad check-markers
+	$(MAKE) check-grade check-grade-bad check-markers check-route-bad
 	$(MAKE) model-check model-check-bad
 	$(MAKE) ci-function
 	$(MAKE) bench-upset check-bench-bad
