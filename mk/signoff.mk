@@ -13,8 +13,8 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUN_OUT) 2>&1 | tee $(BUILD)/signoff_run.log
 
 own-checks:
-	$(MAKE) check-route
 	$(MAKE) scan-shift scan-shift-bad
 	$(MAKE) clock-layers test-clock-layers setup-report
 	$(MAKE) measures test-measures
 	$(MAKE) views
+	$(MAKE) check-route
