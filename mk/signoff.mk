@@ -4,17 +4,24 @@ SIGNOFF_RUN_OUT = $(SIGNOFF_OUT)/gauge_drt
 
 .PHONY: signoff signoff-run own-checks
 
-# Every stage from a clean checkout, then the command and the project's own scripts
+# Every stage from a clean checkout, then the command and the project's own
+# scripts. The own checks run even when sign-off fails, and each group runs
+# even when one before it fails; the target fails if any of them did.
 signoff: grade synth final gds
-	$(MAKE) signoff-run
-	$(MAKE) own-checks
+	@status=0; \
+	$(MAKE) signoff-run || { echo "signoff: the sign-off run failed"; status=1; }; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUN_OUT) 2>&1 | tee $(BUILD)/signoff_run.log
 
+OWN_CHECK_GROUPS = "scan-shift scan-shift-bad" "clock-layers test-clock-layers setup-report" \
+	"measures test-measures" views check-route
+
 own-checks:
-	$(MAKE) scan-shift scan-shift-bad
-	$(MAKE) clock-layers test-clock-layers setup-report
-	$(MAKE) measures test-measures
-	$(MAKE) views
-	$(MAKE) check-route
+	@status=0; \
+	for group in $(OWN_CHECK_GROUPS); do \
+		$(MAKE) $$group || { echo "own checks: $$group failed"; status=1; }; \
+	done; \
+	exit $$status
