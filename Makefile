@@ -132,6 +132,12 @@ reports: $(BUILD)/1_synth.v $(BUILD)/6_dpl.odb
 	CHECK_DB=$(BUILD)/6_dpl.odb SDC=$(SDC) REPORT=$(REPORTS)/placed_timing.txt $(CHECK) scripts/placed_timing.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/6_dpl.def $(REPORTS)/layout.png
 
+# Picture of the routed layout, from the final database's DEF
+.PHONY: layout-routed
+layout-routed: $(BUILD)/final.odb
+	mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.def $(REPORTS)/layout_routed.png routed
+
 # Each check seen to fail on its bad input from tests/cases
 TESTS = $(BUILD)/tests
 

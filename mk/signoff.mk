@@ -13,11 +13,15 @@ signoff: grade synth final gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# The whole run records its figures in runs/signoff.csv (--record), which is
+# committed after the run; SIGNOFF_RECORD= leaves the file as it is.
+SIGNOFF_RECORD ?= --record
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUN_OUT) 2>&1 | tee $(BUILD)/signoff_run.log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_RUN_OUT) 2>&1 | tee $(BUILD)/signoff_run.log
 
 OWN_CHECK_GROUPS = "scan-shift scan-shift-bad" "clock-layers test-clock-layers setup-report" \
-	"measures test-measures" views check-route
+	"measures test-measures" views test-views "integration-figures test-integration" layout-routed check-route
 
 own-checks:
 	@status=0; \
