@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG = signoff/gauge_drt.toml
 SIGNOFF_OUT = build/signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-function ci-early check-grade check-grade-bad check-bench-bad bench-upset model-check model-check-bad check-markers check-route check-route-bad
 
