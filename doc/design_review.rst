@@ -441,10 +441,13 @@ Mutant survivors
 
 The survivors below are those of
 ``signoff run signoff/gauge_drt.toml --only mutants -j 2`` for the default
-draw and ``--seed`` 1, 2 and 3, on the RTL of 55e9331, found with the bench of
-13867e1 and run again with the bench of this table's commit. Each was given a
-test that kills it, or the reason why no port-level test can. Each change that
-a test kills was also made by hand in a copy of the RTL
+draw and ``--seed`` 1, 2 and 3. They were first found on the RTL of 55e9331
+with the bench of 13867e1. On the RTL of 32aa4cf (P-8) the four draws were
+run again (``-j 4``): the same mutants survive, with the default draw's
+mutant 21 now numbered 22, except that seed 1 drew a new one, 28, which the
+bench then let through; the bench of this table's commit kills it. Each
+survivor was given a test that kills it, or the reason why no port-level test
+can. Each change that a test kills was also made by hand in a copy of the RTL
 (``tests/cases/*.sed``), and ``tb/check_bench_fails.sh`` shows that run
 failing on it. The design and the draw were not changed.
 
@@ -452,24 +455,24 @@ failing on it. The design and the draw were not changed.
    :header-rows: 1
    :widths: 16 28 28 28
 
-   * - Draw
-     - Caught before (all, control)
+   * - Draw (RTL 32aa4cf)
+     - Caught with the bench before
      - Caught now (all, control)
      - Survivors now
    * - default
      - 27 of 30, 19 of 20
      - 27 of 30, 19 of 20
-     - 7, 11, 21 (all); 96 (control)
+     - 7, 11, 22 (all); 96 (control)
    * - seed 1
-     - 30 of 30, 18 of 20
+     - 29 of 30, 18 of 20
      - 30 of 30, 18 of 20
      - 100, 106 (control)
    * - seed 2
-     - 30 of 30, 19 of 20
+     - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
      - none
    * - seed 3
-     - 26 of 30, 19 of 20
+     - 27 of 30, 19 of 20
      - 27 of 30, 19 of 20
      - 0, 1, 14 (all); 106 (control)
 
@@ -481,6 +484,24 @@ failing on it. The design and the draw were not changed.
      - Mutant
      - Outcome
      - Test that kills it, or why no port-level test can
+   * - seed 1
+     - 28 (all): ``drt_way.v:80``, ``~parity_error`` stuck at 1 in
+       ``owned`` of way 2
+     - Killed
+     - ``+test=registers``, last part: socket 10 allocates way 2 of an empty
+       set with ``CTRL.INJECT`` set, so that way is valid, owned by socket
+       10 and has a parity error. Other sockets allocate the other seven
+       ways, and four read hits in another set raise socket 10's counter to
+       7. A write miss of socket 10 in the set then has no valid way with
+       correct parity of its own, so it takes the pseudo-LRU way among all
+       eight, way 0, whose region is evicted; the bench's model chooses that
+       victim and checks that it is not way 2. ``CLEAN_EN`` is 0 over the
+       write, so the entry waits in the queue while ``STATUS.OCCUPANCY`` is
+       read. With the change, way 2 counts as owned and is taken, its word
+       is dropped without a queue entry, and the occupancy reads 0
+       ("STATUS.OCCUPANCY 0 after the write miss, expected 1";
+       ``owned_parity_ignored.sed``). The case stands at the end of the test
+       so that the random draws of the parts before it are unchanged.
    * - seed 2
      - 104 (control): ``drt_cleanq.v:182``, ``rest_any[14]`` stuck at 0 in
        ``rest_any[LOW] & rest_any[LOW+1]`` of ``rest_many``
@@ -502,7 +523,7 @@ failing on it. The design and the draw were not changed.
        predicted clean ("predicted clean, expected not clean";
        ``eviction_under_allocation_way7.sed``).
    * - default
-     - 21 (all): ``drt_cleanq.v:280``, ``current_any`` inverted into
+     - 22 (all; 21 on the RTL of 55e9331): ``drt_cleanq.v:280``, ``current_any`` inverted into
        ``any_before``; 96 (control): ``any_before`` stuck at 0
      - Stay in the sign-off bench; killed by ``+test=vector_upset``
      - ``any_before`` holds, for the cycles after the engine took an entry,
@@ -600,3 +621,13 @@ entry with no dirty line. Commit 55e9331 replaced that expression (the drop
 now uses ``last_offered``), so no draw of this RTL makes that mutant. The
 equivalences above are reasoned from the RTL; none was proved by a tool (the
 sign-off's own proof did not decide them within its limit).
+
+A weakness found while adding the case for mutant 28: the default draw's
+mutant 5 (``drt_ingress.v:212``, ``s4_socket[0]`` stuck at 0 in
+``s3_socket_eq2``) is caught only by the random traffic of
+``+test=registers`` in which counters are cleared while they count. A first
+version of the mutant 28 case, placed in the middle of that test, shifted
+those random draws, and mutant 5 then survived (26 of 30); a copy of the RTL
+with that change by hand confirmed it against both benches. The case now
+stands last, and mutant 5 is caught again, but by chance of the draw. A
+directed test of the socket-equal flag of the second slot is open.

@@ -71,6 +71,8 @@ expect_failure empty_entry_taken_again vector_upset "expected release of probe" 
     tests/cases/empty_entry_taken_again.sed:rtl/drt_cleanq.v -- tb/gauge_drt_upset_tb.sv
 expect_failure empty_entry_flag_inverted vector_upset "expected release of probe" gauge_drt_upset_tb \
     tests/cases/empty_entry_flag_inverted.sed:rtl/drt_cleanq.v -- tb/gauge_drt_upset_tb.sv
+expect_failure owned_parity_ignored registers "none of the socket's own ways" gauge_drt_tb \
+    tests/cases/owned_parity_ignored.sed:rtl/drt_way.v
 
 wait
 for name in "${names[@]}"; do

@@ -278,6 +278,13 @@
     wait_requests();
   endtask
 
+  // A set in which no way is valid or has a parity error
+  function automatic bit set_empty(int set);
+    for (int w = 0; w < WAYS; w++)
+      if (way_valid[set][w] || way_bad[set][w]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Sustained mixed traffic; also the power workload
   task automatic test_workload();
     watchdog_cycles = 30000;
@@ -1001,7 +1008,14 @@
     logic [33:0] regions [8];
     logic [33:0] bad_region;
     logic [33:0] quiet;
+    logic [33:0] counted;
+    logic [33:0] evicted;
     int          sockets [8];
+    int          case_set;
+    int          count_set;
+    int          victim;
+    int          lines;
+    int          writebacks_before;
     bit          error;
     bit          aborted;
     watchdog_cycles = 12000;
@@ -1117,6 +1131,54 @@
     while (apb_busy) @(step_done);
     apb_read(REG_SEED, value);
     apb_read(REG_STATUS, value);
+
+    // CTRL.INJECT into a way of the writing socket, last, so that the parts above keep their random draws. Socket 10
+    // allocates way 2 of an empty set with a parity error, the other seven ways belong to other sockets, and read hits
+    // in another set raise socket 10's counter to 4 or more. A way with a parity error is none of the socket's own
+    // ways, so its write miss takes the pseudo-LRU way among all eight (way 0 after the allocations in way order), a
+    // valid region with correct parity, which is evicted with its writebacks. CLEAN_EN is 0 over that write, so the
+    // entry waits in the queue while STATUS.OCCUPANCY is read.
+    case_set = 8'h4C;
+    while (!set_empty(case_set)) case_set++;
+    count_set = case_set + 1;
+    while (!set_empty(count_set)) count_set++;
+    wait_queue_empty();
+    sockets = '{12, 13, 10, 14, 15, 12, 13, 14};
+    for (int w = 0; w < 2; w++) push_request(OP_WRITE, region_in_set(case_set, 26'h5700 + 26'(w)), 40 + w, sockets[w], 0);
+    wait_requests();
+    apb_write(REG_CTRL, 32'h7);
+    push_request(OP_WRITE, region_in_set(case_set, 26'h5702), 42, sockets[2], 0);
+    wait_requests();
+    for (int w = 3; w < 8; w++) push_request(OP_WRITE, region_in_set(case_set, 26'h5700 + 26'(w)), 40 + w, sockets[w], 0);
+    counted = region_in_set(count_set, 26'h5710);
+    push_request(OP_WRITE, counted, 1, 12, 0);
+    wait_requests();
+    for (int i = 0; i < 4; i++) push_request(OP_READ, counted, 1, 10, 0);
+    wait_requests();
+    if (!(way_valid[case_set][2] && way_bad[case_set][2] && way_owner[case_set][2] == 4'd10))
+      fail($sformatf("bench: way 2 of set %0h is not a valid way of socket 10 with a parity error", case_set));
+    if (!socket_count[10][2]) fail("bench: socket 10 counter below 4");
+    victim = choose_victim(case_set, 4'd10);
+    evicted = victim_region(case_set, 4'd10);
+    if (victim == 2 || evicted == '1)
+      fail($sformatf("bench: the pseudo-LRU way of set %0h is way 2, so the victim choices do not differ", case_set));
+    lines = $countones(way_vector[case_set][victim]);
+    writebacks_before = writeback_log.exists(evicted) ? writeback_log[evicted] : 0;
+    apb_write(REG_CTRL, 32'h1);
+    push_request(OP_WRITE, region_in_set(case_set, 26'h5780), 30, 10, 0);
+    wait_requests();
+    apb_read(REG_STATUS, value);
+    if (value[12:8] != 5'(occupancy))
+      fail({$sformatf("victim choice of socket 10 with a parity error in its way 2: STATUS.OCCUPANCY %0d after the write miss, ",
+                      value[12:8]),
+            $sformatf("expected %0d with region %0h of way %0d, the pseudo-LRU way among all eight, in the queue; ",
+                      occupancy, evicted, victim),
+            "a way with a parity error is none of the socket's own ways"});
+    apb_write(REG_CTRL, 32'h3);
+    wait_queue_empty();
+    if (!writeback_log.exists(evicted) || writeback_log[evicted] - writebacks_before != lines)
+      fail($sformatf("victim choice of socket 10 with a parity error in its way 2: region %0h of way %0d wrote back %0d lines, expected %0d",
+                     evicted, victim, writeback_log.exists(evicted) ? writeback_log[evicted] - writebacks_before : 0, lines));
   endtask
 
   // DR-5: a reset of one domain while an APB write crosses
