@@ -183,8 +183,8 @@ puts "eco: [llength $touched] nets touched, wires taken off $unwired of them"
 # here. A net that stood before is marked by taking one of its cell pins
 # off and on again. A net that the repair made is unknown to the router,
 # which then routes nothing for it (route-3: 151 such nets were left open),
-# so each is made again under the router's eye: a new net takes its pins,
-# and the old one goes.
+# so each is made again under the router's eye: a new net takes its pins and
+# ports, and the old one goes.
 global_route -start_incremental
 set remade 0
 foreach net $touched {
@@ -198,14 +198,18 @@ foreach net $touched {
     $iterm connect $net
     continue
   }
-  if {[llength [$net getBTerms]]} {
-    error "eco: new net $name reaches a port"
-  }
   set fresh [odb::dbNet_create $block ${name}_eco]
   $fresh setSigType [$net getSigType]
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $fresh
+  }
+  # A port net that the repair made (route-5: rls_id[6], whose port net
+  # also feeds a cell inside, was split by the slew repair) takes its port
+  # along
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
   }
   odb::dbNet_destroy $net
   $fresh rename $name
