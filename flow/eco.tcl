@@ -2,11 +2,13 @@
 # repaired on extracted wires set up as sign-off extracts them, and only
 # the nets that the repair touched routed again.
 #
-# 10_eco_in.spef comes from flow/eco_extract.tcl, a session of its own on
-# 9_drt.odb, since extraction drops the router's patches from the session's
-# copy of the database, and this session writes the database.
+# ECO_IN is the routed database of this pass: 9_drt.odb in the first pass,
+# the first pass's result in the second (mk/route.mk). 10_eco_in.spef comes
+# from flow/eco_extract.tcl, a session of its own on ECO_IN, since
+# extraction drops the router's patches from the session's copy of the
+# database, and this session writes the database.
 source flow/corners.tcl
-read_db $::env(BUILD)/9_drt.odb
+read_db $::env(ECO_IN)
 source $platform/setRC.tcl
 source flow/layers.tcl
 set trunk_layers $::grade_clock_trunk_layers

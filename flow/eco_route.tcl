@@ -40,46 +40,121 @@ proc marker_nets {path} {
   return [list [llength $markers] [dict keys $nets] $unnamed]
 }
 
-set round 1
-while 1 {
-  set report $::env(BUILD)/10_eco_drc_round$round.rpt
-  detailed_route -output_drc $report -droute_end_iter $eco_route_passes -verbose 1
-  lassign [marker_nets $report] violations nets unnamed
-  puts "eco route: round $round, $violations violations on [llength $nets] signal nets, $unnamed naming no signal net"
-  if {$violations == 0 || $round == $eco_route_rounds || $unnamed} {
-    break
+# The net of a cell pin named as the router names it (brackets may be
+# escaped), found by query
+proc pin_net {pin_name} {
+  set block [ord::get_db_block]
+  foreach name [list $pin_name [string map {\\ {}} $pin_name]] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
   }
-  # The nets at the markers lose their wires and get new guides from the
-  # incremental global router, which is told of each by one cell pin taken
-  # off and on again (as in flow/eco.tcl)
+  error "eco route: pin $pin_name named by the router is not in the database"
+}
+
+# detailed_route, run again when it stops on a pin with no access point
+# (DRT-1231): the nets on those pins lose their wires and get new guides,
+# as the nets at markers do between rounds. At most three such stops.
+proc route_with_access_retries {report round} {
+  global eco_route_passes
+  set stops 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $eco_route_passes -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins {}
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+      lappend pins $pin
+    }
+    incr stops
+    if {![llength $pins] || $stops > 3} {
+      error "eco route: detailed_route stopped in round $round ($message) after $stops stops"
+    }
+    set nets {}
+    foreach pin $pins {
+      set net [pin_net $pin]
+      puts "eco route: pin $pin has no access point; its net [$net getName] is routed again"
+      lappend nets $net
+    }
+    release_nets $nets "after the router's stop on a pin with no access point"
+  }
+}
+
+# Nets lose their wires and get new guides from the incremental global
+# router, which is told of each by one cell pin taken off and on again (as
+# in flow/eco.tcl)
+proc release_nets {nets why} {
   global_route -start_incremental
-  foreach name $nets {
-    set net [$block findNet $name]
+  foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     set iterm [lindex [$net getITerms] 0]
     if {$iterm eq ""} {
-      error "eco route: net $name at a marker has no cell pin"
+      error "eco route: net [$net getName] has no cell pin"
     }
     $iterm disconnect
     $iterm connect $net
-    puts "eco route: $name routed again"
   }
   global_route -end_incremental -verbose
-  foreach name $nets {
-    if {[llength [[$block findNet $name] getGuides]] == 0} {
-      error "eco route: net $name has no global route after round $round"
+  foreach net $nets {
+    if {[llength [$net getGuides]] == 0} {
+      error "eco route: net [$net getName] has no global route $why"
     }
   }
-  incr round
 }
 
-# The database is written with any markers left, so that fill, the GDS
-# and sign-off still run on it; `make check-route` (part of the project's
-# own checks) fails on every marker of 10_eco_drc.rpt.
-file copy -force $report $::env(BUILD)/10_eco_drc.rpt
-if {$violations} {
-  puts "eco route: $violations violations left after $round rounds (see 10_eco_drc.rpt); make check-route fails on them"
+# Route the touched nets in rounds; the last round's marker report becomes
+# 10_eco_drc.rpt
+proc route_touched {} {
+  global eco_route_passes eco_route_rounds block
+  set round 1
+  while 1 {
+    set report $::env(BUILD)/10_eco_drc_round$round.rpt
+    route_with_access_retries $report $round
+    lassign [marker_nets $report] violations nets unnamed
+    puts "eco route: round $round, $violations violations on [llength $nets] signal nets, $unnamed naming no signal net"
+    if {$violations == 0 || $round == $eco_route_rounds || $unnamed} {
+      break
+    }
+    # The nets at the markers are routed again from new guides
+    set marker_nets {}
+    foreach name $nets {
+      puts "eco route: $name routed again"
+      lappend marker_nets [$block findNet $name]
+    }
+    release_nets $marker_nets "after round $round"
+    incr round
+  }
+
+  # The database is written with any markers left, so that fill, the GDS
+  # and sign-off still run on it; `make check-route` (part of the project's
+  # own checks) fails on every marker of 10_eco_drc.rpt.
+  file copy -force $report $::env(BUILD)/10_eco_drc.rpt
+  if {$violations} {
+    puts "eco route: $violations violations left after $round rounds (see 10_eco_drc.rpt); make check-route fails on them"
+  }
+  write_db $::env(BUILD)/10_eco.odb
 }
-write_db $::env(BUILD)/10_eco.odb
+
+# A pass that touched no net leaves the routed database as it was: its
+# wires, and so the marker report of the routing that made them
+# (ECO_IN_REPORT), stand.
+set touched_stream [open $::env(BUILD)/10_eco_nets.txt]
+set touched_names [split [string trim [read $touched_stream]] "\n"]
+close $touched_stream
+if {[llength $touched_names]} {
+  route_touched
+} else {
+  puts "eco route: no net touched in this pass; the wires of $::env(ECO_IN) stand, with the markers of $::env(ECO_IN_REPORT)"
+  file copy -force $::env(ECO_IN_REPORT) $::env(BUILD)/10_eco_drc.rpt
+  write_db $::env(BUILD)/10_eco.odb
+}

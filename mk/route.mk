@@ -43,12 +43,32 @@ $(STAMPS)/eco.sum: | $(BUILD)/9_drt.odb
 
 eco: $(BUILD)/10_eco.odb
 
+# The ECO runs in passes, each on the routed database of the one before: the
+# first repairs 9_drt.odb; the second repairs what the first pass's own
+# placement estimates hid, on the first pass's extracted wires (route-5: the
+# first pass ended at -1.9 ps setup on those estimates). A pass that finds
+# nothing to repair routes nothing. Each pass's database and marker report
+# are kept as 10_eco_passN.odb and 10_eco_drc_passN.rpt.
+ECO_PASSES = 2
+SETTINGS_eco = ECO_PASSES=$(ECO_PASSES)
+
 $(BUILD)/10_eco.odb: $(STAMPS)/eco.sum
-	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/10_eco.log
-	CORNER=typical CHECK_DB=$(BUILD)/9_drt.odb SDC=$(SDC) WORK=$(BUILD)/10_eco_work LIMIT=55 REPORT=$(BUILD)/10_eco_clock_drivers.txt \
-		$(CHECK) scripts/clock_slew_drivers.tcl 2>&1 | tee -a $(BUILD)/10_eco.log
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/10_eco.log
-	$(OPENROAD_ROUTE) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/10_eco.log
+	rm -f $(BUILD)/10_eco.log $(BUILD)/10_eco_pass*.odb $(BUILD)/10_eco_drc_pass*.rpt
+	for pass in $$(seq 1 $(ECO_PASSES)); do \
+		if [ $$pass = 1 ]; then \
+			in=$(BUILD)/9_drt.odb; report=$(BUILD)/9_drt_drc.rpt; \
+		else \
+			in=$(BUILD)/10_eco_pass$$((pass - 1)).odb; report=$(BUILD)/10_eco_drc_pass$$((pass - 1)).rpt; \
+		fi; \
+		echo "eco: pass $$pass on $$in" | tee -a $(BUILD)/10_eco.log; \
+		ECO_IN=$$in $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
+		CORNER=typical CHECK_DB=$$in SDC=$(SDC) WORK=$(BUILD)/10_eco_work LIMIT=55 REPORT=$(BUILD)/10_eco_clock_drivers.txt \
+			$(CHECK) scripts/clock_slew_drivers.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
+		ECO_IN=$$in $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
+		ECO_IN=$$in ECO_IN_REPORT=$$report $(OPENROAD_ROUTE) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
+		cp $@ $(BUILD)/10_eco_pass$$pass.odb; \
+		cp $(BUILD)/10_eco_drc.rpt $(BUILD)/10_eco_drc_pass$$pass.rpt; \
+	done
 
 INPUTS_final = $(BUILD)/10_eco.odb flow/finish.tcl $(STAGE_COMMON)
 $(STAMPS)/final.sum: | $(BUILD)/10_eco.odb
