@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/gauge_drt.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 12
 
-.PHONY: ci ci-function ci-early check-grade check-grade-bad check-bench-bad bench-upset model-check model-check-bad check-markers check-route check-route-bad
+.PHONY: ci ci-function ci-early check-grade check-grade-bad check-bench-bad bench-upset model-check model-check-bad check-markers check-route check-route-bad test-drc-windows drc-windows
 
 # Grade only tightens the kit
 check-grade: grade
@@ -30,6 +30,23 @@ check-route:
 check-route-bad:
 	@mkdir -p $(TESTS)
 	$(call expect_failure,eco_markers_left,tclsh scripts/check_route_markers.tcl tests/cases/eco_markers.rpt,ROUTE CHECK FAIL)
+
+# The map of sign-off's drc clips to the die's windows, on a clip inside
+# one window and on a clip whose markers lie in two
+test-drc-windows:
+	@mkdir -p $(TESTS)
+	$(PYTHON_EXE) tests/cases/drc_windows_case.py $(TESTS)/drc_windows_good good
+	$(PYTHON_EXE) scripts/drc_windows.py $(TESTS)/drc_windows_good.txt $(TESTS)/drc_windows_good
+	grep -q ": 1 windows: 7,5$$" $(TESTS)/drc_windows_good.txt
+	$(PYTHON_EXE) tests/cases/drc_windows_case.py $(TESTS)/drc_windows_split split
+	$(call expect_failure,drc_windows_split,$(PYTHON_EXE) scripts/drc_windows.py $(TESTS)/drc_windows_split.txt $(TESTS)/drc_windows_split,markers lie outside window)
+
+# Windows covered by the drc draws of sign-off runs kept under DRC_DRAWS
+# (each `signoff run --only drc [--seed N] --out DRC_DRAWS/NAME`)
+DRC_DRAWS ?= build/signoff/drc
+drc-windows:
+	@mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/drc_windows.py $(REPORTS)/drc_windows.txt $(wildcard $(DRC_DRAWS)/*/drc)
 
 # Bench fails on each bad input of tests/cases, built two threads each, THREADS in all
 check-bench-bad:
@@ -57,7 +74,7 @@ ci-early: $(BUILD)/5_gpl.odb
 
 ci:
 	@mkdir -p $(BUILD)
-	$(MAKE) check-grade check-grade-bad check-markers check-route-bad
+	$(MAKE) check-grade check-grade-bad check-markers check-route-bad test-drc-windows
 	$(MAKE) model-check model-check-bad
 	$(MAKE) ci-function
 	$(MAKE) bench-upset check-bench-bad
