@@ -27,7 +27,74 @@ database of the ECO's first try, from a worktree of branch ``r3``::
      - 92
      - 51,468 in 17 rules
 
-Open: sign-off's drc folder numbers a run's windows 0 to 91 and does not say
-which of the die's 460 they are, so the windows covered by the default draw
-and these two cannot be told from its output, and the goal of every window
-drawn is not shown. Each draw took about an hour on this machine.
+Sign-off's drc folder numbers a run's clips 0 to 91 and does not say which
+of the die's 460 windows they are. ``scripts/drc_windows.py`` now places
+each clip (route-5, below): the die is cut into 23 x 20 equal windows of
+9.788 x 9.585 um; a clip holds what lies in its window and about 0.6 um
+around it, inside the L only (its die boundary, layer 235/0); the clip goes
+to the window, among the one holding its markers' median and the eight
+around it, whose part of the L best matches the box of its markers. Every
+marker of each clip then lies within 1.5 um of its window. Two clips of one
+draw fell in one window (seed 2: a clip holding one cell at the notch's
+west edge, 1.9 um from the notch window (9, 12)); the smaller one moves to
+the free neighbour that holds it, and the report lists each such move.
+``make test-drc-windows`` (CI) shows the script placing a clip of three
+markers in window (7, 5) and failing on a clip whose markers lie in two
+windows.
+
+Route-5: three draws before the ECO
+-----------------------------------
+
+On route-5's detailed route before the ECO (``9_drt.odb`` through the fill
+stage and the GDS stream, in a scratch build; the ECO was running), the
+default draw and seeds 1 and 2, each ``signoff run signoff/gauge_drt.toml
+--only drc -j 2 [--seed N] --out .../drc/sN``, side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Time
+     - drc
+     - Windows
+     - Markers of rules that stock blocks keep (not judged)
+   * - default
+     - 44 minutes
+     - PASS, 0 markers of the judged rules
+     - 92
+     - 51,798 in 16 rules
+   * - seed 1
+     - 43 minutes
+     - PASS, 0 markers of the judged rules
+     - 92
+     - 53,694 in 16 rules
+   * - seed 2
+     - 41 minutes
+     - PASS, 0 markers of the judged rules
+     - 92
+     - 51,588 in 16 rules
+
+Together they drew 156 of the 460 windows (``drc_windows_route-5_drt.txt``,
+each draw's windows, markers by rule, and the 304 windows never drawn). The
+draws are not uniform. By part of the die (columns and rows counted from
+the southwest corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Windows drawn by the three draws
+   * - corner square (columns 0 to 8, rows 0 to 8)
+     - 70 of 81
+   * - west arm above it (columns 0 to 8, rows 9 to 19)
+     - 29 of 99
+   * - south arm east of it (columns 9 to 22, rows 0 to 9)
+     - 55 of 140
+   * - notch (columns 9 to 22, rows 10 to 19)
+     - 2 of 140
+
+The notch holds no part of the L but the thin strips at its edges, so most
+of its windows hold nothing to check, and whether sign-off's draw ever takes
+an empty window is not known. Covering every window of the L would take
+many more draws of about 45 minutes on two cores each, on the final
+database; that is open.
