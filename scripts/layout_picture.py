@@ -20,6 +20,8 @@ lefs = ["asap7_tech_1x_201209.lef"]
 lefs += ["asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("L", "R", "SL")]
 lefs += ["fakeram7_256x34.lef", "fakeram_256x64.lef"]
 
+SPECIAL_DATATYPE = 5
+
 config = db.LEFDEFReaderConfiguration()
 config.lef_files = [os.path.join(platform, name) for name in lefs]
 config.macro_resolution_mode = 1
@@ -27,11 +29,15 @@ config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "BLOCKAGE"
+if mode == "routed":
+    config.special_routing_datatype = SPECIAL_DATATYPE
 options = db.LoadLayoutOptions()
 options.lefdef_config = config
 
 # Cells as grey outlines, macros by their M3 obstruction, soft blockages and
-# the M9 mesh; for a routed DEF also the wires, lower layers first
+# the M9 mesh; for a routed DEF the signal wires of M4 to M7 (M6 and M7 carry
+# the clock trunks) over the outlines, and the power mesh of M9 alone among
+# the special wires, which the reader keeps on a datatype of their own
 placed_layers = [
     ("OUTLINE", 0, 0xB8B8B8, 1),
     ("M3", 3, 0x3050A0, 0),
@@ -39,15 +45,13 @@ placed_layers = [
     ("M9", 0, 0xD04040, 3),
 ]
 routed_layers = [
-    ("OUTLINE", 0, 0xD0D0D0, 1),
+    ("OUTLINE", 0, 0xC8C8C8, 1),
     ("M3", 3, 0x3050A0, 0),
-    ("M2", 0, 0x90C090, 1),
-    ("M3", 0, 0x90C090, 1),
-    ("M4", 0, 0x60A0D0, 1),
-    ("M5", 0, 0x60A0D0, 1),
+    ("M4", 0, 0xB0D0E8, 1),
+    ("M5", 0, 0xB0D0E8, 1),
     ("M6", 0, 0xE08020, 0),
     ("M7", 0, 0xC03030, 0),
-    ("M9", 0, 0x804080, 3),
+    ("M9", SPECIAL_DATATYPE, 0x9060A0, 3),
 ]
 shown = placed_layers if mode == "placed" else routed_layers
 
