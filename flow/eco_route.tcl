@@ -57,35 +57,34 @@ proc pin_net {pin_name} {
   error "eco route: pin $pin_name named by the router is not in the database"
 }
 
-# detailed_route, run again when it stops on a pin with no access point
-# (DRT-1231): the nets on those pins lose their wires and get new guides,
-# as the nets at markers do between rounds. At most three such stops.
-proc route_with_access_retries {report round} {
+# detailed_route stops (DRT-1231) when it has taken up a net that the ECO
+# did not touch and one of that net's pins has no access point, since the
+# router worked out access only for the cells that changed (route-5: the SI
+# pin of a scan flop beside no changed cell). Run again in the same session
+# after such a stop, the router started from a worse state (route-5: 18,149
+# markers after the first pass, not 8,684) and stalled near 1,270. So the
+# stage ends here with exit code 3 and the pins in 10_eco_release.txt, and
+# mk/route.mk starts it again in a new session, which releases those pins'
+# nets (wires off, new guides) before it routes.
+proc route_or_restart {report round} {
   global eco_route_passes
-  set stops 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter $eco_route_passes -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins {}
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-      lappend pins $pin
-    }
-    incr stops
-    if {![llength $pins] || $stops > 3} {
-      error "eco route: detailed_route stopped in round $round ($message) after $stops stops"
-    }
-    set nets {}
-    foreach pin $pins {
-      set net [pin_net $pin]
-      puts "eco route: pin $pin has no access point; its net [$net getName] is routed again"
-      lappend nets $net
-    }
-    release_nets $nets "after the router's stop on a pin with no access point"
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter $eco_route_passes -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
+  set pins [lsort -unique [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {set pin}]]
+  if {![llength $pins]} {
+    error "eco route: detailed_route stopped in round $round: $message"
+  }
+  set stream [open $::env(BUILD)/10_eco_release.txt a]
+  foreach pin $pins {
+    puts $stream $pin
+    puts "eco route: pin $pin has no access point; the stage starts again with its net released"
+  }
+  close $stream
+  exit 3
 }
 
 # Nets lose their wires and get new guides from the incremental global
@@ -119,7 +118,7 @@ proc route_touched {} {
   set round 1
   while 1 {
     set report $::env(BUILD)/10_eco_drc_round$round.rpt
-    route_with_access_retries $report $round
+    route_or_restart $report $round
     lassign [marker_nets $report] violations nets unnamed
     puts "eco route: round $round, $violations violations on [llength $nets] signal nets, $unnamed naming no signal net"
     if {$violations == 0 || $round == $eco_route_rounds || $unnamed} {
@@ -151,6 +150,22 @@ proc route_touched {} {
 set touched_stream [open $::env(BUILD)/10_eco_nets.txt]
 set touched_names [split [string trim [read $touched_stream]] "\n"]
 close $touched_stream
+# Nets at pins with no access point, from the stops of earlier sessions
+# of this pass (route_or_restart)
+set release_path $::env(BUILD)/10_eco_release.txt
+if {[file exists $release_path]} {
+  set stream [open $release_path]
+  set release_pins [lsort -unique [split [string trim [read $stream]] "\n"]]
+  close $stream
+  set release_nets {}
+  foreach pin $release_pins {
+    set net [pin_net $pin]
+    puts "eco route: net [$net getName] of pin $pin released before routing"
+    lappend release_nets $net
+  }
+  release_nets $release_nets "before routing"
+}
+
 if {[llength $touched_names]} {
   route_touched
 } else {

@@ -48,7 +48,9 @@ eco: $(BUILD)/10_eco.odb
 # placement estimates hid, on the first pass's extracted wires (route-5: the
 # first pass ended at -1.9 ps setup on those estimates). A pass that finds
 # nothing to repair routes nothing. Each pass's database and marker report
-# are kept as 10_eco_passN.odb and 10_eco_drc_passN.rpt.
+# are kept as 10_eco_passN.odb and 10_eco_drc_passN.rpt. The route of a pass
+# starts again, in a new session, at most three times when the router stops
+# on a pin with no access point (flow/eco_route.tcl, exit code 3).
 ECO_PASSES = 2
 SETTINGS_eco = ECO_PASSES=$(ECO_PASSES)
 
@@ -65,7 +67,14 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco.sum
 		CORNER=typical CHECK_DB=$$in SDC=$(SDC) WORK=$(BUILD)/10_eco_work LIMIT=55 REPORT=$(BUILD)/10_eco_clock_drivers.txt \
 			$(CHECK) scripts/clock_slew_drivers.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
 		ECO_IN=$$in $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
-		ECO_IN=$$in ECO_IN_REPORT=$$report $(OPENROAD_ROUTE) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
+		rm -f $(BUILD)/10_eco_release.txt; \
+		for start in 1 2 3 4; do \
+			status=0; \
+			ECO_IN=$$in ECO_IN_REPORT=$$report $(OPENROAD_ROUTE) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/10_eco.log || status=$$?; \
+			if [ $$status = 0 ]; then break; fi; \
+			if [ $$status != 3 ] || [ $$start = 4 ]; then echo "eco: pass $$pass, route stopped (exit $$status, start $$start)"; exit 1; fi; \
+			echo "eco: pass $$pass, route starts again with the nets of $(BUILD)/10_eco_release.txt released" | tee -a $(BUILD)/10_eco.log; \
+		done; \
 		cp $@ $(BUILD)/10_eco_pass$$pass.odb; \
 		cp $(BUILD)/10_eco_drc.rpt $(BUILD)/10_eco_drc_pass$$pass.rpt; \
 	done
