@@ -351,8 +351,11 @@ cases.
        P-8 neither closes nor widens it. On sign-off's extraction of the
        routed route-3 (RTL 55e9331, after the ECO's repair on those wires):
        +5.4 ps, ``wb_ready`` to ``u_cleanq/current_region[12]``
-       (``runs/route-3.rst``). Still open: thin, and not yet read on the
-       routed P-8 RTL.
+       (``runs/route-3.rst``). On the routed P-8 RTL before its ECO
+       (route-5, the flow's extraction, which equals sign-off's;
+       ``scripts/port_slack.tcl`` at SS): -20.1 ps at ``wb_ready``, the
+       worst of the ``wb_*`` group. Still open: the ECO that repairs it on
+       the extracted wires has not yet finished on this RTL.
    * - P-6
      - The model check covered one bench trace only
      - ``scripts/model_check.sh`` passed every plusarg of ``design.json`` to one
@@ -412,8 +415,13 @@ cases.
        Meanwhile route-3 showed that the route-2 miss came mostly from the
        flow's extraction: with sign-off's via resistances and an ECO on
        those wires, the old RTL reached -2.4 ps at sign-off, on two queue
-       paths, and the victim select was no longer among the worst. Detailed
-       route and sign-off of the P-8 RTL are open.
+       paths, and the victim select was no longer among the worst. Route-5
+       took the P-8 RTL to detailed route with 0 router violations; sign-off
+       on that database before the ECO gives setup -44.0 ps on 84 endpoints,
+       worst ``u_cleanq/slot[14].u_entry/region[4]`` to
+       ``u_cleanq/work[18]``; the five worst paths that sign-off reports
+       all end in the queue's ``work`` and ``current_region`` registers, as
+       on route-3 (``runs/route-5.rst``). The ECO after it is open.
    * - P-7
      - The block is well under its planned size
      - At ``CQ_DEPTH`` 20, the top of the accepted range, synthesis gives

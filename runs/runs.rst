@@ -143,11 +143,31 @@ gives sign-off's own figures on the routed database.
      - not run
      - 34,021
      - hold repair at global route keeps the 30 ps setup margin
+   * - route-5
+     - afc658c to 2482fb3 (flow), 32aa4cf (RTL); clean clone
+     - detailed route, 0 violations; ECO stopped twice (see record)
+     - -32.6 (global route), -44.0 (routed, sign-off's extraction)
+     - -896.9 (routed)
+     - +13.8 (FF, routed)
+     - 0
+     - 0 (router)
+     - 34,021
+     - 7,661 + 8,618 (sign-off's cell area)
+   * - route-5, sign-off before the ECO
+     - as route-5
+     - ``signoff run`` on the detailed route (scratch build)
+     - -44.0
+     - 84 endpoints
+     - met at every corner (+20.6)
+     - 0
+     - 0 (default draw; three draws in ``drc_coverage.rst``)
+     - 51,274 placed (sign-off's count)
+     - see ``route-5.rst``
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
 ``place-1.rst``, ``place-2-3.rst``, ``place-4.rst``, ``route-1.rst``,
-``route-2.rst`` and ``route-3.rst`` (route-3 and route-4). Report excerpts of route-2: ``setup_ss.txt`` (derated SS
+``route-2.rst``, ``route-3.rst`` (route-3 and route-4) and ``route-5.rst``. Report excerpts of route-2: ``setup_ss.txt`` (derated SS
 setup on the flow's extraction), ``clock_layers.txt`` (failing trunk nets),
 ``measures.txt`` (utilization, skew and insertion, SLVT), ``signoff.txt``
 (the whole run's verdicts) and ``signoff.csv`` (its recorded figures); the
@@ -156,3 +176,6 @@ picture ``layout_placed.png`` is route-2's detailed placement. Of place-4:
 ``unit_cells.txt`` (cells per unit), ``utilization.txt`` (over the L),
 ``slvt_share.txt``.
 ``unit_cells_cq16.txt`` is the same RTL synthesized at ``CQ_DEPTH`` 16.
+Of route-5, before its ECO: ``signoff_route-5_drt.txt`` (the whole sign-off
+run's verdicts), ``layout_route-5_drt.png`` (the routed layout) and
+``drc_windows_route-5_drt.txt`` (the windows of three drc draws).
