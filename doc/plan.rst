@@ -689,6 +689,17 @@ Floorplan): a box of 225.16 x 191.86 um, legs of 87.36 um, the notch the
 northeast third (137.8 x 104.5 um), and the south row of four ways fitting
 with 10 um to spare.
 
+Release 1.0
+-----------
+
+Release 1.0 is the commit at which ``make signoff``, from a clean checkout
+with an empty build folder, and ``signoff run --release`` both run to their
+end, with the README's figures taken from that run. It has not been made:
+the first such run (route-5, ``runs/route-5.rst``) reached detailed route
+and stopped in the ECO stage on two faults of the stage, since mended. The
+release goes on from the best routed database even if rows stay open, and
+the README then says plainly that the block is not signed off and why.
+
 Protocol model checking
 -----------------------
 
