@@ -183,7 +183,11 @@ puts "eco: [llength $touched] nets touched, wires taken off $unwired of them"
 # resizer's setup moves stopped on GRT-0703 (no segment at a pin), since
 # the router holds no routes for a database read from disk. So it starts
 # here. A net that stood before is marked by taking one of its cell pins
-# off and on again. A net that the repair made is unknown to the router,
+# off and on again; route-5 showed that this does not make the incremental
+# router route it again ("rerouting 770 nets" of 1,853 touched: the new
+# ones), so such a net keeps the guides of the full global route, which may
+# not reach a pin that moved. That is open. A net that the repair made is
+# unknown to the router,
 # which then routes nothing for it (route-3: 151 such nets were left open),
 # so each is made again under the router's eye: a new net takes its pins and
 # ports, and the old one goes.

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # Passes of the router in each round. Route-3's second ECO try took 3,198
 # markers to 2 by the fourth pass and kept those 2 until it was stopped at
 # the nineteenth, so a round ends at the sixteenth pass, and the nets of the
-# markers left are routed again from new guides in the next round.
+# markers left are routed again in the next round.
 set eco_route_passes 16
 set eco_route_rounds 3
 
@@ -65,7 +65,7 @@ proc pin_net {pin_name} {
 # markers after the first pass, not 8,684) and stalled near 1,270. So the
 # stage ends here with exit code 3 and the pins in 10_eco_release.txt, and
 # mk/route.mk starts it again in a new session, which releases those pins'
-# nets (wires off, new guides) before it routes.
+# nets (wires off) before it routes.
 proc route_or_restart {report round} {
   global eco_route_passes
   utl::teeStringBegin
@@ -87,9 +87,11 @@ proc route_or_restart {report round} {
   exit 3
 }
 
-# Nets lose their wires and get new guides from the incremental global
-# router, which is told of each by one cell pin taken off and on again (as
-# in flow/eco.tcl)
+# Nets lose their wires, and the incremental global router is told of each
+# by one cell pin taken off and on again (as in flow/eco.tcl). Route-5
+# showed that it then routes none of them again ("rerouting 0 nets"): they
+# keep the guides they had, which the check below finds; new guides for
+# them are open.
 proc release_nets {nets why} {
   global_route -start_incremental
   foreach net $nets {
@@ -124,7 +126,7 @@ proc route_touched {} {
     if {$violations == 0 || $round == $eco_route_rounds || $unnamed} {
       break
     }
-    # The nets at the markers are routed again from new guides
+    # The nets at the markers lose their wires and are routed again
     set marker_nets {}
     foreach name $nets {
       puts "eco route: $name routed again"

@@ -41,7 +41,7 @@ Stages (thread counts pinned: 8, detailed route 12)
      - about 17:10 (33 minutes)
      - 0 violations after 19 passes; 540,822 vias
    * - ECO, first pass
-     - not finished
+     - not finished at 20:35
      - see below
 
 Before the ECO, on sign-off's extraction of the routed wires (the ECO's own
@@ -119,12 +119,50 @@ stage alone.
    taken up the flop's scan net, which the ECO had not touched, and had
    worked out pin access only for the 701 cells that changed.
 3. **Routing again in the same session** (b39fff6): the stage released that
-   net (wires off, new guides) and called the router again. It began at
+   net (wires off) and called the router again. It began at
    18,149 markers, not 8,684, and stalled: 4,488, 3,951, 1,445, 1,273,
    1,267 after the next passes. Stopped by hand at 19:15.
 4. **Routing again in a new session**: the stage now writes the pins of a
    DRT-1231 stop to ``10_eco_release.txt`` and ends with exit code 3;
    ``mk/route.mk`` starts the route again, at most three times, and the new
    session releases those pins' nets before it routes. Tried by hand in a
-   scratch build on the first pass's ``10_eco_placed.odb``: the first router
-   pass gave 8,686 markers, as the first try did.
+   scratch build on the first pass's ``10_eco_placed.odb`` (commit
+   2482fb3's ``flow/eco_route.tcl``, 12 threads): with the scan net
+   released, the router went past the pass where the first try stopped and
+   did not stop again. Markers after each pass of the first round: 8,686,
+   768, 501, 174, 147, 129, 96, 96, 96, 75, 75, 39, 39, 32, 32, 32, 30
+   (about 70 minutes, with CI's dry run on the same cores for part of it).
+   The 30 markers lay on 15 signal nets, which lost their wires for the
+   second round; its first pass gave 193 markers, its second 79. The round
+   was still running when this record was written, so the first ECO pass
+   has no routed result yet, no fill, GDS or sign-off followed, and the
+   second ECO pass has not run at all.
+
+Guides of the nets that the ECO routes again: the incremental global route
+of the first pass reported "rerouting 770 nets", the nets the repair made,
+of the 1,853 touched; the 1,083 nets that stood before and lost their wires
+(pins moved, resized or reconnected, and the 78 trunk nets) were not routed
+again and kept the guides of the full global route, though each had a cell
+pin taken off and on again to mark it. The released nets of the later
+sessions likewise ("rerouting 0 nets"). The flow's comments had said that
+they get new guides; they now say what the run showed. New guides for such
+nets are open, and may be part of the router's slow end below.
+
+What the ECO showed before its route: on placement estimates for the 1,853
+touched nets and sign-off's extraction for the rest, setup went from -44.0
+to -1.9 ps and hold stayed met (+22.7 ps at SS, +1.8 ps at FF). Whether the
+routed wires keep that is open.
+
+Where the router's last markers lie (``10_eco_drc_round1.rpt``): all 30
+within 2 um of the notch's inner corner at (87.318, 87.210) um, on every
+layer from M2 to M7 and their vias (9 metal spacing, 7 shorts, 6
+end-of-line keep-out, 3 end-of-line spacing, 3 cut spacing, 2 cut shorts).
+The full detailed route had left none there, so the nets that the ECO
+routed again (among them the 78 trunk nets on M6 and M7, and new buffers
+near the corner) crowd into the corner that joins the corner square to both
+arms. This is the corner whose half-outside gcells issue 8 item 5 names as
+the cause of global route overflow; the ECO's incremental global route
+reported no overflow, yet its guides there leave the detailed router no
+room. The next run should keep the ECO's new cells and its trunk nets' new
+guides out of the gcells at that corner, or route the trunk nets again in
+a stage of their own before the timing ECO.
