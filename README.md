@@ -27,13 +27,14 @@ The compare, merge, queue and victim logic sit in the corner square.
 ## State
 
 **The block is not signed off, and release 1.0 has not been made.** No
-`make signoff` from a clean checkout has yet run to its end: the one of this
-session (run route-5, `runs/route-5.rst`) reached detailed route with 0
-router violations and stopped in the ECO stage, whose faults it found; each
-is mended in the flow, and the last mend (the router started again in a new
-session after a pin with no access point) was being tried when this README
-was written. The release needs that run to end, then `signoff run
---release`.
+`make signoff` from a clean checkout has yet run to its end: the one of run
+route-5 (`runs/route-5.rst`) reached detailed route with 0 router violations
+and stopped twice in the ECO stage, on faults of the stage that are now
+mended. Its ECO's first pass, tried again by hand with the last mend,
+routed from 8,686 to 30 markers in its first round, all at the notch's
+inner corner, and was still in its second round when this README was
+written; its fill, GDS and sign-off did not follow. The release needs that
+run to end, then `signoff run --release`.
 
 The RTL is frozen at commit 32aa4cf (`doc/plan.rst`, RTL freeze), moved from
 55e9331 for route-2's sign-off setup miss on the victim select (design review
@@ -92,11 +93,16 @@ Closed:
 
 Open (`signoff/pending` holds those that sign-off judges):
 - The ECO on route-5: its first two tries stopped on faults now mended
-  (a port net made by the repair; a pin with no access point). Setup,
-  slew and clock slew after an ECO of the P-8 RTL are therefore not
+  (a port net made by the repair; a pin with no access point, now met by
+  starting the router again in a new session). On placement estimates for
+  the nets it touched it took setup from -44.0 to -1.9 ps with hold met;
+  its router then left markers at the notch's inner corner over many
+  passes. The incremental global route gives new guides only to nets the
+  repair made, not to the 1,083 older nets whose wires the ECO takes off.
+  Setup, slew and clock slew after an ECO of the P-8 RTL are therefore not
   measured; route-3's first ECO (old RTL) reached -2.4 ps setup and 45 slew
   pins. The ECO now runs in two passes, the second on the first pass's
-  routed database.
+  routed database; the second pass has not yet run.
 - Clock trunk nets below M6 (78 on route-5 before the ECO) and clk skew of
   105.2 ps (route-5 before the ECO).
 - DRC coverage: 156 of 460 windows drawn over three draws; the draw favours
