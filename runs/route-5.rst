@@ -133,7 +133,8 @@ stage alone.
    768, 501, 174, 147, 129, 96, 96, 96, 75, 75, 39, 39, 32, 32, 32, 30
    (about 70 minutes, with CI's dry run on the same cores for part of it).
    The 30 markers lay on 15 signal nets, which lost their wires for the
-   second round; its first pass gave 193 markers, its second 79. The round
+   second round; its passes gave 193, 79, 75, 75, 63, 63 markers, and it
+   was still running at 20:55, when this record was last written. The round
    was still running when this record was written, so the first ECO pass
    has no routed result yet, no fill, GDS or sign-off followed, and the
    second ECO pass has not run at all.
