@@ -1,6 +1,6 @@
 # ECO on the routed database: slew, setup and hold left after routing,
-# repaired on extracted wires set up as sign-off extracts them, and only
-# the nets that the repair touched routed again.
+# repaired on extracted wires set up as sign-off extracts them. The routes
+# are made again by flow/eco_route.tcl.
 #
 # ECO_IN is the routed database of this pass: 9_drt.odb in the first pass,
 # the first pass's result in the second (mk/route.mk). 10_eco_in.spef comes
@@ -134,8 +134,10 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 puts "eco: $held cells held in place while the rest were legalized"
 
-# Nets to route again: new nets, and nets whose pins changed, moved or
-# changed master; their wires are taken off
+# Nets that the repair touched: new nets, and nets whose pins changed,
+# moved or changed master. flow/eco_route.tcl routes every net again when
+# there is one or more, and leaves the routed database as it was when
+# there is none.
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -146,102 +148,22 @@ foreach net [$block getNets] {
     lappend touched $net
   }
 }
-# Trunk nets with wire below the trunk layers beyond pin access are routed
-# again too. Their global route guides lie on M6 and M7 but for each pin's
-# via stack (route-4c's 8_grt.odb: clk_regs and clknet_0_clk), so the full
-# detailed route left the guides for them; here the rest of the wiring stands
-# and each such net has its guides' tracks to itself. Same rule and reach
-# as the clock layer report (flow/clock_nets.tcl, scripts/clock_layers.tcl).
+puts "eco: [llength $touched] nets touched"
+
+# Trunk nets with wire below the trunk layers beyond pin access, counted
+# with the rule and reach of the clock layer report (flow/clock_nets.tcl,
+# scripts/clock_layers.tcl). They are not a reason to route again: the
+# full route of flow/eco_route.tcl gives them the same router and guides.
 source flow/clock_nets.tcl
 set trunk_reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 set lowest_trunk_level [[[[ord::get_db] getTech] findLayer [lindex $trunk_layers 0]] getRoutingLevel]
-set low_trunks {}
+set low_trunks 0
 foreach net [lindex [clock_tree_nets $block] 0] {
-  if {[$net getWire] eq "NULL"} {
-    continue
-  }
-  if {[lindex [net_wire $net $trunk_reach $lowest_trunk_level] 1] > 0} {
-    lappend low_trunks [$net getName]
-    if {$net ni $touched} {
-      lappend touched $net
-    }
+  if {[$net getWire] ne "NULL" && [lindex [net_wire $net $trunk_reach $lowest_trunk_level] 1] > 0} {
+    incr low_trunks
   }
 }
-puts "eco: [llength $low_trunks] trunk nets with wire below [lindex $trunk_layers 0] beyond pin access, routed again"
-
-set unwired 0
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
-  }
-}
-puts "eco: [llength $touched] nets touched, wires taken off $unwired of them"
-
-# Guides for the touched nets
-# With the incremental global router started before the repair, the
-# resizer's setup moves stopped on GRT-0703 (no segment at a pin), since
-# the router holds no routes for a database read from disk. So it starts
-# here. A net that stood before is marked by taking one of its cell pins
-# off and on again; route-5 showed that this does not make the incremental
-# router route it again ("rerouting 770 nets" of 1,853 touched: the new
-# ones), so such a net keeps the guides of the full global route, which may
-# not reach a pin that moved. That is open. A net that the repair made is
-# unknown to the router,
-# which then routes nothing for it (route-3: 151 such nets were left open),
-# so each is made again under the router's eye: a new net takes its pins and
-# ports, and the old one goes.
-global_route -start_incremental
-set remade 0
-foreach net $touched {
-  set name [$net getName]
-  if {[dict exists $signatures $name]} {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} {
-      error "eco: touched net $name has no cell pin"
-    }
-    $iterm disconnect
-    $iterm connect $net
-    continue
-  }
-  set fresh [odb::dbNet_create $block ${name}_eco]
-  $fresh setSigType [$net getSigType]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  # A port net that the repair made (route-5: rls_id[6], whose port net
-  # also feeds a cell inside, was split by the slew repair) takes its port
-  # along
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  $fresh rename $name
-  incr remade
-}
-global_route -end_incremental -verbose -congestion_report_file $::env(BUILD)/10_eco_congestion.rpt
-
-# Every touched net has guides now, or the detailed router would leave it open
-set touched {}
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net] || $name in $low_trunks} {
-    lappend touched $net
-    if {[llength [$net getGuides]] == 0 && [$net getITermCount] + [$net getBTermCount] > 1} {
-      lappend unguided $name
-    }
-  }
-}
-puts "eco: $remade new nets made again for the router; [llength $touched] touched nets"
-if {[llength $unguided]} {
-  error "eco: [llength $unguided] touched nets have no global route, first [lrange $unguided 0 4]"
-}
+puts "eco: $low_trunks trunk nets of $::env(ECO_IN) with wire below [lindex $trunk_layers 0] beyond pin access"
 
 set touched_file [open $::env(BUILD)/10_eco_nets.txt w]
 foreach net $touched {
