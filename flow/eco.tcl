@@ -18,8 +18,13 @@ set_wire_rc -clock -layers $trunk_layers
 # ECO margins, in ps
 # Here the parasitics of every untouched net are those that sign-off
 # extracts; a net that the repair makes or changes is estimated from
-# placement until it is routed. The margins cover that estimate only.
-set eco_setup_margin 5
+# placement until it is routed, and flow/eco_route.tcl routes every net
+# again. On route-5's first pass, routed again in full, this session's
+# timing gave -21.4 ps setup where sign-off gave -33.6 ps on the same
+# database, and +3.2 ps hold at FF where sign-off gave +10.7 ps. The setup
+# margin covers that 12 ps; hold reads pessimistic here, so its margin
+# stays at 5 ps.
+set eco_setup_margin 15
 set eco_hold_margin 5
 
 # The nets that the extraction session renamed, renamed alike here
@@ -113,7 +118,9 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 unset_case_analysis [get_ports scan_en]
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+# The hold repair keeps the setup margin, as at global route (route-4b:
+# without it, hold cells took setup from +30.3 to -63.9 ps).
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Legalize: cells that stood before and kept their master stay put

@@ -37,7 +37,7 @@ route: $(BUILD)/9_drt.odb
 $(BUILD)/9_drt.odb: $(STAMPS)/drt.sum
 	$(OPENROAD_ROUTE) flow/route_detail.tcl 2>&1 | tee $(BUILD)/9_drt.log
 
-INPUTS_eco = $(BUILD)/9_drt.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/markers.tcl flow/extract.tcl flow/corners.tcl \
+INPUTS_eco = $(BUILD)/9_drt.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_guides.tcl flow/extract.tcl flow/corners.tcl \
 	flow/clock_slew.tcl flow/clock_nets.tcl scripts/clock_slew_drivers.tcl scripts/corner_session.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
 $(STAMPS)/eco.sum: | $(BUILD)/9_drt.odb
 
@@ -46,11 +46,10 @@ eco: $(BUILD)/10_eco.odb
 # The ECO runs in passes, each on the routed database of the one before: the
 # first repairs 9_drt.odb; the second repairs what the first pass's own
 # placement estimates hid, on the first pass's extracted wires (route-5: the
-# first pass ended at -1.9 ps setup on those estimates). A pass that finds
-# nothing to repair routes nothing. Each pass's database and marker report
-# are kept as 10_eco_passN.odb and 10_eco_drc_passN.rpt. The route of a pass
-# starts again, in a new session, at most three times when the router stops
-# on a pin with no access point (flow/eco_route.tcl, exit code 3).
+# first pass ended at +5.1 ps setup on those estimates). A pass that finds
+# nothing to repair routes nothing. A pass that does routes every net again
+# (flow/eco_route.tcl). Each pass's database and marker report are kept as
+# 10_eco_passN.odb and 10_eco_drc_passN.rpt.
 ECO_PASSES = 2
 SETTINGS_eco = ECO_PASSES=$(ECO_PASSES)
 
@@ -67,14 +66,7 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco.sum
 		CORNER=typical CHECK_DB=$$in SDC=$(SDC) WORK=$(BUILD)/10_eco_work LIMIT=55 REPORT=$(BUILD)/10_eco_clock_drivers.txt \
 			$(CHECK) scripts/clock_slew_drivers.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
 		ECO_IN=$$in $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
-		rm -f $(BUILD)/10_eco_release.txt; \
-		for start in 1 2 3 4; do \
-			status=0; \
-			ECO_IN=$$in ECO_IN_REPORT=$$report $(OPENROAD_ROUTE) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/10_eco.log || status=$$?; \
-			if [ $$status = 0 ]; then break; fi; \
-			if [ $$status != 3 ] || [ $$start = 4 ]; then echo "eco: pass $$pass, route stopped (exit $$status, start $$start)"; exit 1; fi; \
-			echo "eco: pass $$pass, route starts again with the nets of $(BUILD)/10_eco_release.txt released" | tee -a $(BUILD)/10_eco.log; \
-		done; \
+		ECO_IN=$$in ECO_IN_REPORT=$$report $(OPENROAD_ROUTE) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
 		cp $@ $(BUILD)/10_eco_pass$$pass.odb; \
 		cp $(BUILD)/10_eco_drc.rpt $(BUILD)/10_eco_drc_pass$$pass.rpt; \
 	done
