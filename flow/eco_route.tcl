@@ -96,6 +96,19 @@ if {[llength $unguided]} {
   error "eco route: [llength $unguided] nets have no global route, first [lrange $unguided 0 4]"
 }
 
+# Trunk guides on the trunk layers (flow/trunk_guides.tcl)
+source flow/clock_nets.tcl
+source flow/trunk_guides.tcl
+set trunk_nets [lindex [clock_tree_nets $block] 0]
+lassign [low_trunk_guides $trunk_nets $trunk_layers] low_count low_length
+puts [format "eco route: %d of %d trunk nets have %.1f um of guide below %s after global route" $low_count [llength $trunk_nets] $low_length [lindex $trunk_layers 0]]
+lassign [lift_trunk_guides $trunk_nets $trunk_layers] lifted_nets lifted_length
+puts [format "eco route: guides of %d trunk nets moved up, %.1f um" $lifted_nets $lifted_length]
+lassign [low_trunk_guides $trunk_nets $trunk_layers] low_count low_length
+if {$low_count} {
+  error "eco route: $low_count trunk nets still have guides below [lindex $trunk_layers 0]"
+}
+
 # Detailed route with the pass limit of flow/route_detail.tcl
 detailed_route -output_drc $::env(BUILD)/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -107,4 +120,16 @@ set report [open $::env(BUILD)/10_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "eco route: $violations violations"
+
+# Trunk nets with wire below the trunk layers beyond pin access, for the
+# log; the clock layer report (scripts/clock_layers.tcl) judges them
+set trunk_reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set lowest_trunk_level [[[[ord::get_db] getTech] findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+set low_trunks 0
+foreach net $trunk_nets {
+  if {[$net getWire] ne "NULL" && [lindex [net_wire $net $trunk_reach $lowest_trunk_level] 1] > 0} {
+    incr low_trunks
+  }
+}
+puts "eco route: $low_trunks trunk nets with wire below [lindex $trunk_layers 0] beyond pin access"
 write_db $::env(BUILD)/10_eco.odb
