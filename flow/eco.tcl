@@ -21,10 +21,13 @@ set_wire_rc -clock -layers $trunk_layers
 # placement until it is routed, and flow/eco_route.tcl routes every net
 # again. On route-5's first pass, routed again in full, this session's
 # timing gave -21.4 ps setup where sign-off gave -33.6 ps on the same
-# database, and +3.2 ps hold at FF where sign-off gave +10.7 ps. The setup
-# margin covers that 12 ps; hold reads pessimistic here, so its margin
-# stays at 5 ps.
-set eco_setup_margin 15
+# database, and +3.2 ps hold at FF where sign-off gave +10.7 ps. The
+# full route moves the wires of nets the repair did not touch as well:
+# with the clock trunks' guides moved up (flow/trunk_guides.tcl), sign-off
+# gave -50.3 ps on the same repair where it had given -33.6 without. The
+# setup margin covers the 12 ps and part of that movement; hold reads
+# pessimistic here, so its margin stays at 5 ps.
+set eco_setup_margin 20
 set eco_hold_margin 5
 
 # The nets that the extraction session renamed, renamed alike here
