@@ -76,3 +76,16 @@ where sign-off gives +10.7 ps. The ECO's setup margin went from 5 to 15 ps
 on that (64ae49c). That second pass found 243 slew violations (with its
 20% margin), split 4 clock drivers with a twin and repaired setup to +5.8
 ps on estimates.
+
+Sign-off on trial D, the same way: routing and parasitics pass; setup
+-50.3 ps on 118 endpoints (``wb_ready`` to ``u_cleanq/current_region[5]``),
+hold met (+14.0 ps); slew over 100 ps on 135 pins at SS, 50 at TT and 37
+at FF (the two SRAM clock buffers' inputs no longer among them); 21
+register clock pins over 60 ps at TT (worst 79.5 ps). Clock skew among the
+``clk`` registers at SS (``scripts/clock_skew.tcl``) 85.3 ps, mean insertion
+315.7 ps, port registers within +34.6 ps of the mean; route-5's 9_drt gave
+105.2 ps and 324.2 ps. The trunks on M6 and M7 thus brought skew under the
+project's 100 ps and moved setup by -16.7 ps against trial A, the clock
+arrivals changing under a repair made for the old ones. The ECO's setup
+margin went to 20 ps on that (d5ae5fa); the second ECO pass repairs on the
+routed clocks.
