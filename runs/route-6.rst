@@ -89,3 +89,54 @@ project's 100 ps and moved setup by -16.7 ps against trial A, the clock
 arrivals changing under a repair made for the old ones. The ECO's setup
 margin went to 20 ps on that (d5ae5fa); the second ECO pass repairs on the
 routed clocks.
+
+The release candidate run
+-------------------------
+
+``make signoff`` from a clean clone of commit 34fc384 with an empty build
+folder, in an environment emptied as CI empties it (``env -i`` with only
+``HOME``, ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``), started
+at 21:21. The commits 49299c6 to d5ae5fa (the ECO above) were pulled into
+the clone while detailed route ran; they change only the ECO's files
+(``flow/eco.tcl``, ``flow/eco_route.tcl``, ``flow/trunk_guides.tcl``,
+``mk/route.mk``). When the ECO stage had begun (23:05), that make was
+stopped and ``make signoff`` started again in the same clone at d5ae5fa, so
+that the ECO and everything after it ran with d5ae5fa's makefiles; the
+content stamps reported only the ECO's inputs changed, and every stage
+before it was kept from the first make. Thread counts pinned: 8, detailed
+route 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Result
+   * - synthesis to detailed placement
+     - 21:29
+     - 38,529 cells placed with 16 macros, as route-5
+   * - tree, repair after it
+     - 21:31, 21:53
+     - as route-5
+   * - global route and repair (``8_grt.log``)
+     - 22:27
+     - 0 overflow; setup -32.6 ps, hold +54.8 (SS) and +21.7 (FF) ps: the
+       figures of route-5 and route-4c
+   * - detailed route (``9_drt.log``)
+     - 23:00
+     - 0 violations
+   * - ECO pass 1 (``10_eco.log``)
+     - 23:42
+     - before: setup -44.0 ps, hold +41.6 (SS) and +13.8 (FF) ps, 42
+       clock pins over 55 ps at TT behind 5 drivers; repair: 5 clock
+       drivers a size up, 640 slew violations, 84 setup endpoints; 1,975
+       nets touched; on estimates setup +20.1 ps, hold +5.1 ps at FF. Route:
+       64 trunk nets' guides moved up (1,232 um), 0 violations, 64 trunk
+       nets with wire below M6 beyond pin access
+   * - ECO pass 2
+     - 
+     - before (pass 1's routed wires, the flow's extraction): setup -19.0
+       ps (TNS -142.5), hold +37.6 (SS) and +10.6 (FF) ps, 27 clock pins
+       over 55 ps at TT behind 4 drivers; repair: 4 clock drivers split with
+       a twin, 250 slew violations (with the 20% margin), 79 setup
+       endpoints
