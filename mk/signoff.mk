@@ -5,8 +5,11 @@ SIGNOFF_RUN_OUT = $(SIGNOFF_OUT)/gauge_drt
 .PHONY: signoff signoff-run own-checks
 
 # Every stage from a clean checkout, then the command and the project's own
-# scripts. The own checks run even when sign-off fails, and each group runs
-# even when one before it fails; the target fails if any of them did.
+# scripts. The own checks run even when sign-off fails, each group runs even
+# when one before it fails, and each target of a group even when another of
+# the group fails (make -k; route-6: the utilization measure's miss had
+# kept the clock skew, SLVT and IR measures from running); the target fails
+# if any of them did.
 signoff: grade synth final gds
 	@status=0; \
 	$(MAKE) signoff-run || { echo "signoff: the sign-off run failed"; status=1; }; \
@@ -26,6 +29,6 @@ OWN_CHECK_GROUPS = "scan-shift scan-shift-bad" "clock-layers test-clock-layers s
 own-checks:
 	@status=0; \
 	for group in $(OWN_CHECK_GROUPS); do \
-		$(MAKE) $$group || { echo "own checks: $$group failed"; status=1; }; \
+		$(MAKE) -k $$group || { echo "own checks: $$group failed"; status=1; }; \
 	done; \
 	exit $$status
