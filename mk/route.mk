@@ -94,7 +94,7 @@ clock-layers: $(BUILD)/final.odb
 # Grade report: setup at SS with every derate, on extracted wires
 setup-report: $(BUILD)/final.odb
 	mkdir -p $(REPORTS)
-	CHECK_DB=$(BUILD)/final.odb SDC=$(SDC) REPORT=$(REPORTS)/setup_ss.txt $(CHECK) scripts/setup_report.tcl
+	CHECK_DB=$(BUILD)/final.odb SDC=$(SDC) WORK=$(REPORTS)/setup_work REPORT=$(REPORTS)/setup_ss.txt $(CHECK) scripts/setup_report.tcl
 
 # The report must fail on a trunk net given a long M3 wire
 test-clock-layers: CHECK_DB = $(BUILD)/final.odb

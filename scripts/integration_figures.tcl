@@ -215,6 +215,10 @@ proc signoff_figure {check name} {
   } else {
     stop "$signoff_file has $name neither in checks.$check.figures nor in figures"
   }
+  # signoff writes each figure as an object whose "value" holds the number
+  if {[llength $value] > 1 && ([llength $value] % 2) == 0 && [dict exists $value value]} {
+    set value [dict get $value value]
+  }
   return [number "$signoff_file $where" $value]
 }
 proc signoff_status {check} {

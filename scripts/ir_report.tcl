@@ -83,6 +83,10 @@ proc ir_figure {name} {
   } else {
     stop "$report_file has $name neither in checks.ir.figures nor in figures"
   }
+  # signoff writes each figure as an object whose "value" holds the number
+  if {[llength $value] > 1 && ([llength $value] % 2) == 0 && [dict exists $value value]} {
+    set value [dict get $value value]
+  }
   return [number $report_file $value]
 }
 set drop_mv [ir_figure ir_drop_mv]

@@ -1,13 +1,16 @@
 # Routed setup timing at SS with every derate of the grade: openroad -exit scripts/setup_report.tcl
 # CHECK_DB names the routed database, SDC the functional constraints, REPORT the file to write.
 # Clocks are propagated through the built tree, wires extracted; scan_en is held low as in sign-off.
-source flow/setup.tcl
-read_db $::env(CHECK_DB)
-set rules $platform/rcx_patterns.rules
-define_process_corner -ext_model_index 0 $rules
-extract_parasitics -ext_model_file $rules
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# The slow corner's views alone, the wires extracted as sign-off extracts
+# them (the cut resistances of flow/extract.tcl), and the constraints read
+# after the extraction, since the port budgets count from the clock's mean
+# arrival as measured when the SDC is read (scripts/corner_session.tcl;
+# WORK takes the SPEF). Route-6: the plain extraction without the cut
+# resistances that this report used before gave the inputs +43.9 ps where
+# sign-off gave -2.3 ps, and 247 ps of clock latency at the inputs'
+# reference register where sign-off gave 352 ps.
+set ::env(CORNER) slow
+source scripts/corner_session.tcl
 
 # Path groups
 # S3 starts at the way macros' read data and ends at the capture and corner

@@ -1,2 +1,2 @@
 # Removes the IR drop in mV from a sign-off report.json
-s/"ir_drop_mv": [0-9.]*, //
+s/"ir_drop_mv": {[^}]*}, //
