@@ -354,8 +354,14 @@ cases.
        (``runs/route-3.rst``). On the routed P-8 RTL before its ECO
        (route-5, the flow's extraction, which equals sign-off's;
        ``scripts/port_slack.tcl`` at SS): -20.1 ps at ``wb_ready``, the
-       worst of the ``wb_*`` group. Still open: the ECO that repairs it on
-       the extracted wires has not yet finished on this RTL.
+       worst of the ``wb_*`` group. After route-6's two ECO passes (release
+       1.0; sign-off, ``runs/route-6.rst``): -2.3 ps, ``wb_ready`` to
+       ``u_probe/store[1].entries[16]``, and -0.1 ps to ``entries[14]``,
+       the only two setup misses of the block. The path goes from the
+       port buffers through ``u_cleanq``'s select logic and two wire
+       repeaters into the probe store: 398 ps from the port to the flop,
+       after the input's 610 ps budget, which counts from the clock of a
+       reference register at 352 ps. Still open.
    * - P-6
      - The model check covered one bench trace only
      - ``scripts/model_check.sh`` passed every plusarg of ``design.json`` to one
@@ -421,7 +427,9 @@ cases.
        worst ``u_cleanq/slot[14].u_entry/region[4]`` to
        ``u_cleanq/work[18]``; the five worst paths that sign-off reports
        all end in the queue's ``work`` and ``current_region`` registers, as
-       on route-3 (``runs/route-5.rst``). The ECO after it is open.
+       on route-3 (``runs/route-5.rst``). Route-6 (release 1.0) took it
+       through two ECO passes: -2.3 ps on 2 endpoints, both from
+       ``wb_ready`` (P-5); no victim-select path is among the misses.
    * - P-7
      - The block is well under its planned size
      - At ``CQ_DEPTH`` 20, the top of the accepted range, synthesis gives

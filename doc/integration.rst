@@ -5,8 +5,9 @@ Gauge-DRT is one flat hard block, ``gauge_drt``, on ASAP7, placed as an L
 around the home agent, whose notch takes the northeast third of the block's
 bounding box. The processor carries eight of them, one per DRAM-cache
 channel. This note gives what chip integration needs: ports and budgets by
-edge, clocks and resets, the APB crossing and the hand-off views. The marked
-places ``[final: ...]`` take their figures from the final run:
+edge, clocks and resets, the APB crossing and the hand-off views. The
+figures are those of release 1.0, run route-6 (``runs/route-6.rst``; the
+collected list is ``runs/integration_figures_route-6.txt``):
 ``make integration-figures`` collects them into
 ``build/gauge_drt/reports/integration_figures.txt`` from the final database,
 the whole sign-off run's ``report.json``, the clock measures
@@ -43,20 +44,20 @@ pin's direction, layer and shapes, and its obstructions with the database.
      - Layer
      - Pins
    * - West
-     - ``[final: integration_figures.txt, pin map]``
-     - ``[final: integration_figures.txt, pin map]``
+     - M4
+     - 82 pins: ``clk``, ``rst_n``, ``req_valid``, ``req_ready``, ``req_addr`` (46 bits), ``req_op`` (2), ``req_socket`` (4), ``req_tag`` (12), ``pred_valid``, ``pred_clean``, ``pred_tag`` (12)
    * - North, west leg
-     - ``[final: integration_figures.txt, pin map]``
-     - ``[final: integration_figures.txt, pin map]``
+     - M5
+     - 100 pins: ``pclk``, ``presetn``, ``apb_paddr`` (12 bits), ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata`` (32), ``apb_prdata`` (32), ``apb_pready``, ``apb_pslverr``, ``scan_en``, ``scan_in`` (8), ``scan_out`` (8)
    * - Notch west edge
-     - ``[final: integration_figures.txt, pin map]``
-     - ``[final: integration_figures.txt, pin map]``
+     - M4
+     - 44 pins: ``prb_valid``, ``prb_ready``, ``prb_region`` (34 bits), ``prb_id`` (8)
    * - Notch south edge
-     - ``[final: integration_figures.txt, pin map]``
-     - ``[final: integration_figures.txt, pin map]``
+     - M5
+     - 10 pins: ``rls_valid``, ``rls_ready``, ``rls_id`` (8 bits)
    * - South
-     - ``[final: integration_figures.txt, pin map]``
-     - ``[final: integration_figures.txt, pin map]``
+     - M5
+     - 42 pins: ``wb_valid``, ``wb_ready``, ``wb_addr`` (40 bits)
 
 Ports and budgets
 -----------------
@@ -135,21 +136,25 @@ final database with the ``func`` constraints, one corner per session
      - TT setup / hold (ps)
      - FF setup / hold (ps)
    * - ``req_*``, ``pred_*``
-     - ``[final: integration_figures.txt, port slack req SS]``
-     - ``[final: integration_figures.txt, port slack req TT]``
-     - ``[final: integration_figures.txt, port slack req FF]``
+     - +18.5 / +105.5
+     - +220.9 / +73.2
+     - +311.4 / +54.5
    * - ``prb_*``, ``rls_*``
-     - ``[final: integration_figures.txt, port slack prb SS]``
-     - ``[final: integration_figures.txt, port slack prb TT]``
-     - ``[final: integration_figures.txt, port slack prb FF]``
+     - +42.9 / +112.9
+     - +265.0 / +77.9
+     - +363.9 / +57.8
    * - ``wb_*``
-     - ``[final: integration_figures.txt, port slack wb SS]``
-     - ``[final: integration_figures.txt, port slack wb TT]``
-     - ``[final: integration_figures.txt, port slack wb FF]``
+     - **-2.3** / +79.8
+     - +148.9 / +66.6
+     - +210.0 / +50.1
    * - ``apb_*``
-     - ``[final: integration_figures.txt, port slack apb SS]``
-     - ``[final: integration_figures.txt, port slack apb TT]``
-     - ``[final: integration_figures.txt, port slack apb FF]``
+     - +5,583.4 / +61.4
+     - +5,711.2 / +43.2
+     - +5,768.7 / +30.5
+
+``wb_ready`` misses its 610 ps budget by 2.3 ps at SS (two endpoints in the
+probe store, design review P-5): the block is not signed off, and the top
+should not take the last 3 ps of that budget until a later release meets it.
 
 Clocks
 ------
@@ -192,46 +197,46 @@ figures at SS, TT and FF (``scripts/clock_skew.tcl``).
      - ``clk`` worst port register from the mean
      - ``pclk`` mean insertion
    * - SS
-     - ``[final: integration_figures.txt, clock insertion SS]``
-     - ``[final: integration_figures.txt, port register skew SS]``
-     - ``[final: integration_figures.txt, pclk insertion SS]``
+     - 319.1 ps (265.2 to 354.5; skew 89.3 ps over 7,572 registers)
+     - +35.0 ps (``u_cleanq/wb_valid``)
+     - 82.4 ps (skew 2.2 ps)
    * - TT
-     - ``[final: integration_figures.txt, clock insertion TT]``
-     - ``[final: integration_figures.txt, port register skew TT]``
-     - ``[final: integration_figures.txt, pclk insertion TT]``
+     - 236.2 ps (196.1 to 266.2; skew 70.1 ps)
+     - +29.6 ps (``u_cleanq/wb_valid``)
+     - 60.1 ps (skew 2.0 ps)
    * - FF
-     - ``[final: integration_figures.txt, clock insertion FF]``
-     - ``[final: integration_figures.txt, port register skew FF]``
-     - ``[final: integration_figures.txt, pclk insertion FF]``
+     - 194.2 ps (160.8 to 221.8; skew 61.0 ps)
+     - +27.3 ps (``u_cleanq/wb_addr[25]``)
+     - 49.1 ps (skew 2.1 ps)
 
 Power and IR drop
 -----------------
 
 Power is sign-off's, on the final netlist with extracted parasitics, with
 the activity of the bench's workload run (``+test=workload``):
-``[final: report.json, power_mw]`` in total, of which the macros
-``[final: report.json, macro_power_mw]``, over a workload of
-``[final: report.json, workload_ns]``. The macros' power is what their
+107.5 mW in total, of which the macros
+93.5 mW, over a workload of
+19,133 ns. The macros' power is what their
 Liberty files and the specification's figures for IR analysis state (4 mW
 per 256x64 macro and 2.5 mW per 256x34 macro), so power and IR drop are
 estimates.
 
 The static IR drop of the block, fed with ideal supplies at its M9 pins, is
-``[final: report.json, ir_drop_pct]`` of the supply
-(``[final: report.json, ir_drop_mv]``). The chip grid's drop down to those
+1.85% of the supply
+(12.9 mV). The chip grid's drop down to those
 pins adds to it, and the two together must stay within the specification's
-2% per rail. The block therefore uses ``[final: ir_drop_pct / 2%]`` of the
+2% per rail. The block therefore uses 92% of the
 2%, and leaves the rest to the chip grid.
 
 Scan chains
 -----------
 
-The block has ``[final: scan_chains.txt, chain count]`` chains, each from
+The block has 8 chains, each from
 ``scan_in[n]`` to ``scan_out[n]`` on the north edge of the west leg. Chains
-on ``clk`` are ``[final: scan_chains.txt, clk chain lengths]`` flops long and
-the chain on ``pclk`` ``[final: scan_chains.txt, pclk chain length]``. At the
+on ``clk`` are 1,081 or 1,082 (seven chains) flops long and
+the chain on ``pclk`` 86. At the
 100 MHz shift clock, the longest chain shifts in
-``[final: longest chain x 10 ns]``. ``scan_en`` is held at 0 in the ``func``
+10.82 us (1,082 flops). ``scan_en`` is held at 0 in the ``func``
 mode.
 
 Resets

@@ -693,12 +693,22 @@ Release 1.0
 -----------
 
 Release 1.0 is the commit at which ``make signoff``, from a clean checkout
-with an empty build folder, and ``signoff run --release`` both run to their
-end, with the README's figures taken from that run. It has not been made:
-the first such run (route-5, ``runs/route-5.rst``) reached detailed route
-and stopped in the ECO stage on two faults of the stage, since mended. The
-release goes on from the best routed database even if rows stay open, and
-the README then says plainly that the block is not signed off and why.
+with an empty build folder, and ``signoff run --release`` both ran to their
+end, with the README's figures taken from that run. It was made from run
+route-6 (``runs/route-6.rst``): ``make signoff`` from a clean clone, its
+stages at d5ae5fa (the ECO that routes every net again, with the clock
+trunk guides on M6 and M7), its own checks run again with ``make -k`` at
+5c4e193 and at 664c45f (three own-check scripts mended on the run's
+outputs). The release commit, tagged ``release-1.0``, adds only the run's
+records, documents and pending rows to 664c45f; the ``--release`` run and
+its verdicts are in ``runs/release-1.0.rst``.
+
+The block is not signed off at release 1.0: sign-off gives SIGNOFF OPEN,
+with setup (-2.3 ps on 2 endpoints from ``wb_ready``), data transition (73
+pins at SS) and clock transition (11 register clock pins at TT) on the
+pending list, and the project's clock layer report fails on 66 trunk nets
+with short runs below M6. The release goes on from this routed database,
+the best so far; the README says what is open and why.
 
 Protocol model checking
 -----------------------

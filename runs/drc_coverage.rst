@@ -98,3 +98,51 @@ of its windows hold nothing to check, and whether sign-off's draw ever takes
 an empty window is not known. Covering every window of the L would take
 many more draws of about 45 minutes on two cores each, on the final
 database; that is open.
+
+Route-6 (release 1.0): seven draws of the final GDS
+---------------------------------------------------
+
+On route-6's final GDS: the default draw of the whole sign-off run, and
+seeds 3 to 8, each ``signoff run signoff/gauge_drt.toml --only drc -j 2
+--seed N --out build/signoff/drc/sN``, three side by side at a time, with
+the own checks and the release run on the same cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Time
+     - drc
+     - Markers of rules that stock blocks keep (not judged)
+   * - default
+     - in the whole run
+     - PASS, 0 markers of the judged rules
+     - 52,100
+   * - 3, 4, 5
+     - 34, 36, 37 minutes
+     - PASS, 0 each
+     - 51,373; 54,224; 54,436
+   * - 6, 7, 8
+     - 34, 33, 34 minutes
+     - PASS, 0 each
+     - 53,447; 52,937; 53,645
+
+``scripts/drc_windows.py`` placed the clips of five draws (default, 3, 4, 5
+and 8): 180 of the 460 windows drawn at least once. Of the 320 windows that
+meet the L, 179 were drawn: 81 of 90 in the corner square, 39 of 90 in the
+west arm, 59 of 140 in the south arm east of the corner square. The
+remaining drawn window, (9, 18), lies in the notch: a clip of seed 3 at the
+west arm's east edge shared its window with another clip and was moved to
+the free neighbour that holds it, which the script allows even outside the
+L. That is a fault of the script's rule, listed here; the clip's markers
+lie at the arm's edge.
+
+For seeds 6 and 7 the script stopped, as it must when it cannot decide: a
+clip of 32 points on row 9, the L's edge under the notch, fell in a window
+already held by another clip of the same draw, and two or three free
+windows next to it held all its points (seed 6: ``window90.gds`` at (22,
+9); seed 7: ``window87.gds`` at (17, 9)). Their windows are not counted.
+Both draws passed drc.
+
+Coverage stays open: the draw favours the corner square, and the south arm
+and the west arm's north end are drawn least.

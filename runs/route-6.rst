@@ -134,9 +134,156 @@ route 12.
        64 trunk nets' guides moved up (1,232 um), 0 violations, 64 trunk
        nets with wire below M6 beyond pin access
    * - ECO pass 2
-     - 
+     - 00:28
      - before (pass 1's routed wires, the flow's extraction): setup -19.0
        ps (TNS -142.5), hold +37.6 (SS) and +10.6 (FF) ps, 27 clock pins
        over 55 ps at TT behind 4 drivers; repair: 4 clock drivers split with
        a twin, 250 slew violations (with the 20% margin), 79 setup
-       endpoints
+       endpoints; 962 nets touched; on estimates setup +20.4 ps, hold +20.5
+       (SS) and +5.4 (FF) ps. Route: 65 trunk nets' guides moved up (1,342
+       um), 0 violations, 66 trunk nets with wire below M6 beyond pin access
+   * - fill, GDS
+     - 00:28
+     - 52,169 cells placed
+   * - sign-off (``signoff_run.log``)
+     - 00:46
+     - **SIGNOFF OPEN** (below)
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/gauge_drt.toml -j 12 --record`` of ``make
+signoff`` (excerpt: ``signoff_route-6.txt``; figures: ``signoff.csv``):
+**SIGNOFF OPEN**, 24 checks passed; slack, clocks and electrical open,
+each failing item on the pending list; lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable (the clone lay outside the
+project's parent folder, so the lock had nothing to compare; the record
+check wrote the figures and compared nothing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-5 before the ECO
+     - route-6 after two ECO passes
+   * - setup at SS (func)
+     - -44.0 ps, 84 endpoints
+     - -2.3 ps, 2 endpoints (``wb_ready`` to
+       ``u_probe/store[1].entries[16]`` and ``[14]``, -0.1 ps)
+   * - setup at TT, FF
+     - met
+     - +148.9 ps, +210.0 ps
+   * - hold, worst of every corner and mode
+     - +20.6 ps
+     - +9.3 ps (FF)
+   * - data pins over 100 ps, SS / TT / FF
+     - 314 / 28 / 13
+     - 73 / 14 / 11 (worst 178.7 ps at SS,
+       ``u_way_0/rank_one_vector[48]/D``)
+   * - register clock pins over 60 ps at TT
+     - 42 (worst 88.2 ps)
+     - 11 (worst 68.0 ps, ``u_way_2/rank_one_tag[22]/CLK``)
+   * - drc (default draw), lvs, routing, equiv, rtl, gatesim, bench,
+       coverage, mutants, crossings, power, ir, goals
+     - pass
+     - pass
+   * - cells placed, cell area
+     - 51,274
+     - 52,169, 7,759.7 um2
+   * - power, IR drop
+     - 107.3 mW, 1.85%
+     - 107.5 mW, 1.85% (12.9 mV)
+
+Setup moved by -22.7 ps between the second pass's estimate (+20.4 ps with
+its 20 ps margin) and sign-off. The full route of a pass moves wires of
+nets the repair did not touch, and the clock trunks with them; a third
+pass would repair on these wires, and its own route would move them again
+by less, since fewer nets change.
+
+The project's own checks
+------------------------
+
+``make signoff`` ran the own checks after sign-off (00:47 to 01:11): scan
+shift passed on every chain of the final netlist (7 chains of 1,081 to
+1,082 flops on ``clk``, one of 86 on ``pclk``, 2,356 cycles of 10 ns) and
+its bad inputs failed as they must; the views were written and read back
+(LEF and the Liberty of each corner against flat timing); the routed
+layout picture was drawn (``layout_route-6.png``); the router marker check
+passed (no marker after the second ECO pass). Three groups failed:
+
+- the clock layer report, on 66 of 829 trunk nets with 244.2 um of wire
+  below M6 beyond pin access (``clock_layers.txt``); 21 of them have under
+  1 um outside the 2 um reach, 25 from 1 to 5 um, 17 from 5 to 10 um and 3
+  more, the most 19.5 um (``clknet_leaf_48_clk``). The group stopped there,
+  so the SS setup report did not run;
+- the measures, on utilization: 57.0% of the L in cells and macros,
+  against the plan's 53% +/- 3 (``scripts/l_utilization.tcl``). The group
+  stopped there, so clock skew, SLVT share and the IR report did not run;
+- the integration figures, for want of the clock skew reports.
+
+``mk/signoff.mk`` then ran each group with ``make -k`` (5c4e193), and
+``make own-checks`` ran again in the same clone (01:13 to 01:39). Clock
+skew at SS: 89.3 ps among the 7,572 ``clk`` registers (mean insertion 319.1
+ps, port registers within +35.0 ps of the mean), 70.1 ps at TT; ``pclk``
+2.2 ps. Two scripts failed on their first use of this run's outputs, and
+were mended (664c45f):
+
+- the IR report and the integration figures stopped on signoff 1.6d's
+  ``report.json``, which gives each figure as an object with a value, where
+  the scripts and their test report had plain numbers;
+- the grade's SS setup report, which used a plain extraction without the
+  cut resistances of ``flow/extract.tcl``, gave the inputs +43.9 ps, with
+  247 ps of clock latency at the inputs' reference register where sign-off
+  has 352 ps. In the slow corner session of ``scripts/corner_session.tcl``
+  it gives -2.3 ps, as sign-off.
+
+The own checks then ran a third time, at 664c45f (below).
+
+Why the ECO's estimate missed the inputs
+----------------------------------------
+
+The SDC sets the port budgets from the register whose clock arrival is
+nearest the mean (``at_mean_arrival``), measured when the SDC is read.
+``flow/eco.tcl`` reads the SDC before its parasitics (placement estimates,
+then the extracted SPEF), so it measures arrivals without wires. On
+route-6's final database, with the own checks' SPEFs, one session in the
+ECO's order and one with the parasitics first (scratch script, both
+corners loaded, scan_en held low):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Reference register of ``clk``
+     - Worst setup
+     - Worst from ``wb_ready``
+   * - SDC, then parasitics (the ECO's)
+     - ``u_regs/counter_bank[4].u_counter/count[0]``
+     - +5.9 ps
+     - +22.6 ps
+   * - parasitics, then SDC
+     - ``u_way_3/rank_two_tag[10]``
+     - -2.7 ps
+     - -2.7 ps
+
+Sign-off gives -2.3 ps. So the ECO saw the input paths about 25 ps better
+than sign-off, which explains the misses from ``wb_ready`` after each pass
+(and most of the 12 ps gap of trial A that set the 20 ps margin). The
+release keeps the ECO as it ran; reading the parasitics first in
+``flow/eco.tcl`` is the next change, after the release.
+
+The third run of the own checks (``make own-checks`` at 664c45f, 01:45 to
+02:11): scan shift and its bad inputs pass; the SS setup report gives -2.3
+ps (``setup_ss_route-6.txt``), as sign-off; the measures give clock skew as
+above and SLVT 16.9% of the placed cells, and the IR report reads sign-off's
+drop (12.95 mV, 1.85%, at ``u_way_2/u_tag_ram`` on M1;
+``measures_route-6.txt``); the views and their read-backs pass (each
+corner's Liberty within 1 ps of flat timing at one input of each group, and
+clock-to-output later than flat by 1.5 to 11.4 ps at SS, 1.0 to 7.4 at TT
+and 0.8 to 5.3 at FF, within the check's 15 ps);
+the integration figures were collected (``integration_figures_route-6.txt``);
+the layout picture and the router marker check pass. Two groups fail, as
+the README lists: the clock layer report (66 trunk nets) and the
+utilization measure (57.0%).
+
+The release run that followed is in ``release-1.0.rst``.

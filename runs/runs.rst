@@ -163,12 +163,32 @@ gives sign-off's own figures on the routed database.
      - 0 (default draw; three draws in ``drc_coverage.rst``)
      - 51,274 placed (sign-off's count)
      - see ``route-5.rst``
+   * - route-5 pass 1, trials A and D
+     - 49299c6, da4d8d9 (ECO route), on route-5's first ECO repair
+     - ECO pass 1 routed in full (A), with the trunk guides moved up (D)
+     - -33.6 (A), -50.3 (D), sign-off
+     - 54 (A), 118 (D) endpoints
+     - met (+10.7, +14.0)
+     - 0
+     - 0 (router)
+     - 34,021
+     - see ``route-6.rst``
+   * - route-6 (release 1.0)
+     - 34fc384 clean clone, d5ae5fa (ECO), 664c45f (own checks); 32aa4cf (RTL)
+     - two ECO passes, fill, GDS, whole sign-off: SIGNOFF OPEN
+     - -2.3 (sign-off)
+     - -2.4 (2 endpoints)
+     - met at every corner (+9.3, FF)
+     - 0
+     - 0 (router; seven drc draws pass)
+     - 34,021
+     - 7,760 + 8,618 (52,169 cells placed)
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
 ``place-1.rst``, ``place-2-3.rst``, ``place-4.rst``, ``route-1.rst``,
 ``route-2.rst``, ``route-3.rst`` (route-3 and route-4) and ``route-5.rst``. Report excerpts of route-2: ``setup_ss.txt`` (derated SS
-setup on the flow's extraction), ``clock_layers.txt`` (failing trunk nets),
+setup on the flow's extraction),
 ``measures.txt`` (utilization, skew and insertion, SLVT), ``signoff.txt``
 (the whole run's verdicts) and ``signoff.csv`` (its recorded figures); the
 picture ``layout_placed.png`` is route-2's detailed placement. Of place-4:
@@ -178,4 +198,12 @@ picture ``layout_placed.png`` is route-2's detailed placement. Of place-4:
 ``unit_cells_cq16.txt`` is the same RTL synthesized at ``CQ_DEPTH`` 16.
 Of route-5, before its ECO: ``signoff_route-5_drt.txt`` (the whole sign-off
 run's verdicts), ``layout_route-5_drt.png`` (the routed layout) and
-``drc_windows_route-5_drt.txt`` (the windows of three drc draws).
+``drc_windows_route-5_drt.txt`` (the windows of three drc draws). Of
+route-6, release 1.0 (``route-6.rst``): ``signoff_route-6.txt`` (the whole
+sign-off run's verdicts), ``signoff.csv`` (its recorded figures, now
+route-6's), ``layout_route-6.png`` (the final layout), ``clock_layers.txt``
+(failing trunk nets), ``setup_ss_route-6.txt`` (the grade's derated SS setup
+report), ``measures_route-6.txt`` (utilization, skew and insertion, SLVT),
+``drc_windows_route-6.txt`` (the windows of five drc draws) and
+``integration_figures_route-6.txt``; ``release-1.0.rst`` holds the release
+run.

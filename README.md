@@ -15,102 +15,110 @@ on its own clock. It is built to the long-life grade (aging derate on the slow
 corner, 100 ps data and 60 ps clock transition, clock trunks on M6 and M7) in
 an L-shaped outline around the home agent.
 
-![Routed layout of route-5 before its ECO](runs/layout_route-5_drt.png)
+![Routed layout of route-6, the release run](runs/layout_route-6.png)
 
-The picture is the detailed route of run route-5 (the RTL of 32aa4cf),
-before its ECO: the tag macros (narrow) and vector macros (wide) of ways 0
-to 3 in the west arm and of ways 4 to 7 along the south edge, in blue, over
-the cell rows in grey; the signal wires of M6 (orange) and M7 (red), where
-the clock trunks run, the lighter M4 and M5 wires, and the M9 power mesh.
-The compare, merge, queue and victim logic sit in the corner square.
+The picture is the final layout of run route-6, release 1.0 (the RTL of
+32aa4cf, flow of d5ae5fa): the tag macros (narrow) and vector macros (wide)
+of ways 0 to 3 in the west arm and of ways 4 to 7 along the south edge, in
+blue, over the cell rows in grey; the signal wires of M6 (orange) and M7
+(red), where the clock trunks run, the lighter M4 and M5 wires, and the M9
+power mesh. The compare, merge, queue and victim logic sit in the corner
+square.
 
 ## State
 
-**The block is not signed off, and release 1.0 has not been made.** No
-`make signoff` from a clean checkout has yet run to its end: the one of run
-route-5 (`runs/route-5.rst`) reached detailed route with 0 router violations
-and stopped twice in the ECO stage, on faults of the stage that are now
-mended. Its ECO's first pass, tried again by hand with the last mend,
-routed from 8,686 to 30 markers in its first round, all at the notch's
-inner corner, and was still in its second round when this README was
-written; its fill, GDS and sign-off did not follow. The release needs that
-run to end, then `signoff run --release`.
+**The block is not signed off.** Release 1.0 is the first commit whose
+README carries this paragraph (git tag `release-1.0`; `runs/release-1.0.rst`
+gives its hash). `make signoff` from a clean clone with an empty build
+folder (run route-6, `runs/route-6.rst`: its stages at d5ae5fa, its own
+checks again at 664c45f, whose flow the release keeps) gives **SIGNOFF
+OPEN**: every check passes but
+three that stand on the pending list (`signoff/pending`): setup misses by
+2.3 ps on 2 endpoints, 73 data pins exceed 100 ps of transition at SS (14
+at TT, 11 at FF), and 11 register clock pins exceed 60 ps at TT. Of the
+project's own checks, the clock layer report fails (66 trunk nets with
+wire below M6 beyond pin access) and the utilization measure misses its
+band (57.0% against 53% +/- 3); every other own check passes. `signoff run --release` at the
+release commit and its verdicts, line by line against this README, are in
+`runs/release-1.0.rst`.
 
 The RTL is frozen at commit 32aa4cf (`doc/plan.rst`, RTL freeze), moved from
 55e9331 for route-2's sign-off setup miss on the victim select (design review
-P-8). The flow's timing equals sign-off's on the same routed database (0.0
-ps apart at the worst 20 setup and hold endpoints on route-3,
-`runs/correlation_route-3.txt`; route-5 before its ECO: -44.0 ps in both).
+P-8). The ECO on the routed database runs two passes; each repairs on the
+extracted wires and then routes every net again, with the clock trunks'
+guides moved up to M6 and M7 (`flow/eco_route.tcl`, `flow/trunk_guides.tcl`).
 
-The table gives the latest figure of each target and the run it comes
-from. "route-5 sign-off" is the whole `signoff run` on route-5's detailed
-route before the ECO (RTL 32aa4cf, stages to detailed route as at commit
-25a4b59, sign-off from commit b39fff6; `runs/signoff_route-5_drt.txt`):
-**SIGNOFF FAIL**, with clocks, electrical and record failed and slack open.
-"route-3 sign-off" is the run on route-3's first ECO (RTL 55e9331, flow
-9d11d2b), the only sign-off run after an ECO so far. The function checks
-(bench, coverage, mutants) were run again on the RTL of 32aa4cf with the
-bench of commit 754e119.
+Every figure below is from route-6 unless the row names another run: the
+whole `signoff run` of `make signoff` (`runs/signoff_route-6.txt`, figures
+in `runs/signoff.csv`) and the own checks that `make signoff` runs after it
+(excerpts under `runs/`). The function checks ran in the same sign-off run.
 
-| Target | Specification | Latest figure | Run, commit |
+| Target | Specification | Figure | Run, commit |
 |---|---|---|---|
-| Read throughput | 1 per cycle | 1 | bench `+test=throughput`, 754e119 |
-| New-bit write throughput | 1 per 2 cycles | 2 | bench `+test=throughput`, 754e119 |
-| Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | bench, all runs, 754e119 |
-| Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | bench `+test=overflow`, 754e119 |
-| Coverage | 90% lines and branches | 100% lines (636), 100% branches (234) | route-5 sign-off; `signoff run --only ...`, 754e119 |
-| Mutants | 85% of all, 70% of control | default draw 27 of 30, 19 of 20; seeds 1 to 3: 30/30 18/20, 30/30 20/20, 27/30 19/20 (survivors in `doc/design_review.rst`) | `signoff run --only mutants`, 754e119 |
-| Gate-level simulation | every run on both netlists | 24 of 24 | route-5 sign-off |
-| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-5 sign-off |
-| Crossings | every crossing listed | 7 of 7 | route-5 sign-off |
-| Size | about 48,000 cells | 34,021 synthesized; 51,274 placed with tree, repair, hold, fill and tap cells; 16 macros | route-5 sign-off |
-| Setup at SS, 1111 ps, all derates | met | **-44.0 ps** on 84 endpoints before the ECO (route-5); **-2.4 ps** on 2 endpoints after route-3's first ECO | route-5 sign-off; route-3 sign-off |
-| Hold at SS, TT and FF, 8 ps uncertainty | met | met at every corner, both modes (worst +20.6 ps at FF) | route-5 sign-off |
-| Transition | 100 ps data, 60 ps clock | **314 data pins** over at SS (worst 207 ps), 28 at TT, 13 at FF; **42 clock pins** over 60 ps at TT (worst 88.2 ps), before the ECO | route-5 sign-off |
-| Port buffers | a buffer beside every switching port | pass | route-5 sign-off |
-| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **78 trunk nets** fail before the ECO, which routes them again | route-5, `scripts/clock_layers.tcl` |
-| Clock skew and insertion | port registers within 5% of the period | clk: 324.2 ps mean insertion at SS, skew **105.2 ps** against the project's 100 ps, port registers within +52.0 ps (sign-off's clocks check passes this item); pclk 2.1 ps | route-5, `scripts/clock_skew.tcl`; route-5 sign-off |
-| Static IR drop | at most 2% per rail | 1.85% (12.9 mV) | route-5 sign-off |
-| Power | reported | 107.3 mW (93.5 mW the macros' stated power) | route-5 sign-off |
-| Routing, DRC, LVS | clean | router 0 violations; routing, drc (92 of 460 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-5 sign-off |
-| DRC coverage | every window drawn once | 156 of 460 windows over three draws | route-5, `runs/drc_coverage.rst` |
-| Global route | no overflow | 0 on every layer | route-5 |
-| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk; shift checked on route-2's netlist | route-5 scan stage; route-2, `make scan-shift` |
-| SLVT share | at most 35% | 19.2% of placed cells | route-2, `make measure-slvt` |
+| Read throughput | 1 per cycle | 1 | route-6 sign-off (bench), d5ae5fa |
+| New-bit write throughput | 1 per 2 cycles | 2 | route-6 sign-off (bench) |
+| Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | route-6 sign-off (bench) |
+| Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | route-6 sign-off (bench) |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | route-6 sign-off |
+| Mutants | 85% of all, 70% of control | 90% and 95% (default draw: 27 of 30, 19 of 20); seeds 1 to 3: 30/30 18/20, 30/30 20/20, 27/30 19/20 (survivors in `doc/design_review.rst`) | route-6 sign-off; seeds: `signoff run --only mutants`, 754e119 |
+| Gate-level simulation | every run on both netlists | pass | route-6 sign-off |
+| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-6 sign-off |
+| Crossings | every crossing listed | pass (81 crossings) | route-6 sign-off |
+| Size | about 48,000 cells | 34,021 synthesized; 52,169 placed with tree, repair, hold, fill and tap cells; 16 macros; cell area 7,759.7 um2 | route-6 sign-off |
+| Setup at SS, 1111 ps, all derates | met | **-2.3 ps** on 2 endpoints (`wb_ready` to `u_probe/store[1].entries[16]`); +148.9 ps at TT, +210.0 ps at FF | route-6 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | met at every corner, both modes (worst +9.3 ps at FF) | route-6 sign-off |
+| Transition | 100 ps data, 60 ps clock | **73 data pins** over at SS (worst 178.7 ps), 14 at TT, 11 at FF; **11 clock pins** over 60 ps at TT (worst 68.0 ps) | route-6 sign-off |
+| Port buffers | a buffer beside every switching port | pass | route-6 sign-off |
+| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **66 trunk nets** fail, 244.2 um in all (route-5 before its ECO: 78 nets, 1,010.3 um) | route-6, `make clock-layers` |
+| Clock skew and insertion | port registers within 5% of the period | clk at SS: 319.1 ps mean insertion, skew 89.3 ps against the project's 100 ps, port registers within +35.0 ps of the mean (sign-off's clocks check passes this item); at TT 236.2 ps and 70.1 ps; pclk 2.2 ps | route-6, `make measures`; route-6 sign-off |
+| Static IR drop | at most 2% per rail | 1.85% (12.9 mV) | route-6 sign-off |
+| Power | reported | 107.5 mW (93.5 mW the macros' stated power) | route-6 sign-off |
+| Routing, DRC, LVS | clean | router 0 violations; routing, drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-6 sign-off |
+| DRC coverage | every window drawn once | 179 of the 320 windows that meet the L, over five mapped draws of seven (all seven pass drc) | route-6, `runs/drc_coverage.rst` |
+| Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-6 |
+| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk; every chain flushed on the final netlist (`make scan-shift`) | route-6 |
+| SLVT share | at most 35% | 16.9% of placed cells | route-6, `make measures` |
 | Grade only tightens the kit | script check | pass; fails on `tests/cases/grade_loose.tcl` | `make check-grade check-grade-bad`, CI |
 
 Closed:
-- Correlation of the flow's timing with sign-off's (issue 8, item 1).
-- Hold at every corner, both modes, with port hold cells at the inputs
-  (route-5 and route-3 sign-off).
-- Port buffers (route-5 sign-off: the pending row has nothing under it).
-- Routing of the P-8 RTL to detailed route with 0 violations, from a clean
-  clone, repeating route-4c's global route exactly on a new machine.
+- Correlation of the flow's timing with sign-off's (issue 8, item 1): the
+  grade's derated SS setup report gives -2.3 ps on route-6's final
+  database, as sign-off does (`runs/setup_ss_route-6.txt`).
+- Hold at every corner, both modes.
+- Port buffers.
+- Routing: the ECO routes every net again; the route of each pass ended
+  with 0 router violations, where route-5's incremental ECO route had
+  stalled at 30 markers.
 - Mutant survivors of the current RTL: each has its test or its reason
-  (`doc/design_review.rst`); seed 1's new mutant 28 is killed by
-  `+test=registers`.
+  (`doc/design_review.rst`).
 - P-6: the model's trace check covers every bench run (`make model-check`).
+- Clock skew: 89.3 ps among the clk registers at SS against the
+  project's 100 ps (route-5 before its ECO: 105.2 ps), since the trunks
+  run on M6 and M7.
 
 Open (`signoff/pending` holds those that sign-off judges):
-- The ECO on route-5: its first two tries stopped on faults now mended
-  (a port net made by the repair; a pin with no access point, now met by
-  starting the router again in a new session). On placement estimates for
-  the nets it touched it took setup from -44.0 to -1.9 ps with hold met;
-  its router then left markers at the notch's inner corner over many
-  passes. The incremental global route gives new guides only to nets the
-  repair made, not to the 1,083 older nets whose wires the ECO takes off.
-  Setup, slew and clock slew after an ECO of the P-8 RTL are therefore not
-  measured; route-3's first ECO (old RTL) reached -2.4 ps setup and 45 slew
-  pins. The ECO now runs in two passes, the second on the first pass's
-  routed database; the second pass has not yet run.
-- Clock trunk nets below M6 (78 on route-5 before the ECO) and clk skew of
-  105.2 ps (route-5 before the ECO).
-- DRC coverage: 156 of 460 windows drawn over three draws; the draw favours
-  the dense parts of the die (`runs/drc_coverage.rst`).
-- The record check fails until a whole run with `--record` on the release
-  database renews `runs/signoff.csv` (still route-2's figures).
-- Views, grade reports and integration figures from the release database;
-  `doc/integration.rst` keeps its `[final: ...]` places until then.
+- Setup -2.3 ps on 2 endpoints from `wb_ready` (design review P-5). The
+  ECO reads the SDC before its parasitics, so the register from which the
+  port budgets count was chosen on arrivals without wires: its session saw
+  the `wb_ready` paths about 25 ps better than sign-off (+22.6 against
+  -2.3 ps on the final database, `runs/route-6.rst`). The release keeps the
+  ECO as it ran; the order is mended after it, for the next run.
+- Transition: 73 data pins at SS, 14 at TT and 11 at FF; 11 register clock
+  pins over 60 ps at TT. Each pass's full route moves wires of nets the
+  repair did not touch, so pins that met before the route can miss after
+  it (route-6: 314 pins at SS before the ECO, 73 after two passes).
+- Clock trunk wire below M6: 66 nets. The global router puts some
+  trunk guides below M6 in its overflow iterations; the ECO moves them up,
+  and the detailed router still leaves short runs on M4 and M5 near pins
+  (`runs/route-6.rst`).
+- DRC coverage: 179 of the 320 windows that meet the L over five mapped
+  draws; the draw favours the corner square, and `scripts/drc_windows.py`
+  stopped on an ambiguous clip in two further draws (`runs/drc_coverage.rst`).
+- Utilization over the L: 57.0% (cells and macros) on the final database,
+  above the plan's band of 53% +/- 3 (`make measures` fails on it). The
+  outline was sized at RTL freeze from the cell area after the clock tree;
+  the repairs since (hold cells, slew and setup buffers of the route and
+  ECO stages) added the rest. The block is not made larger for it.
 - The planned size of 48,000 cells was not reached: 34,021 synthesized at
   `CQ_DEPTH` 20, the top of its range (`doc/plan.rst`, Size).
 - Mutant 5 of the default draw is caught only by random traffic of
@@ -154,8 +162,8 @@ and a bad clip, the model checks (unit tests, the trace of every bench run
 against the model, the four-state check and their bad inputs),
 `signoff run --only lock,design,bench,coverage,mutants`, the vector upset run
 and the bench's bad inputs, the flow through global placement with its
-checks, and `signoff run --early` on the placed database. It took 22 minutes
-on a clean clone of commit 754e119 (CI's environment, this machine).
+checks, and `signoff run --early` on the placed database. It took 17
+minutes on a clean clone of commit 4d4a489 (CI's environment, this machine).
 
 The whole sign-off, from a clean checkout:
 
@@ -163,22 +171,25 @@ The whole sign-off, from a clean checkout:
 
 It runs every stage to GDS, the whole `signoff run signoff/gauge_drt.toml
 --record` (which renews `runs/signoff.csv`, to be committed after the run),
-and the project's own checks, each group even when one before it fails:
+and the project's own checks, each group even when one before it fails and
+each target of a group even when another fails (`make -k`):
 scan shift through every chain of the final netlist and its bad inputs, the
 clock layer report and its bad input, the derated SS setup report, the own
 measures and their bad inputs, the hand-off views with their read-backs and
 bad inputs, the integration figures, the picture of the routed layout, and
 the router marker check (`make check-route`, no marker left by the ECO's
-router). On route-5, synthesis to detailed route took 87 minutes on this
-machine (15 cores); the ECO, fill, GDS, sign-off and own checks have not yet
-run end to end.
+router). On route-6 (this machine, 15 cores, 47 GB) synthesis to detailed
+route took 99 minutes, the two ECO passes 83 minutes (37 and 46, most
+of it the detailed route of every net), fill and the GDS 1 minute, the
+sign-off run 18 minutes and the own checks 25 minutes, with
+other runs on the same cores for part of the time.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place` | Grade, synthesis and every stage through detailed placement; each stage reruns only when its inputs' checksum changes |
-| `make cts`, `make route-global`, `make route`, `make eco`, `make final`, `make gds` | Clock tree and repair, global route, detailed route, ECO on the routed database (two passes), fill, GDS stream |
+| `make cts`, `make route-global`, `make route`, `make eco`, `make final`, `make gds` | Clock tree and repair, global route, detailed route, ECO on the routed database (two passes, each a repair on the extracted wires and a route of every net), fill, GDS stream |
 | `make clock-layers`, `make setup-report` | The two grade reports, into `build/gauge_drt/reports/` |
 | `make measures`, `make test-measures` | Utilization over the L, skew and insertion per clock, SLVT share, IR report; each measure's bad input |
 | `make views` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC into `build/gauge_drt/views/` |
