@@ -699,7 +699,7 @@ route-6 (``runs/route-6.rst``): ``make signoff`` from a clean clone, its
 stages at d5ae5fa (the ECO that routes every net again, with the clock
 trunk guides on M6 and M7), its own checks run again with ``make -k`` at
 5c4e193 and at 664c45f (three own-check scripts mended on the run's
-outputs). The release commit, tagged ``release-1.0``, adds only the run's
+outputs). The release commit, 8ea7ffb, tagged ``release-1.0``, adds only the run's
 records, documents and pending rows to 664c45f; the ``--release`` run and
 its verdicts are in ``runs/release-1.0.rst``.
 

@@ -1,8 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit tagged ``release-1.0``: the first commit whose
-README names release 1.0 as made, and which adds this file. Its flow files
+Release 1.0 is commit 8ea7ffb, tagged ``release-1.0``: the first commit
+whose README names release 1.0 as made, and which adds this file (its hash
+was written here by the commit after it). Its flow files
 are those of 664c45f; it adds to 664c45f only records, documents and
 pending rows.
 

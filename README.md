@@ -27,9 +27,9 @@ square.
 
 ## State
 
-**The block is not signed off.** Release 1.0 is the first commit whose
-README carries this paragraph (git tag `release-1.0`; `runs/release-1.0.rst`
-gives its hash). `make signoff` from a clean clone with an empty build
+**The block is not signed off.** Release 1.0 is commit 8ea7ffb (git tag
+`release-1.0`; `runs/release-1.0.rst`); later commits add records and the
+changes for the next run, listed under Open. `make signoff` from a clean clone with an empty build
 folder (run route-6, `runs/route-6.rst`: its stages at d5ae5fa, its own
 checks again at 664c45f, whose flow the release keeps) gives **SIGNOFF
 OPEN**: every check passes but
