@@ -21,8 +21,10 @@ set_wire_rc -clock -layers $trunk_layers
 # placement until it is routed, and flow/eco_route.tcl routes every net
 # again. On route-5's first pass, routed again in full, this session's
 # timing gave -21.4 ps setup where sign-off gave -33.6 ps on the same
-# database, and +3.2 ps hold at FF where sign-off gave +10.7 ps. The
-# full route moves the wires of nets the repair did not touch as well:
+# database, and +3.2 ps hold at FF where sign-off gave +10.7 ps; most of
+# that gap came from reading the SDC before the parasitics (below), which
+# route-6 found after it had run. The full route moves the wires of nets
+# the repair did not touch as well:
 # with the clock trunks' guides moved up (flow/trunk_guides.tcl), sign-off
 # gave -50.3 ps on the same repair where it had given -33.6 without. The
 # setup margin covers the 12 ps and part of that movement; hold reads
@@ -34,15 +36,19 @@ set eco_hold_margin 5
 source flow/extract.tcl
 puts "eco: [rename_clashing_nets] nets renamed apart from their instances"
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-
 # Placement estimates for nets the repair makes, then the extracted wires
-# over every net that the SPEF holds
+# over every net that the SPEF holds. They come before the constraints:
+# the SDC sets the port budgets from the register whose clock arrival is
+# nearest the mean, measured as it is read, and read first it measured
+# arrivals without wires (route-6: the inputs' worst slack read +22.6 ps
+# where sign-off gave -2.3 ps; runs/route-6.rst).
 estimate_parasitics -placement
 read_spef -corner slow $::env(BUILD)/10_eco_in.spef
 read_spef -corner fast $::env(BUILD)/10_eco_in.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 proc report_eco {title} {
   puts "\n$title"

@@ -102,7 +102,8 @@ Open (`signoff/pending` holds those that sign-off judges):
   port budgets count was chosen on arrivals without wires: its session saw
   the `wb_ready` paths about 25 ps better than sign-off (+22.6 against
   -2.3 ps on the final database, `runs/route-6.rst`). The release keeps the
-  ECO as it ran; the order is mended after it, for the next run.
+  ECO as it ran; `flow/eco.tcl` now reads the parasitics first (after the
+  release; no run has used it yet).
 - Transition: 73 data pins at SS, 14 at TT and 11 at FF; 11 register clock
   pins over 60 ps at TT. Each pass's full route moves wires of nets the
   repair did not touch, so pins that met before the route can miss after
