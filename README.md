@@ -29,18 +29,18 @@ square.
 
 **The block is not signed off.** Release 1.0 is commit 8ea7ffb (git tag
 `release-1.0`; `runs/release-1.0.rst`); later commits add records and the
-changes for the next run, listed under Open. `make signoff` from a clean clone with an empty build
-folder (run route-6, `runs/route-6.rst`: its stages at d5ae5fa, its own
-checks again at 664c45f, whose flow the release keeps) gives **SIGNOFF
-OPEN**: every check passes but
-three that stand on the pending list (`signoff/pending`): setup misses by
-2.3 ps on 2 endpoints, 73 data pins exceed 100 ps of transition at SS (14
-at TT, 11 at FF), and 11 register clock pins exceed 60 ps at TT. Of the
-project's own checks, the clock layer report fails (66 trunk nets with
-wire below M6 beyond pin access) and the utilization measure misses its
-band (57.0% against 53% +/- 3); every other own check passes. `signoff run --release` at the
-release commit and its verdicts, line by line against this README, are in
-`runs/release-1.0.rst`.
+changes for the next run, listed under Open. `make signoff` from a clean
+clone with an empty build folder (run route-6, `runs/route-6.rst`: its
+stages at d5ae5fa, its own checks again at 664c45f, whose flow the release
+keeps) gives **SIGNOFF OPEN**: every check that applies passes but three,
+whose failing items stand on the pending list (`signoff/pending`): setup misses by 2.3 ps
+on 2 endpoints, 73 data pins exceed 100 ps of transition at SS (14 at TT, 11
+at FF), and 11 register clock pins exceed 60 ps at TT. Of the project's own
+checks, the clock layer report fails (66 trunk nets with wire below M6
+beyond pin access) and the utilization measure misses its band (57.0%
+against 53% +/- 3); every other own check passes. `signoff run --release` at
+the release commit and its verdicts, line by line against this README, are
+in `runs/release-1.0.rst`.
 
 The RTL is frozen at commit 32aa4cf (`doc/plan.rst`, RTL freeze), moved from
 55e9331 for route-2's sign-off setup miss on the victim select (design review
