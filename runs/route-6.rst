@@ -287,3 +287,14 @@ the README lists: the clock layer report (66 trunk nets) and the
 utilization measure (57.0%).
 
 The release run that followed is in ``release-1.0.rst``.
+
+After the release
+-----------------
+
+``flow/eco.tcl`` reads its parasitics before the SDC since cd9a8ac. Tried
+in a scratch build on route-6's first-pass database with pass 2's SPEF
+(``flow/eco.tcl`` alone, 6 threads, no route after it): before the repair,
+setup -19.0 ps with TNS -233.6 ps (route-6's pass 2 read -19.0 and -142.5
+ps: the input paths now count); the repair touched 1,021 nets (962 in
+route-6) and reached +21.0 ps setup and +5.4 ps hold at FF on its
+estimates. No full run has used the new order yet.
