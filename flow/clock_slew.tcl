@@ -74,3 +74,92 @@ proc repair_clock_drivers {file} {
   global_connect
   puts "clock slew: $resized clock buffers one size up, $split split with a twin"
 }
+
+# repair_clock_wires TRUNK_NETS LIMIT: a clock net above the last buffer
+# level whose wire takes an input of a clock buffer past LIMIT ps gets a
+# repeater, a buffer of the driver's size (BUFx12f at least) half way
+# between the driver and the loads over the limit. The repeater takes
+# those loads and every other load nearer to their centre than to the
+# driver. Sizing the driver does not help there: route-6's
+# delaynet_26_clk, 150 um from a BUFx16f to the clock buffers of ways 6
+# and 7, gave 146 ps at SS on their inputs. Needs the timing of the
+# session's parasitics; returns the number of repeaters.
+proc repair_clock_wires {trunk_nets limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set repeaters 0
+  foreach net $trunk_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set loads {}
+    set over {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {![llength $pin]} {
+        error "clock wire: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        error "clock wire: no slew at [get_full_name $pin]"
+      }
+      lassign [$inst getLocation] x y
+      lappend loads [list $iterm $x $y]
+      if {$slew > $limit} {
+        lappend over [list $iterm $x $y]
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {![llength $over]} {
+      continue
+    }
+    set centre_x 0
+    set centre_y 0
+    foreach load $over {
+      incr centre_x [lindex $load 1]
+      incr centre_y [lindex $load 2]
+    }
+    set centre_x [expr {$centre_x / [llength $over]}]
+    set centre_y [expr {$centre_y / [llength $over]}]
+    set taken {}
+    foreach load $loads {
+      lassign $load iterm x y
+      set to_centre [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      set to_driver [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {[lsearch -exact -index 0 $over $iterm] >= 0 || $to_centre < $to_driver} {
+        lappend taken $iterm
+      }
+    }
+    set x [expr {($driver_x + $centre_x) / 2}]
+    set y [expr {($driver_y + $centre_y) / 2}]
+    set master [[$driver getInst] getMaster]
+    if {[lsearch -exact $::clock_buffer_sizes [$master getName]] < [lsearch -exact $::clock_buffer_sizes BUFx12f_ASAP7_75t_L]} {
+      set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    }
+    set name "[[$driver getInst] getName]_repeater"
+    set repeater [odb::dbInst_create $block $master $name]
+    set repeater_net [odb::dbNet_create $block ${name}_net]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeater_net
+    foreach iterm $taken {
+      $iterm disconnect
+      $iterm connect $repeater_net
+    }
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    puts [format "clock wire: %s, %d of %d loads (%d over %.0f ps, worst %.1f ps) behind %s (%s) at (%.1f, %.1f) um" \
+      [$net getName] [llength $taken] [llength $loads] [llength $over] $limit $worst $name [$master getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr repeaters
+  }
+  global_connect
+  return $repeaters
+}

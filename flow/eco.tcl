@@ -103,6 +103,17 @@ repair_clock_drivers $::env(BUILD)/10_eco_clock_drivers.txt
 estimate_parasitics -placement
 read_spef -corner slow $::env(BUILD)/10_eco_in.spef
 read_spef -corner fast $::env(BUILD)/10_eco_in.spef
+# Clock nets above the last buffer level whose wire takes a clock buffer's
+# input past the data limit less the slew margin of repair_design (below):
+# repair_design leaves clock nets alone (route-6: way6_ram_clock_buffer/A
+# and way7_ram_clock_buffer/A at 141 and 146 ps at SS, behind 150 um of
+# delaynet_26_clk).
+source flow/clock_nets.tcl
+set clock_wire_limit [expr {0.8 * $::grade_max_transition_data}]
+puts "eco: [repair_clock_wires [lindex [clock_tree_nets $block] 0] $clock_wire_limit] clock repeaters for inputs over $clock_wire_limit ps"
+estimate_parasitics -placement
+read_spef -corner slow $::env(BUILD)/10_eco_in.spef
+read_spef -corner fast $::env(BUILD)/10_eco_in.spef
 # Output ports: a buffer beside each one that a cell other than a buffer or
 # an inverter drives (route-3: scan_out[7] came straight from its flop)
 foreach port [all_outputs] {
@@ -170,7 +181,6 @@ puts "eco: [llength $touched] nets touched"
 # with the rule and reach of the clock layer report (flow/clock_nets.tcl,
 # scripts/clock_layers.tcl). They are not a reason to route again: the
 # full route of flow/eco_route.tcl gives them the same router and guides.
-source flow/clock_nets.tcl
 set trunk_reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 set lowest_trunk_level [[[[ord::get_db] getTech] findLayer [lindex $trunk_layers 0]] getRoutingLevel]
 set low_trunks 0

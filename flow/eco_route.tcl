@@ -13,7 +13,16 @@
 # detailed route of the same placement had ended with 0 violations in 33
 # minutes, and global routing takes under 2, so every net is routed again:
 # the cost is known and every net gets guides that match its pins.
-source flow/setup.tcl
+#
+# The new global route is then repaired on its own estimates before the
+# detailed route (below). Route-6's second pass repaired slew on the old
+# route's extracted wires, and the new route took some nets the long way
+# round the crowded gcells at the notch's inner corner: sign-off found 73
+# pins over 100 ps at SS. The global route of the same placement, read
+# with estimate_parasitics -global_routing, showed the same worst pins
+# (u_way_0/rank_one_vector[48]/D 140 ps, sign-off 179 ps; u_way_3/_0988_/A
+# 154 ps, sign-off 167 ps), and setup at +0.8 ps where sign-off gave -2.3.
+source flow/corners.tcl
 read_db $::env(BUILD)/10_eco_placed.odb
 source $platform/setRC.tcl
 source flow/layers.tcl
@@ -31,8 +40,8 @@ set touched_names [split [string trim [read $touched_stream]] "\n"]
 close $touched_stream
 if {![llength $touched_names]} {
   puts "eco route: no net touched in this pass; the wires of $::env(ECO_IN) stand, with the markers of $::env(ECO_IN_REPORT)"
-  file copy -force $::env(ECO_IN_REPORT) $::env(BUILD)/10_eco_drc.rpt
-  write_db $::env(BUILD)/10_eco.odb
+  file copy -force $::env(ECO_IN_REPORT) $::env(ECO_DRC)
+  write_db $::env(ECO_OUT)
   exit 0
 }
 puts "eco route: [llength $touched_names] nets touched by the repair; every signal net is routed again"
@@ -55,9 +64,13 @@ foreach net [$block getNets] {
 puts "eco route: wires taken off $unwired of $signal_nets signal nets, guides of all cleared"
 
 # Clocks, so that the global router finds the clock nets and keeps the
-# trunks on the trunk layers (as in flow/route_global.tcl)
+# trunks on the trunk layers (as in flow/route_global.tcl). Placement
+# estimates come first: the SDC chooses the register that the port budgets
+# count from by its clock arrival as it is read (flow/eco.tcl).
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Clock nets without a non-default rule, as in flow/route_global.tcl; the
 # repair's new clock buffers come without one, so the count is expected
@@ -96,6 +109,77 @@ if {[llength $unguided]} {
   error "eco route: [llength $unguided] nets have no global route, first [lrange $unguided 0 4]"
 }
 
+# Repair on the estimates of this global route
+# Margins: slew 20%, as in flow/eco.tcl; setup 15 ps, since the global
+# route's estimate read 3 ps kinder than sign-off on route-6's second-pass
+# placement (above) and 11 ps kinder on route-6's first route (8_grt.odb
+# -32.6 ps, sign-off on 9_drt.odb -44.0 ps). Hold is not repaired here:
+# on that placement the global route's estimate read -9.0 ps at FF where
+# sign-off read +9.3 ps on the routed wires, and the 28 hold cells that a
+# repair on it put in took setup from +15.0 to -8.6 ps on the same
+# estimates; flow/eco.tcl repairs hold on extracted wires. The cells that
+# stood before the repair stay where they are while the new and resized
+# ones are legalized, and the nets whose cells moved are routed again by
+# the incremental global router; the resizer routes the nets it makes
+# itself.
+set eco_route_setup_margin 15
+proc report_route_estimate {title} {
+  puts "\neco route: $title"
+  set_case_analysis 0 [get_ports scan_en]
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  unset_case_analysis [get_ports scan_en]
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1]
+    puts [format "worst hold slack at %s %.1f" $corner [get_property [lindex $paths 0] slack]]
+  }
+  puts "pins over their slew limit: [sta::max_slew_violation_count]"
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+estimate_parasitics -global_routing
+report_route_estimate "global route, before its repair"
+set standing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set standing [$inst getName] [[$inst getMaster] getName]
+  }
+}
+repair_design -slew_margin 20 -verbose
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_route_setup_margin -verbose
+unset_case_analysis [get_ports scan_en]
+set held 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    incr held
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    incr changed
+  }
+}
+global_route -start_incremental
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $::env(BUILD)/10_eco_repair_congestion.rpt} message]} {
+  puts "eco route: $message"
+  error "eco route: global route after the repair left overflow: see $::env(BUILD)/10_eco_repair_congestion.rpt"
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+puts "eco route: $changed new or resized cells legalized around $held held in place"
+estimate_parasitics -global_routing
+report_route_estimate "global route, after its repair"
+report_check_types -max_slew -violators
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 1 -fields {cap slew fanout} -digits 1
+unset_case_analysis [get_ports scan_en]
+
 # Trunk guides on the trunk layers (flow/trunk_guides.tcl)
 source flow/clock_nets.tcl
 source flow/trunk_guides.tcl
@@ -110,13 +194,13 @@ if {$low_count} {
 }
 
 # Detailed route with the pass limit of flow/route_detail.tcl
-detailed_route -output_drc $::env(BUILD)/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
 
 # Violations left, one entry each in the router's report. The database is
 # written with any left, so that fill, the GDS and sign-off still run on
 # it; `make check-route` (part of the project's own checks) fails on every
-# marker of 10_eco_drc.rpt.
-set report [open $::env(BUILD)/10_eco_drc.rpt]
+# marker of the last pass's report (10_eco_drc.rpt).
+set report [open $::env(ECO_DRC)]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "eco route: $violations violations"
@@ -132,4 +216,4 @@ foreach net $trunk_nets {
   }
 }
 puts "eco route: $low_trunks trunk nets with wire below [lindex $trunk_layers 0] beyond pin access"
-write_db $::env(BUILD)/10_eco.odb
+write_db $::env(ECO_OUT)

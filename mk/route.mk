@@ -37,39 +37,47 @@ route: $(BUILD)/9_drt.odb
 $(BUILD)/9_drt.odb: $(STAMPS)/drt.sum
 	$(OPENROAD_ROUTE) flow/route_detail.tcl 2>&1 | tee $(BUILD)/9_drt.log
 
-INPUTS_eco = $(BUILD)/9_drt.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_guides.tcl flow/extract.tcl flow/corners.tcl \
+# The ECO runs in passes, each a stage of its own on the routed database of
+# the one before: the first repairs 9_drt.odb; each later one repairs what
+# the routing of the pass before moved or its estimates hid (route-6: the
+# second pass ended at +20.4 ps setup on its estimates, and sign-off found
+# -2.3 ps on its routes). A pass that finds nothing to repair routes
+# nothing. A pass that does routes every net again (flow/eco_route.tcl).
+# Each pass has its own content stamp, so that a pass added later starts
+# from the last one's database instead of from 9_drt.odb. Each pass's
+# database, marker report and log are kept as 10_eco_passN.odb,
+# 10_eco_drc_passN.rpt and 10_eco_passN.log; 10_eco.odb is the last pass's.
+ECO_PASSES = 2
+ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_guides.tcl flow/extract.tcl flow/corners.tcl \
 	flow/clock_slew.tcl flow/clock_nets.tcl scripts/clock_slew_drivers.tcl scripts/corner_session.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
-$(STAMPS)/eco.sum: | $(BUILD)/9_drt.odb
+ECO_PASS_LIST = $(shell seq 1 $(ECO_PASSES))
+eco_in = $(if $(filter 1,$(1)),$(BUILD)/9_drt.odb,$(BUILD)/10_eco_pass$(shell expr $(1) - 1).odb)
+eco_in_report = $(if $(filter 1,$(1)),$(BUILD)/9_drt_drc.rpt,$(BUILD)/10_eco_drc_pass$(shell expr $(1) - 1).rpt)
+
+define eco_pass
+INPUTS_eco$(1) = $(call eco_in,$(1)) $(ECO_SCRIPTS)
+$(STAMPS)/eco$(1).sum: | $(call eco_in,$(1))
+
+$(BUILD)/10_eco_pass$(1).odb: $(STAMPS)/eco$(1).sum
+	rm -f $(BUILD)/10_eco_pass$(1).log
+	echo "eco: pass $(1) on $(call eco_in,$(1))" | tee $(BUILD)/10_eco_pass$(1).log
+	ECO_IN=$(call eco_in,$(1)) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee -a $(BUILD)/10_eco_pass$(1).log
+	CORNER=typical CHECK_DB=$(call eco_in,$(1)) SDC=$(SDC) WORK=$(BUILD)/10_eco_work LIMIT=55 REPORT=$(BUILD)/10_eco_clock_drivers.txt \
+		$(CHECK) scripts/clock_slew_drivers.tcl 2>&1 | tee -a $(BUILD)/10_eco_pass$(1).log
+	ECO_IN=$(call eco_in,$(1)) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/10_eco_pass$(1).log
+	ECO_IN=$(call eco_in,$(1)) ECO_IN_REPORT=$(call eco_in_report,$(1)) ECO_OUT=$$@ ECO_DRC=$(BUILD)/10_eco_drc_pass$(1).rpt \
+		$(OPENROAD_ROUTE) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/10_eco_pass$(1).log
+
+$(BUILD)/10_eco_drc_pass$(1).rpt: $(BUILD)/10_eco_pass$(1).odb
+endef
+$(foreach pass,$(ECO_PASS_LIST),$(eval $(call eco_pass,$(pass))))
 
 eco: $(BUILD)/10_eco.odb
 
-# The ECO runs in passes, each on the routed database of the one before: the
-# first repairs 9_drt.odb; the second repairs what the first pass's own
-# placement estimates hid, on the first pass's extracted wires (route-5: the
-# first pass ended at +5.1 ps setup on those estimates). A pass that finds
-# nothing to repair routes nothing. A pass that does routes every net again
-# (flow/eco_route.tcl). Each pass's database and marker report are kept as
-# 10_eco_passN.odb and 10_eco_drc_passN.rpt.
-ECO_PASSES = 2
-SETTINGS_eco = ECO_PASSES=$(ECO_PASSES)
-
-$(BUILD)/10_eco.odb: $(STAMPS)/eco.sum
-	rm -f $(BUILD)/10_eco.log $(BUILD)/10_eco_pass*.odb $(BUILD)/10_eco_drc_pass*.rpt
-	for pass in $$(seq 1 $(ECO_PASSES)); do \
-		if [ $$pass = 1 ]; then \
-			in=$(BUILD)/9_drt.odb; report=$(BUILD)/9_drt_drc.rpt; \
-		else \
-			in=$(BUILD)/10_eco_pass$$((pass - 1)).odb; report=$(BUILD)/10_eco_drc_pass$$((pass - 1)).rpt; \
-		fi; \
-		echo "eco: pass $$pass on $$in" | tee -a $(BUILD)/10_eco.log; \
-		ECO_IN=$$in $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
-		CORNER=typical CHECK_DB=$$in SDC=$(SDC) WORK=$(BUILD)/10_eco_work LIMIT=55 REPORT=$(BUILD)/10_eco_clock_drivers.txt \
-			$(CHECK) scripts/clock_slew_drivers.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
-		ECO_IN=$$in $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
-		ECO_IN=$$in ECO_IN_REPORT=$$report $(OPENROAD_ROUTE) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/10_eco.log; \
-		cp $@ $(BUILD)/10_eco_pass$$pass.odb; \
-		cp $(BUILD)/10_eco_drc.rpt $(BUILD)/10_eco_drc_pass$$pass.rpt; \
-	done
+$(BUILD)/10_eco.odb: $(BUILD)/10_eco_pass$(ECO_PASSES).odb
+	cp $(BUILD)/10_eco_drc_pass$(ECO_PASSES).rpt $(BUILD)/10_eco_drc.rpt
+	cat $(foreach pass,$(ECO_PASS_LIST),$(BUILD)/10_eco_pass$(pass).log) > $(BUILD)/10_eco.log
+	cp $< $@
 
 INPUTS_final = $(BUILD)/10_eco.odb flow/finish.tcl $(STAGE_COMMON)
 $(STAMPS)/final.sum: | $(BUILD)/10_eco.odb
