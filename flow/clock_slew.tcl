@@ -4,9 +4,23 @@
 # register or macro clock pins are over the limit at the typical corner
 # (scripts/clock_slew_drivers.tcl, run on the extracted wires). A buffer
 # below BUFx16f takes the next size up; a BUFx16f or larger is joined by a
-# second one of its size beside it, fed from the same net, and the two
-# split the loads by position, across the longer side of their box.
+# second one of its size, fed from the same net, at the centre of the
+# loads it takes: the two split the loads by position, across the longer
+# side of their box.
 set ::clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# A name for a new instance and its output net that no instance or net
+# has yet: BASE, or BASE_2, BASE_3 and so on (a later ECO pass can split
+# or repeat the same driver again)
+proc unused_clock_name {block base} {
+  set name $base
+  set count 1
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    incr count
+    set name ${base}_$count
+  }
+  return $name
+}
 
 proc repair_clock_drivers {file} {
   set block [ord::get_db_block]
@@ -55,17 +69,28 @@ proc repair_clock_drivers {file} {
     set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set loads [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $loads]
     set half [expr {[llength $loads] / 2}]
-    set twin [odb::dbInst_create $block [$inst getMaster] ${name}_twin]
-    set twin_net [odb::dbNet_create $block ${name}_twin_net]
+    set twin_name [unused_clock_name $block ${name}_twin]
+    set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
+    set twin_net [odb::dbNet_create $block ${twin_name}_net]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect $input_net
     [$twin findITerm Y] connect $twin_net
+    # The twin stands at the centre of the loads it takes: beside the
+    # driver (route-6), its wire stayed as long, and 11 register clock
+    # pins behind such twins in u_way_2 were at 66 to 68 ps at TT with 11
+    # to 14 ps at the twins' outputs.
+    set sum_x 0
+    set sum_y 0
     foreach load [lrange $loads $half end] {
       set iterm [lindex $load 0]
       $iterm disconnect
       $iterm connect $twin_net
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
     }
-    lassign [$inst getLocation] x y
+    set taken [expr {[llength $loads] - $half}]
+    set x [expr {$sum_x / $taken}]
+    set y [expr {$sum_y / $taken}]
     $twin setLocation $x $y
     $twin setPlacementStatus PLACED
     incr split
@@ -143,7 +168,7 @@ proc repair_clock_wires {trunk_nets limit} {
     if {[lsearch -exact $::clock_buffer_sizes [$master getName]] < [lsearch -exact $::clock_buffer_sizes BUFx12f_ASAP7_75t_L]} {
       set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     }
-    set name "[[$driver getInst] getName]_repeater"
+    set name [unused_clock_name $block "[[$driver getInst] getName]_repeater"]
     set repeater [odb::dbInst_create $block $master $name]
     set repeater_net [odb::dbNet_create $block ${name}_net]
     $repeater_net setSigType CLOCK
