@@ -27,10 +27,14 @@ set_wire_rc -clock -layers $trunk_layers
 # the repair did not touch as well:
 # with the clock trunks' guides moved up (flow/trunk_guides.tcl), sign-off
 # gave -50.3 ps on the same repair where it had given -33.6 without. The
-# setup margin covers the 12 ps and part of that movement; hold reads
-# pessimistic here, so its margin stays at 5 ps.
+# setup margin covers the 12 ps and part of that movement. Hold: a 5 ps
+# margin on route-6's second pass gave +5.4 ps here and +9.3 ps at sign-off,
+# but the same pass with the repair on the new global route
+# (flow/eco_route.tcl) gave +0.2 ps at sign-off (scratch run dev6,
+# runs/route-7.rst): that route moves clock arrivals by as much again, so
+# the margin is 10 ps.
 set eco_setup_margin 20
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # The nets that the extraction session renamed, renamed alike here
 source flow/extract.tcl
@@ -115,21 +119,55 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(BUILD)/10_eco_in.spef
 read_spef -corner fast $::env(BUILD)/10_eco_in.spef
 # Output ports: a buffer beside each one that a cell other than a buffer or
-# an inverter drives (route-3: scan_out[7] came straight from its flop)
+# an inverter drives (route-3: scan_out[7] came straight from its flop),
+# and beside each one whose buffer or inverter stands more than 10 um away
+# (route-6: prb_ready, rls_valid and rls_id[0], on the notch's inner edge,
+# were driven from 30 to 38 um away in u_probe, and reached 101 to 136 ps
+# at SS). Such a buffer takes the port alone: the driver keeps its other
+# loads, and the port keeps its net's name.
+set port_reach [expr {10 * [$block getDbUnitsPerMicron]}]
+set far_port_buffers 0
 foreach port [all_outputs] {
   set bterm [$block findBTerm [get_full_name $port]]
-  set driver [[$bterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
     continue
   }
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [[$bterm getNet] getName] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name output_port_buffer -net_name output_port_net
-  puts "eco: buffer after [[$driver getInst] getName] for output [get_full_name $port]"
+  if {![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name output_port_buffer -net_name output_port_net
+    puts "eco: buffer after [[$driver getInst] getName] for output [get_full_name $port]"
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) <= $port_reach} {
+    continue
+  }
+  set port_name [$bterm getName]
+  set count 1
+  while {[$block findInst far_port_buffer_$count] ne "NULL" || [$block findNet far_port_drive_$count] ne "NULL"} {
+    incr count
+  }
+  $net rename far_port_drive_$count
+  set port_net [odb::dbNet_create $block $port_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] far_port_buffer_$count]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm disconnect
+  $bterm connect $port_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr far_port_buffers
+  puts [format "eco: far_port_buffer_%d beside output %s, its driver %s %.1f um away" $count $port_name \
+    [[$driver getInst] getName] [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / [$block getDbUnitsPerMicron]}]]
 }
+global_connect
+puts "eco: $far_port_buffers buffers beside outputs driven from afar"
 
 # The slew margin covers the placement estimate of the nets the repair
 # makes (route-3: 45 pins over 100 ps at SS after an ECO without one)
