@@ -115,46 +115,38 @@ read_spef -corner fast $::env(BUILD)/10_eco_in.spef
 source flow/clock_nets.tcl
 set clock_wire_limit [expr {0.8 * $::grade_max_transition_data}]
 puts "eco: [repair_clock_wires [lindex [clock_tree_nets $block] 0] $clock_wire_limit] clock repeaters for inputs over $clock_wire_limit ps"
-estimate_parasitics -placement
-read_spef -corner slow $::env(BUILD)/10_eco_in.spef
-read_spef -corner fast $::env(BUILD)/10_eco_in.spef
-# Output ports: a buffer beside each one that a cell other than a buffer or
-# an inverter drives (route-3: scan_out[7] came straight from its flop),
-# and beside each one whose buffer or inverter stands more than 10 um away
-# (route-6: prb_ready, rls_valid and rls_id[0], on the notch's inner edge,
-# were driven from 30 to 38 um away in u_probe, and reached 101 to 136 ps
-# at SS). Such a buffer takes the port alone: the driver keeps its other
-# loads, and the port keeps its net's name.
+# Output ports driven by a buffer or an inverter that stands more than
+# 10 um away get a buffer of their own beside them (route-6: prb_ready,
+# rls_valid and rls_id[0], on the notch's inner edge, were driven from 30
+# to 38 um away in u_probe, and reached 101 to 136 ps at SS). The new
+# buffer takes the port alone on a new net; the driver keeps its net and
+# its other loads. It is made here, before the parasitics are read again,
+# so that the driver's net keeps its extracted wire and the port's new net
+# gets a placement estimate.
 set port_reach [expr {10 * [$block getDbUnitsPerMicron]}]
 set far_port_buffers 0
-foreach port [all_outputs] {
-  set bterm [$block findBTerm [get_full_name $port]]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
   set net [$bterm getNet]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name output_port_buffer -net_name output_port_net
-    puts "eco: buffer after [[$driver getInst] getName] for output [get_full_name $port]"
-    continue
-  }
   lassign [[$driver getInst] getLocation] driver_x driver_y
-  if {abs($driver_x - $x) + abs($driver_y - $y) <= $port_reach} {
+  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  if {$distance <= $port_reach} {
     continue
   }
-  set port_name [$bterm getName]
   set count 1
-  while {[$block findInst far_port_buffer_$count] ne "NULL" || [$block findNet far_port_drive_$count] ne "NULL"} {
+  while {[$block findInst far_port_buffer_$count] ne "NULL" || [$block findNet far_port_net_$count] ne "NULL"} {
     incr count
   }
-  $net rename far_port_drive_$count
-  set port_net [odb::dbNet_create $block $port_name]
+  set port_net [odb::dbNet_create $block far_port_net_$count]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] far_port_buffer_$count]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
@@ -163,11 +155,30 @@ foreach port [all_outputs] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr far_port_buffers
-  puts [format "eco: far_port_buffer_%d beside output %s, its driver %s %.1f um away" $count $port_name \
-    [[$driver getInst] getName] [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / [$block getDbUnitsPerMicron]}]]
+  puts [format "eco: far_port_buffer_%d beside output %s, its driver %s %.1f um away" $count [$bterm getName] \
+    [[$driver getInst] getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
 }
 global_connect
 puts "eco: $far_port_buffers buffers beside outputs driven from afar"
+estimate_parasitics -placement
+read_spef -corner slow $::env(BUILD)/10_eco_in.spef
+read_spef -corner fast $::env(BUILD)/10_eco_in.spef
+# Output ports: a buffer beside each one that a cell other than a buffer or
+# an inverter drives (route-3: scan_out[7] came straight from its flop)
+foreach port [all_outputs] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [[$bterm getNet] getName] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name output_port_buffer -net_name output_port_net
+  puts "eco: buffer after [[$driver getInst] getName] for output [get_full_name $port]"
+}
 
 # The slew margin covers the placement estimate of the nets the repair
 # makes (route-3: 45 pins over 100 ps at SS after an ECO without one)
