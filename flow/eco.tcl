@@ -119,10 +119,14 @@ puts "eco: [repair_clock_wires [lindex [clock_tree_nets $block] 0] $clock_wire_l
 # 10 um away get a buffer of their own beside them (route-6: prb_ready,
 # rls_valid and rls_id[0], on the notch's inner edge, were driven from 30
 # to 38 um away in u_probe, and reached 101 to 136 ps at SS). The new
-# buffer takes the port alone on a new net; the driver keeps its net and
-# its other loads. It is made here, before the parasitics are read again,
-# so that the driver's net keeps its extracted wire and the port's new net
-# gets a placement estimate.
+# buffer takes the port alone on a new net (far_port_net_N); the driver
+# keeps its other loads on its net, which takes the name far_port_drive_N
+# if it bore the port's name, since a written netlist names a port's wire
+# by the port (route-7's first try left the driver's net named prb_ready:
+# the netlist then drove the port from both cells, and the gate-level
+# bench failed). It is made here, before the parasitics are read again, so
+# that both nets, new to the extracted wires by name, are estimated from
+# placement.
 set port_reach [expr {10 * [$block getDbUnitsPerMicron]}]
 set far_port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -143,8 +147,12 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set count 1
-  while {[$block findInst far_port_buffer_$count] ne "NULL" || [$block findNet far_port_net_$count] ne "NULL"} {
+  while {[$block findInst far_port_buffer_$count] ne "NULL" || [$block findNet far_port_net_$count] ne "NULL"
+         || [$block findNet far_port_drive_$count] ne "NULL"} {
     incr count
+  }
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename far_port_drive_$count
   }
   set port_net [odb::dbNet_create $block far_port_net_$count]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] far_port_buffer_$count]
