@@ -47,7 +47,10 @@ $(BUILD)/9_drt.odb: $(STAMPS)/drt.sum
 # from the last one's database instead of from 9_drt.odb. Each pass's
 # database, marker report and log are kept as 10_eco_passN.odb,
 # 10_eco_drc_passN.rpt and 10_eco_passN.log; 10_eco.odb is the last pass's.
-ECO_PASSES = 2
+# Three passes: route-7's two passes left setup at -4.1 ps on 3 endpoints,
+# one data pin at 101.0 ps and 4 register clock pins over 60 ps at TT, each
+# pass's repair about a fifth of the one before (2,249 and 392 nets touched).
+ECO_PASSES = 3
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_guides.tcl flow/extract.tcl flow/corners.tcl \
 	flow/clock_slew.tcl flow/clock_nets.tcl scripts/clock_slew_drivers.tcl scripts/corner_session.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
 ECO_PASS_LIST = $(shell seq 1 $(ECO_PASSES))

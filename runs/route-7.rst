@@ -1,0 +1,156 @@
+route-7: the ECO repairs again on each pass's new global route; clock repeaters and twins where the wire makes the slew
+=====================================================================================================================
+
+Route-6 (release 1.0) left setup at -2.3 ps on 2 ``wb_ready`` endpoints, 73
+data pins over 100 ps at SS and 11 register clock pins over 60 ps at TT.
+Each ECO pass repaired on the extracted wires of the route before it, then
+routed every net again; the new route moved the wires of nets the repair
+had not touched. This record gives the probes and the scratch run that
+decided the changes, then the clean-checkout run with them.
+
+Probes on route-6's second-pass placement
+-----------------------------------------
+
+On ``10_eco_placed.odb`` of route-6's second pass (the placement that the
+release's final route was made from), the global route of
+``flow/eco_route.tcl`` alone, read with ``estimate_parasitics
+-global_routing`` (scratch build, 6 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - What ran
+     - Result
+   * - 1: the new route's estimate
+     - global route and trunk guide lift; no repair
+     - 26 pins over 100 ps at SS, the worst of them those that sign-off
+       found after the detailed route: ``u_way_0/rank_one_vector[48]/D``
+       140 ps (sign-off 179 ps), ``u_way_3/_0988_/A`` 154 ps (167),
+       ``u_way_1/rank_one_vector[54]/D`` 132 ps (159), ``wire16098/A``,
+       ``prb_ready``, ``scan_enable_branch_9/A``; the SRAM clock buffers
+       ``way7_ram_clock_buffer/A`` 173 ps and ``way6_ram_clock_buffer/A``
+       168 ps (146, 141). Setup +0.8 ps, where sign-off gave -2.3 ps on the
+       routed wires
+   * - 2: repair on that estimate, hold too
+     - the SDC read after placement estimates; ``repair_design
+       -slew_margin 20``, ``repair_timing -setup -setup_margin 15``,
+       ``repair_timing -hold -hold_margin 5``; new and resized cells
+       legalized around the held ones, incremental global route
+     - before: setup +2.9 ps, hold -9.0 ps at FF (sign-off gave +9.3 ps on
+       the routed wires of the same placement), 42 pins over (both
+       corners); after: 202 buffers, 28 hold cells, setup -8.6 ps, 6 pins
+       over, all on clock nets
+   * - 3: as 2 without the hold repair
+     - the same
+     - after: setup +12.8 ps, hold -9.0 ps at FF, 6 pins over, all on two
+       clock nets that ``repair_design`` leaves alone: ``delaynet_26_clk``
+       (150 um from a BUFx16f to ``clkbuf_regs_0_clk`` and the two SRAM
+       clock buffers) and ``clknet_3_7_0_clk`` (``clkbuf_leaf_50`` to
+       ``52``)
+
+The global route's estimate thus finds the pins that the full route takes
+the long way round the crowded gcells at the notch's inner corner (for
+example ``net27420``, 121 um of wire between pins 39 um apart), and its
+hold reads about 18 ps worse than sign-off's on the routed wires, so hold
+is not repaired on it.
+
+Route-6's 11 register clock pins over 60 ps at TT (66.5 to 68.0 ps, all in
+``u_way_2``) sat behind two BUFx16f: ``clkbuf_3_2_0_u_way_2/rank_one_clk``
+and the twin that route-6's second pass had placed beside
+``clkbuf_3_3_0_u_way_2/rank_one_clk``, with 11 to 14 ps at their outputs.
+The slew came from the wire to the registers, so a twin beside its driver
+could not help.
+
+Changes
+-------
+
+- ``flow/eco_route.tcl`` (3b92264): after the full global route, slew
+  (20% margin) and setup (15 ps margin) are repaired on that route's
+  estimates; the cells that stood keep their places, the new and resized
+  ones are legalized, and their nets are routed again incrementally.
+- ``flow/clock_slew.tcl``, ``flow/eco.tcl`` (3b92264, 11243e1):
+  ``repair_clock_wires`` puts a repeater half way from the driver to the
+  loads of a trunk net whose wire takes a clock buffer's input past 80 ps at
+  SS; a twin of a clock driver stands at the centre of the loads it takes.
+- ``flow/eco.tcl`` (f0d7aab, d95d31f): a buffer beside every output whose
+  driving buffer stands more than 10 um away (35 outputs on dev6's
+  database, among them ``prb_ready`` 38 um, ``pred_valid`` 45 um,
+  ``wb_valid`` 43 um); hold margin 10 ps.
+- ``mk/route.mk`` (3b92264): each ECO pass is a make stage with its own
+  content stamp and log.
+
+Scratch run dev6: route-6's second pass again
+---------------------------------------------
+
+Route-6's first-pass database (``10_eco_pass1.odb``) and its extraction,
+through ``flow/eco.tcl`` and ``flow/eco_route.tcl`` of 3b92264 (parasitics
+before the SDC, clock repeaters, the repair on the new global route; the
+twins still beside their drivers), 6 threads, then ``signoff run --only
+slack,clocks,electrical -j 4`` on the routed database before fill:
+
+- ECO on the extracted wires: 2 clock repeaters, 250 slew violations with
+  the margin, 1,023 nets touched; on its estimates setup +21.0 ps, hold
+  +5.4 ps at FF.
+- New global route: setup -13.7 ps (85 endpoints), hold -14.1 ps at FF, 26
+  pins over; after its repair (191 buffers, 85 setup endpoints) setup +9.9
+  ps and no pin over. Detailed route 0 violations.
+- Sign-off: setup **+5.3 ps** at SS (+160.1 at TT, +217.1 at FF); hold
+  met, worst **+0.2 ps** at FF (``u_cleanq/slot[16]`` to
+  ``u_cleanq/slot[0]``, a scan path); data slew 2 pins at SS (``prb_ready``
+  101.0 ps, ``u_way_2/_0811_/A`` 100.0 ps), none at TT or FF; 22 register
+  clock pins over 60 ps at TT (worst 73.7 ps, ``u_way_2``, behind twins
+  beside their drivers).
+
+Against route-6 (-2.3 ps, 73 / 14 / 11 slew pins, 11 clock pins): setup met
+and data slew nearly so. The hold margin went to 10 ps on the +0.2 ps, the
+far-port buffers on ``prb_ready``, and the twins to the centre of their
+loads on the clock pins.
+
+The clean-checkout run
+----------------------
+
+``make signoff`` from a clean clone of commit 1b1ebca with an empty build
+folder, in an environment emptied as CI empties it (``env -i`` with only
+``HOME``, ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``), started
+at 02:59; thread counts pinned at 8, detailed route 12. Synthesis to
+detailed route (04:10) gave exactly route-6's figures (the same
+``8_grt.log``; detailed route 0 violations after the same passes). The
+ECO commits were pulled into the clone as they were made, and make was
+started again in the same clone whenever the ECO's recipe or scripts had
+changed under a pass already made; the content stamps kept every stage
+before the ECO and made each ECO pass again from its own inputs.
+
+First try (ECO at 11243e1 and d95d31f)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Make was started again at 11243e1 when detailed route ended (04:10); pass 1
+ran with that commit's scripts, and d95d31f (the far-port buffers, hold
+margin 10 ps) was pulled in before pass 2 began.
+
+- Pass 1 (04:49): before, setup -44.0 ps (TNS -1,184.6), hold +18.5 ps at
+  FF, 42 clock pins over 55 ps at TT; repair: 5 clock drivers a size up,
+  3 clock repeaters (``delaynet_26_clk``, ``clknet_3_7_0_clk``,
+  ``clknet_4_7_0_clk_regs``), 640 slew violations with the margin, 166
+  setup endpoints, 2,174 nets touched; on estimates +20.2 ps and +6.6 ps
+  at FF. New global route: setup +7.8 ps, hold -35.7 ps at FF, 81 pins
+  over; after its repair setup +15.5 ps and no pin over. Detailed route 0
+  violations.
+- Pass 2 (05:25): before (pass 1's routed wires, the flow's extraction):
+  setup -6.0 ps, hold -22.7 ps at FF on 39 endpoints (``u_cleanq/current_region``
+  and ``work``), worst slew 110.2 ps; the repair added 35 far-port buffers
+  and 119 hold cells. Detailed route 0 violations.
+- Sign-off, stopped by hand after 16 checks: **FAIL**. ``structure``
+  found 31 combinational loops and 31 nets with drivers that can fight,
+  ``equiv`` 23 outputs that differ from the synthesized netlist, and the
+  gate-level bench did not build: the far-port buffer's driver net had
+  kept the port's name (``prb_ready`` and 30 more), so the written netlist
+  joined the driver to the port as well as the buffer's output (``assign
+  prb_ready = far_port_net_4``). Setup was met and 4 data pins were over
+  100 ps at SS (worst 103.7 ps), on that netlist.
+
+The driver's net is renamed now (d0eb40c, tried on dev6's database: the
+netlist drives ``prb_ready`` from ``far_port_buffer_4`` alone), and make
+was started again in the clone at d0eb40c (05:35). Both ECO passes were
+made again, since pass 1's scripts had changed; every stage before the ECO
+was kept.

@@ -190,7 +190,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | Grade, synthesis and every stage through detailed placement; each stage reruns only when its inputs' checksum changes |
-| `make cts`, `make route-global`, `make route`, `make eco`, `make final`, `make gds` | Clock tree and repair, global route, detailed route, ECO on the routed database (two passes, each a repair on the extracted wires and a route of every net), fill, GDS stream |
+| `make cts`, `make route-global`, `make route`, `make eco`, `make final`, `make gds` | Clock tree and repair, global route, detailed route, ECO on the routed database (two passes, each a stage of its own: a repair on the extracted wires, a global route of every net and a repair on its estimates, then the detailed route of every net), fill, GDS stream |
 | `make clock-layers`, `make setup-report` | The two grade reports, into `build/gauge_drt/reports/` |
 | `make measures`, `make test-measures` | Utilization over the L, skew and insertion per clock, SLVT share, IR report; each measure's bad input |
 | `make views` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC into `build/gauge_drt/views/` |
