@@ -710,6 +710,28 @@ pending list, and the project's clock layer report fails on 66 trunk nets
 with short runs below M6. The release goes on from this routed database,
 the best so far; the README says what is open and why.
 
+After release 1.0: route-7
+-------------------------
+
+Route-7 (``runs/route-7.rst``) keeps the RTL, the floorplan and every
+stage up to detailed route, and changes the ECO on the routed database:
+
+- each pass repairs on the extracted wires as before, with its
+  parasitics read before the SDC, a repeater half way along each clock
+  trunk net whose wire takes a clock buffer's input past 80 ps at SS, a
+  twin of a clock driver at the centre of the loads it takes, a buffer
+  beside each output whose driving buffer stands more than 10 um away,
+  and a hold margin of 10 ps;
+- after the global route of every net, each pass repairs slew and setup
+  again on that route's estimates (``flow/eco_route.tcl``), since the new
+  route takes some nets the long way round the crowded gcells at the
+  notch's inner corner; hold is not repaired there, as that estimate
+  reads hold about 18 ps worse than the routed wires;
+- each pass is a make stage of its own, so that a pass can be added
+  without making the earlier ones again; the ECO runs three passes.
+
+ROUTE7_RESULT
+
 Protocol model checking
 -----------------------
 

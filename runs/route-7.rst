@@ -154,3 +154,77 @@ netlist drives ``prb_ready`` from ``far_port_buffer_4`` alone), and make
 was started again in the clone at d0eb40c (05:35). Both ECO passes were
 made again, since pass 1's scripts had changed; every stage before the ECO
 was kept.
+
+Second try (d0eb40c): two passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Result
+   * - ECO pass 1 (``10_eco_pass1.log``)
+     - 06:15
+     - before: setup -44.0 ps (TNS -1,184.6), hold +53.9 (SS) and +18.5
+       (FF) ps, 42 clock pins over 55 ps at TT behind 5 drivers; repair: 5
+       clock drivers a size up, 3 clock repeaters, 35 far-port buffers,
+       635 slew violations with the margin (748 buffers), 166 setup
+       endpoints, 14 hold cells; 2,249 nets touched; on estimates setup
+       +20.2 ps, hold +10.1 ps at FF. New global route: setup +8.1 ps,
+       hold -22.6 ps at FF, 67 pins over; its repair: 201 slew violations
+       (292 buffers), 18 setup endpoints; after it setup +15.0 ps, no pin
+       over. 64 trunk nets' guides moved up (1,290.5 um); detailed route 0
+       violations; 67 trunk nets with wire below M6 beyond pin access
+   * - ECO pass 2 (``10_eco_pass2.log``)
+     - 06:51
+     - before (pass 1's routed wires, the flow's extraction): setup +0.1
+       ps, hold +6.9 (SS) and -9.0 (FF) ps on 8 endpoints, worst slew
+       110.2 ps, 22 clock pins over 55 ps at TT behind 3 drivers; repair:
+       3 clock drivers split with a twin at their loads' centre, 2 clock
+       repeaters, 128 slew violations (118 buffers), 37 setup endpoints,
+       47 hold cells; 392 nets touched; on estimates setup +0.5 ps, hold
+       +10.2 ps at FF. New global route: setup +3.3 ps, hold -10.9 ps at
+       FF, 26 pins over; its repair: 52 slew violations (86 buffers), 11
+       setup endpoints; after it setup +12.5 ps, no pin over. Detailed
+       route 0 violations; 66 trunk nets with wire below M6 beyond pin
+       access
+   * - sign-off (``signoff_run.log``)
+     - 07:03
+     - **SIGNOFF OPEN**, 24 checks passed; slack, clocks and electrical
+       open on pending rows (below)
+
+Sign-off against route-6 (release 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-6, two passes
+     - route-7, two passes
+   * - setup at SS (func)
+     - -2.3 ps, 2 endpoints (``wb_ready`` to ``u_probe/store[1]``)
+     - -4.1 ps, 3 endpoints, TNS -6.3 ps
+       (``u_cleanq/slot[3].u_entry/region[24]`` to ``u_cleanq/work[61]``);
+       ``wb_ready`` no longer among them
+   * - setup at TT, FF
+     - +148.9 ps, +210.0 ps
+     - +164.8 ps, +220.0 ps
+   * - hold (worst)
+     - +9.3 ps (FF)
+     - +9.9 ps (FF), +22.5 (TT), +25.4 (SS)
+   * - data pins over 100 ps (SS / TT / FF)
+     - 73 / 14 / 11 (worst 178.7 ps)
+     - 1 / 0 / 0 (``place12761/A``, 101.0 ps)
+   * - register clock pins over 60 ps at TT
+     - 11 (worst 68.0 ps)
+     - 4 (worst 64.8 ps, ``u_way_2/rank_one_tag[21]``)
+   * - port registers' skew at SS (clk)
+     - 35.0 ps (limit 55.6)
+     - 55.3 ps, 0 over: ``u_regs/access_address[4]`` at 381.1 ps against
+       a mean of 325.9 ps
+   * - cell area (sign-off), power
+     - 7,759.7 um2, 107.5 mW
+     - 7,802.8 um2, 107.6 mW
+
+The make was stopped in its own checks (07:04) for a third pass.
