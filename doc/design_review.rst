@@ -361,7 +361,14 @@ cases.
        port buffers through ``u_cleanq``'s select logic and two wire
        repeaters into the probe store: 398 ps from the port to the flop,
        after the input's 610 ps budget, which counts from the clock of a
-       reference register at 352 ps. Still open.
+       reference register at 352 ps. Closed in route-7
+       (``runs/route-7.rst``): the ECO reads its parasitics before the SDC,
+       so that it chooses the reference register on extracted clock
+       arrivals, and repairs setup again on each pass's new global route;
+       after three passes sign-off gives setup met at SS (+13.5 ps, worst
+       path ``u_merge/victim_select[4]`` to ``u_probe/store[0]``); the
+       worst setup paths at TT and FF start at ``wb_ready``, with +169.5
+       and +227.9 ps.
    * - P-6
      - The model check covered one bench trace only
      - ``scripts/model_check.sh`` passed every plusarg of ``design.json`` to one

@@ -730,7 +730,14 @@ stage up to detailed route, and changes the ECO on the routed database:
 - each pass is a make stage of its own, so that a pass can be added
   without making the earlier ones again; the ECO runs three passes.
 
-ROUTE7_RESULT
+Route-7's ``make signoff`` (three passes, flow of 23d0e64) met setup at SS
+(+13.5 ps, where route-6 had -2.3 ps), hold (+6.8 ps) and the register
+clock pins' 60 ps at TT (worst 58.7 ps), and brought the pins over 100 ps
+from 73 to 4, all on the clock net into one twin clock buffer. It gave
+SIGNOFF FAIL on that net, on the skew of one port register (58.6 ps
+against 55.6 ps, a result of the ECO's clock repeaters) and on the two
+pending rows under which nothing failed any more. The block is not signed
+off; ``runs/route-7.rst`` gives the diagnosis and the next steps.
 
 Protocol model checking
 -----------------------

@@ -228,3 +228,101 @@ Sign-off against route-6 (release 1.0):
      - 7,802.8 um2, 107.6 mW
 
 The make was stopped in its own checks (07:04) for a third pass.
+
+Third pass (23d0e64)
+~~~~~~~~~~~~~~~~~~~~
+
+``ECO_PASSES`` went to 3 (23d0e64) and make was started again in the
+clone at 07:04; the content stamps kept passes 1 and 2, whose inputs had
+not changed, and made pass 3 from pass 2's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Result
+   * - ECO pass 3 (``10_eco_pass3.log``)
+     - 07:43
+     - before (pass 2's routed wires, the flow's extraction): setup -4.1
+       ps (TNS -6.3), as sign-off gave on the same wires; hold +25.4 (SS)
+       and +1.6 (FF) ps; worst slew 101.0 ps (``place12761/A``), as
+       sign-off; 16 clock pins over 55 ps at TT behind 3 drivers. Repair:
+       3 clock drivers split with a twin, 1 clock repeater, 68 slew
+       violations with the margin (65 buffers), 38 setup endpoints, 26 hold
+       cells; 285 nets touched; on estimates setup +0.5 ps, hold +10.3 ps
+       at FF. New global route: setup +12.3 ps, hold -12.4 ps at FF, 32
+       pins over; its repair: 41 slew violations (74 buffers), 3 setup
+       endpoints; after it setup +17.0 ps and 3 pins over, on the clock net
+       into ``clkbuf_3_5_0_u_way_3/rank_one_clk_twin`` (112.9 ps), which
+       ``repair_design`` leaves alone. 69 trunk nets' guides moved up
+       (1,502.5 um); detailed route 0 violations; 63 trunk nets with wire
+       below M6 beyond pin access
+   * - fill, GDS, sign-off (``signoff_run.log``)
+     - 07:54
+     - **SIGNOFF FAIL** (below)
+
+Sign-off (``signoff_route-7.txt``, figures in ``signoff.csv``): 24 checks
+pass; slack and clocks fail, electrical is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-6 (release 1.0)
+     - route-7, two passes
+     - route-7, three passes
+   * - setup at SS (func)
+     - -2.3 ps, 2 endpoints
+     - -4.1 ps, 3 endpoints
+     - **+13.5 ps** (``u_merge/victim_select[4]`` to
+       ``u_probe/store[0].entries[11]``); TT +169.5, FF +227.9
+   * - hold (worst)
+     - +9.3 ps (FF)
+     - +9.9 ps (FF)
+     - +6.8 ps (FF), +22.9 (TT), +24.4 (SS)
+   * - pins over 100 ps (SS / TT / FF)
+     - 73 / 14 / 11
+     - 1 / 0 / 0
+     - 4 / 3 / 3, all on the net into
+       ``clkbuf_3_5_0_u_way_3/rank_one_clk_twin`` and its driver's input
+       (worst 120.7 ps at SS)
+   * - register clock pins over 60 ps at TT
+     - 11 (68.0 ps)
+     - 4 (64.8 ps)
+     - **0** (worst 58.7 ps)
+   * - port registers' skew at SS (clk, limit 55.6 ps)
+     - 35.0 ps
+     - 55.3 ps
+     - **58.6 ps**, 1 of 480 over (``u_regs/access_address[4]``, 377.9 ps
+       against a mean of 319.3 ps); TT 46.2 ps, FF 40.1 ps
+   * - cell area (sign-off), power, IR drop
+     - 7,759.7 um2, 107.5 mW, 1.85%
+     - 7,802.8 um2, 107.6 mW
+     - 7,821.8 um2, 107.7 mW, 1.85%
+
+The slack and clocks checks also failed on the pending rows for setup and
+for register clock slew, under which nothing failed any more: the rows
+were removed after the run.
+
+Diagnosis of what is left:
+
+- The twin that pass 3 made for ``clkbuf_3_5_0_u_way_3/rank_one_clk``
+  stands at the centre of the loads it took (11243e1), so its input wire
+  runs from the trunk net to that centre; its input reached 120.7 ps at
+  SS. The global route of pass 3 showed it (112.9 ps), but the repair on
+  that route is ``repair_design``, which leaves clock nets alone, and
+  ``repair_clock_wires`` runs only on the extracted wires before it. The
+  next step is to weigh the twin's input wire when placing it (half way
+  between its driver and its loads, as a repeater stands) and to run
+  ``repair_clock_wires`` on the new global route too.
+- The port register skew grew with the clock repeaters: pass 1's
+  repeater on ``clknet_4_7_0_clk_regs`` took 18 of its 20 loads, among
+  them the branch to ``u_regs/access_address[4]``; after two passes the
+  skew was 55.3 ps, within 0.3 ps of the limit, and pass 3's clock changes
+  took it to 58.6 ps. The ECO judges no port skew; the next step is to
+  leave the port registers' branches out of the repeaters' loads, or to
+  measure port skew in the ECO and balance it.
+- Each pass's repair shrank (2,249, 392 and 285 nets touched), and setup
+  and register clock slew closed at the third pass, so the passes
+  converge on timing; what they add to the clock tree is what is left.

@@ -183,6 +183,46 @@ gives sign-off's own figures on the routed database.
      - 0 (router; seven drc draws pass)
      - 34,021
      - 7,760 + 8,618 (52,169 cells placed)
+   * - dev6
+     - 3b92264 (ECO), on route-6's first-pass database
+     - route-6's second pass again with the repair on the new global route; sign-off on the routed database
+     - +5.3 (sign-off)
+     - 0
+     - met (+0.2, FF)
+     - 0
+     - 0 (router)
+     - 34,021
+     - see ``route-7.rst``
+   * - route-7, first try
+     - 1b1ebca clean clone; 11243e1 (pass 1), d95d31f (pass 2)
+     - two ECO passes, sign-off stopped: FAIL on the far-port buffers' netlist (31 loops)
+     - met (sign-off, on that netlist)
+     - 0
+     - not judged
+     - 0
+     - 0 (router)
+     - 34,021
+     - see ``route-7.rst``
+   * - route-7, two passes
+     - 1b1ebca clean clone, d0eb40c (ECO); 32aa4cf (RTL)
+     - two ECO passes, fill, GDS, whole sign-off: SIGNOFF OPEN
+     - -4.1 (sign-off)
+     - -6.3 (3 endpoints)
+     - met at every corner (+9.9, FF)
+     - 0
+     - 0 (router)
+     - 34,021
+     - 7,803 + 8,618
+   * - route-7
+     - 1b1ebca clean clone, 23d0e64 (three ECO passes, own checks); 32aa4cf (RTL)
+     - three ECO passes, fill, GDS, whole sign-off: SIGNOFF FAIL (port register skew; slew on one clock net)
+     - +13.5 (sign-off)
+     - 0
+     - met at every corner (+6.8, FF)
+     - 0
+     - 0 (router)
+     - 34,021
+     - 7,822 + 8,618
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
@@ -200,10 +240,13 @@ Of route-5, before its ECO: ``signoff_route-5_drt.txt`` (the whole sign-off
 run's verdicts), ``layout_route-5_drt.png`` (the routed layout) and
 ``drc_windows_route-5_drt.txt`` (the windows of three drc draws). Of
 route-6, release 1.0 (``route-6.rst``): ``signoff_route-6.txt`` (the whole
-sign-off run's verdicts), ``signoff.csv`` (its recorded figures, now
-route-6's), ``layout_route-6.png`` (the final layout), ``clock_layers.txt``
-(failing trunk nets), ``setup_ss_route-6.txt`` (the grade's derated SS setup
-report), ``measures_route-6.txt`` (utilization, skew and insertion, SLVT),
+sign-off run's verdicts), ``layout_route-6.png`` (the final layout),
+``setup_ss_route-6.txt`` (the grade's derated SS setup report),
+``measures_route-6.txt`` (utilization, skew and insertion, SLVT),
 ``drc_windows_route-6.txt`` (the windows of five drc draws) and
 ``integration_figures_route-6.txt``; ``release-1.0.rst`` holds the release
-run.
+run. Of route-7 (``route-7.rst``): ``signoff_route-7.txt`` (the whole
+sign-off run's verdicts), ``signoff.csv`` (its recorded figures, now
+route-7's), ``layout_route-7.png`` (the final layout), ``clock_layers.txt``
+(failing trunk nets, now route-7's), ``setup_ss_route-7.txt``,
+``measures_route-7.txt`` and ``integration_figures_route-7.txt``.

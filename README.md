@@ -15,10 +15,10 @@ on its own clock. It is built to the long-life grade (aging derate on the slow
 corner, 100 ps data and 60 ps clock transition, clock trunks on M6 and M7) in
 an L-shaped outline around the home agent.
 
-![Routed layout of route-6, the release run](runs/layout_route-6.png)
+![Routed layout of route-7](runs/layout_route-7.png)
 
-The picture is the final layout of run route-6, release 1.0 (the RTL of
-32aa4cf, flow of d5ae5fa): the tag macros (narrow) and vector macros (wide)
+The picture is the final layout of run route-7 (the RTL of 32aa4cf, flow
+of 23d0e64): the tag macros (narrow) and vector macros (wide)
 of ways 0 to 3 in the west arm and of ways 4 to 7 along the south edge, in
 blue, over the cell rows in grey; the signal wires of M6 (orange) and M7
 (red), where the clock trunks run, the lighter M4 and M5 wires, and the M9
@@ -28,98 +28,121 @@ square.
 ## State
 
 **The block is not signed off.** Release 1.0 is commit 8ea7ffb (git tag
-`release-1.0`; `runs/release-1.0.rst`); later commits add records and the
-changes for the next run, listed under Open. `make signoff` from a clean
-clone with an empty build folder (run route-6, `runs/route-6.rst`: its
-stages at d5ae5fa, its own checks again at 664c45f, whose flow the release
-keeps) gives **SIGNOFF OPEN**: every check that applies passes but three,
-whose failing items stand on the pending list (`signoff/pending`): setup misses by 2.3 ps
-on 2 endpoints, 73 data pins exceed 100 ps of transition at SS (14 at TT, 11
-at FF), and 11 register clock pins exceed 60 ps at TT. Of the project's own
-checks, the clock layer report fails (66 trunk nets with wire below M6
-beyond pin access) and the utilization measure misses its band (57.0%
-against 53% +/- 3); every other own check passes. `signoff run --release` at
-the release commit and its verdicts, line by line against this README, are
-in `runs/release-1.0.rst`.
+`release-1.0`; `runs/release-1.0.rst`, run route-6). The latest run is
+route-7 (`runs/route-7.rst`): `make signoff` from a clean clone with an
+empty build folder, its stages before the ECO from commit 1b1ebca (the
+same inputs as now), its three ECO passes, fill, GDS, sign-off and own
+checks at commit 23d0e64, whose flow the current commit keeps (later
+commits change only records, documents and the pending list). Its
+sign-off gave **SIGNOFF FAIL**: setup, hold and register clock pins
+are met, and every check but three passes; it failed on the skew of one
+port register, `u_regs/access_address[4]`, at SS (58.6 ps against 55.6 ps,
+5% of the period; new in route-7), on 4 pins over 100 ps of transition at
+SS (3 at TT and FF), all on the clock net into the twin buffer that the
+third ECO pass made (worst 120.7 ps), and on the pending rows for setup and
+clock slew, under which nothing failed any more. The pending list now
+holds the slew and port skew items and not the met ones; `signoff run
+--only slack,clocks,electrical` with it gives SIGNOFF PARTIAL: slack
+passes, clocks and electrical are open on those rows. Of the project's own
+checks, the clock layer report fails (63 trunk nets with wire below M6
+beyond pin access), and the own measures fail on utilization (57.2%
+against 53% +/- 3) and on clk skew (123.4 ps at SS against the project's
+100 ps, new in route-7); OTHER_OWN_NOTE
 
 The RTL is frozen at commit 32aa4cf (`doc/plan.rst`, RTL freeze), moved from
 55e9331 for route-2's sign-off setup miss on the victim select (design review
-P-8). The ECO on the routed database runs two passes; each repairs on the
-extracted wires and then routes every net again, with the clock trunks'
-guides moved up to M6 and M7 (`flow/eco_route.tcl`, `flow/trunk_guides.tcl`).
+P-8). The ECO on the routed database runs three passes, each a make stage
+of its own. Each repairs on the extracted wires (clock drivers a size up
+or split with a twin, a repeater on long clock trunk nets, a buffer beside
+each output driven from afar, slew, setup, hold), routes every net again
+globally, repairs slew and setup on that route's estimates, and routes
+every net in detail with the clock trunks' guides moved up to M6 and M7
+(`flow/eco.tcl`, `flow/eco_route.tcl`, `flow/clock_slew.tcl`,
+`flow/trunk_guides.tcl`).
 
-Every figure below is from route-6 unless the row names another run: the
-whole `signoff run` of `make signoff` (`runs/signoff_route-6.txt`, figures
+Every figure below is from route-7 unless the row names another run: the
+whole `signoff run` of `make signoff` (`runs/signoff_route-7.txt`, figures
 in `runs/signoff.csv`) and the own checks that `make signoff` runs after it
 (excerpts under `runs/`). The function checks ran in the same sign-off run.
 
 | Target | Specification | Figure | Run, commit |
 |---|---|---|---|
-| Read throughput | 1 per cycle | 1 | route-6 sign-off (bench), d5ae5fa |
-| New-bit write throughput | 1 per 2 cycles | 2 | route-6 sign-off (bench) |
-| Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | route-6 sign-off (bench) |
-| Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | route-6 sign-off (bench) |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | route-6 sign-off |
-| Mutants | 85% of all, 70% of control | 90% and 95% (default draw: 27 of 30, 19 of 20); seeds 1 to 3: 30/30 18/20, 30/30 20/20, 27/30 19/20 (survivors in `doc/design_review.rst`) | route-6 sign-off; seeds: `signoff run --only mutants`, 754e119 |
-| Gate-level simulation | every run on both netlists | pass | route-6 sign-off |
-| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-6 sign-off |
-| Crossings | every crossing listed | pass (81 crossings) | route-6 sign-off |
-| Size | about 48,000 cells | 34,021 synthesized; 52,169 placed with tree, repair, hold, fill and tap cells; 16 macros; cell area 7,759.7 um2 | route-6 sign-off |
-| Setup at SS, 1111 ps, all derates | met | **-2.3 ps** on 2 endpoints (`wb_ready` to `u_probe/store[1].entries[16]`); +148.9 ps at TT, +210.0 ps at FF | route-6 sign-off |
-| Hold at SS, TT and FF, 8 ps uncertainty | met | met at every corner, both modes (worst +9.3 ps at FF) | route-6 sign-off |
-| Transition | 100 ps data, 60 ps clock | **73 data pins** over at SS (worst 178.7 ps), 14 at TT, 11 at FF; **11 clock pins** over 60 ps at TT (worst 68.0 ps) | route-6 sign-off |
-| Port buffers | a buffer beside every switching port | pass | route-6 sign-off |
-| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **66 trunk nets** fail, 244.2 um in all (route-5 before its ECO: 78 nets, 1,010.3 um) | route-6, `make clock-layers` |
-| Clock skew and insertion | port registers within 5% of the period | clk at SS: 319.1 ps mean insertion, skew 89.3 ps against the project's 100 ps, port registers within +35.0 ps of the mean (sign-off's clocks check passes this item); at TT 236.2 ps and 70.1 ps; pclk 2.2 ps | route-6, `make measures`; route-6 sign-off |
-| Static IR drop | at most 2% per rail | 1.85% (12.9 mV) | route-6 sign-off |
-| Power | reported | 107.5 mW (93.5 mW the macros' stated power) | route-6 sign-off |
-| Routing, DRC, LVS | clean | router 0 violations; routing, drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-6 sign-off |
+| Read throughput | 1 per cycle | 1 | route-7 sign-off (bench), 23d0e64 |
+| New-bit write throughput | 1 per 2 cycles | 2 | route-7 sign-off (bench) |
+| Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | route-7 sign-off (bench) |
+| Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | route-7 sign-off (bench) |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | route-7 sign-off |
+| Mutants | 85% of all, 70% of control | 90% and 95% (default draw: 27 of 30, 19 of 20); seeds 1 to 3: 30/30 18/20, 30/30 20/20, 27/30 19/20 (survivors in `doc/design_review.rst`) | route-7 sign-off; seeds: `signoff run --only mutants`, 754e119 |
+| Gate-level simulation | every run on both netlists | pass | route-7 sign-off |
+| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-7 sign-off |
+| Crossings | every crossing listed | pass | route-7 sign-off |
+| Size | about 48,000 cells | 34,021 synthesized; 31,475 in sign-off's count (buffers and ties aside); 16 macros; cell area 7,821.8 um2 | route-7 sign-off |
+| Setup at SS, 1111 ps, all derates | met | met, +13.5 ps (`u_merge/victim_select[4]` to `u_probe/store[0].entries[11]`); +169.5 ps at TT, +227.9 ps at FF | route-7 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | met at every corner, both modes (worst +6.8 ps at FF) | route-7 sign-off |
+| Transition | 100 ps data, 60 ps clock | **4 pins** over 100 ps at SS (worst 120.7 ps), 3 at TT, 3 at FF, all on the clock net into `clkbuf_3_5_0_u_way_3/rank_one_clk_twin` (route-6: 73, 14 and 11 data pins); register clock pins met at TT (worst 58.7 ps; route-6: 11 over, 68.0 ps) | route-7 sign-off |
+| Port buffers | a buffer beside every switching port | pass | route-7 sign-off |
+| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **63 trunk nets** fail, 288.3 um in all, 58 of them under 10 um (route-6: 66 nets, 244.2 um; route-5 before its ECO: 78 nets, 1,010.3 um) | route-7, `make clock-layers` |
+| Clock skew and insertion | port registers within 5% of the period | clk at SS: 319.3 ps mean insertion, **skew 123.4 ps** against the project's 100 ps; **port register `u_regs/access_address[4]` +58.6 ps** from the mean against 55.6 ps (sign-off); at TT 235.4 ps and 92.8 ps, port registers within +46.2 ps (route-6: skew 89.3 ps at SS, port registers within +35.0 ps) | route-7, `make measures`; route-7 sign-off |
+| Static IR drop | at most 2% per rail | 1.85% (12.9 mV) | route-7 sign-off |
+| Power | reported | 107.7 mW | route-7 sign-off |
+| Routing, DRC, LVS | clean | router 0 violations; routing, drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-7 sign-off |
 | DRC coverage | every window drawn once | 179 of the 320 windows that meet the L, over five mapped draws of seven (all seven pass drc) | route-6, `runs/drc_coverage.rst` |
-| Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-6 |
-| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk; every chain flushed on the final netlist (`make scan-shift`) | route-6 |
-| SLVT share | at most 35% | 16.9% of placed cells | route-6, `make measures` |
+| Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-7 |
+| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk; every chain flushed on the final netlist (`make scan-shift`) | route-7 |
+| SLVT share | at most 35% | 16.8% of placed cells | route-7, `make measures` |
 | Grade only tightens the kit | script check | pass; fails on `tests/cases/grade_loose.tcl` | `make check-grade check-grade-bad`, CI |
 
 Closed:
+- Setup at SS (design review P-5): +13.5 ps in route-7, where route-6 had
+  -2.3 ps on 2 endpoints from `wb_ready` (+169.5 ps on `wb_ready` at TT).
+  The ECO now reads its parasitics before the SDC and repairs again on
+  each pass's new global route (`runs/route-7.rst`).
+- Register clock pins at TT: worst 58.7 ps against 60 ps (route-6: 11
+  pins over, 68.0 ps); a clock driver's twin stands at the centre of its
+  loads.
 - Correlation of the flow's timing with sign-off's (issue 8, item 1): the
-  grade's derated SS setup report gives -2.3 ps on route-6's final
-  database, as sign-off does (`runs/setup_ss_route-6.txt`).
+  ECO's own extraction read -4.1 ps (TNS -6.3 ps) and 101.0 ps of worst
+  slew on route-7's second-pass database, where sign-off read the same;
+  on the final database the grade's derated SS setup report gives +13.5
+  ps, as sign-off does (`runs/setup_ss_route-7.txt`).
 - Hold at every corner, both modes.
 - Port buffers.
 - Routing: the ECO routes every net again; the route of each pass ended
-  with 0 router violations, where route-5's incremental ECO route had
-  stalled at 30 markers.
+  with 0 router violations.
 - Mutant survivors of the current RTL: each has its test or its reason
   (`doc/design_review.rst`).
 - P-6: the model's trace check covers every bench run (`make model-check`).
-- Clock skew: 89.3 ps among the clk registers at SS against the
-  project's 100 ps (route-5 before its ECO: 105.2 ps), since the trunks
-  run on M6 and M7.
 
 Open (`signoff/pending` holds those that sign-off judges):
-- Setup -2.3 ps on 2 endpoints from `wb_ready` (design review P-5). The
-  ECO reads the SDC before its parasitics, so the register from which the
-  port budgets count was chosen on arrivals without wires: its session saw
-  the `wb_ready` paths about 25 ps better than sign-off (+22.6 against
-  -2.3 ps on the final database, `runs/route-6.rst`). The release keeps the
-  ECO as it ran; `flow/eco.tcl` now reads the parasitics first (after the
-  release; no run has used it yet).
-- Transition: 73 data pins at SS, 14 at TT and 11 at FF; 11 register clock
-  pins over 60 ps at TT. Each pass's full route moves wires of nets the
-  repair did not touch, so pins that met before the route can miss after
-  it (route-6: 314 pins at SS before the ECO, 73 after two passes).
-- Clock trunk wire below M6: 66 nets. The global router puts some
-  trunk guides below M6 in its overflow iterations; the ECO moves them up,
-  and the detailed router still leaves short runs on M4 and M5 near pins
-  (`runs/route-6.rst`).
+- Port register skew: `u_regs/access_address[4]` 58.6 ps from the mean at
+  SS against 55.6 ps (route-6: 35.0 ps; route-7 after two passes: 55.3
+  ps). The ECO's clock repeaters put a buffer ahead of some port
+  registers, and the ECO does not judge port skew.
+- Clock skew among the clk registers: 123.4 ps at SS against the project's
+  100 ps (route-6: 89.3 ps, closed then). The ECO's clock repeaters and
+  twins add a buffer ahead of some branches, and no pass balances the tree
+  again; the same cause moved the port register above.
+- Transition: 4 pins at SS, 3 at TT and FF, all on the clock net into the
+  twin that the third pass made for `clkbuf_3_5_0_u_way_3/rank_one_clk`:
+  standing at its loads' centre, the twin has a long input wire. The data
+  pins are met at TT and FF and at SS but for those (route-6: 73 pins at
+  SS).
+- Clock trunk wire below M6: 63 nets, 288.3 um (route-6: 66 nets). The
+  global router puts some trunk guides below M6 in its overflow
+  iterations; the ECO moves them up, and the detailed router still leaves
+  short runs on M4 and M5 near pins (`runs/route-6.rst`). Three attempts
+  have missed it (the router's clock layer range, the trunk nets routed
+  alone first, the guides moved up).
 - DRC coverage: 179 of the 320 windows that meet the L over five mapped
   draws; the draw favours the corner square, and `scripts/drc_windows.py`
   stopped on an ambiguous clip in two further draws (`runs/drc_coverage.rst`).
-- Utilization over the L: 57.0% (cells and macros) on the final database,
-  above the plan's band of 53% +/- 3 (`make measures` fails on it). The
-  outline was sized at RTL freeze from the cell area after the clock tree;
-  the repairs since (hold cells, slew and setup buffers of the route and
-  ECO stages) added the rest. The block is not made larger for it.
+- Utilization over the L: 57.2% (cells and macros) on the final database,
+  above the plan's band of 53% +/- 3 (`make measures` fails on it; 55.1%
+  placed). The outline was sized at RTL freeze from the cell area after the
+  clock tree; the repairs since (hold cells, slew and setup buffers of the
+  route and ECO stages) added the rest. The block is not made larger for
+  it; a smaller hold margin on the scan shift paths at the tree stage is
+  not yet tried.
 - The planned size of 48,000 cells was not reached: 34,021 synthesized at
   `CQ_DEPTH` 20, the top of its range (`doc/plan.rst`, Size).
 - Mutant 5 of the default draw is caught only by random traffic of
@@ -163,8 +186,9 @@ and a bad clip, the model checks (unit tests, the trace of every bench run
 against the model, the four-state check and their bad inputs),
 `signoff run --only lock,design,bench,coverage,mutants`, the vector upset run
 and the bench's bad inputs, the flow through global placement with its
-checks, and `signoff run --early` on the placed database. It took 17
-minutes on a clean clone of commit 4d4a489 (CI's environment, this machine).
+checks, and `signoff run --early` on the placed database. It took 14
+minutes on a clean clone of commit d0eb40c (CI's environment, this machine,
+with a route-7 run on the same cores).
 
 The whole sign-off, from a clean checkout:
 
@@ -179,11 +203,11 @@ clock layer report and its bad input, the derated SS setup report, the own
 measures and their bad inputs, the hand-off views with their read-backs and
 bad inputs, the integration figures, the picture of the routed layout, and
 the router marker check (`make check-route`, no marker left by the ECO's
-router). On route-6 (this machine, 15 cores, 47 GB) synthesis to detailed
-route took 99 minutes, the two ECO passes 83 minutes (37 and 46, most
-of it the detailed route of every net), fill and the GDS 1 minute, the
-sign-off run 18 minutes and the own checks 25 minutes, with
-other runs on the same cores for part of the time.
+router). On route-7 (this machine, 15 cores, 47 GB) synthesis to detailed
+route took 71 minutes, the three ECO passes 40, 36 and 39 minutes (most of
+each the detailed route of every net), fill and the GDS 1 minute, the
+sign-off run 11 minutes and the own checks OWN_MINUTES minutes, with other runs
+on the same cores for part of the time.
 
 Other targets:
 
