@@ -47,7 +47,10 @@ passes, clocks and electrical are open on those rows. Of the project's own
 checks, the clock layer report fails (63 trunk nets with wire below M6
 beyond pin access), and the own measures fail on utilization (57.2%
 against 53% +/- 3) and on clk skew (123.4 ps at SS against the project's
-100 ps, new in route-7); OTHER_OWN_NOTE
+100 ps, new in route-7); the scan shift through every chain, the derated
+SS setup report, the hand-off views and their read-backs, the integration
+figures, the layout picture and the router marker check pass, each with
+its bad input where it has one.
 
 The RTL is frozen at commit 32aa4cf (`doc/plan.rst`, RTL freeze), moved from
 55e9331 for route-2's sign-off setup miss on the victim select (design review
@@ -206,7 +209,7 @@ the router marker check (`make check-route`, no marker left by the ECO's
 router). On route-7 (this machine, 15 cores, 47 GB) synthesis to detailed
 route took 71 minutes, the three ECO passes 40, 36 and 39 minutes (most of
 each the detailed route of every net), fill and the GDS 1 minute, the
-sign-off run 11 minutes and the own checks OWN_MINUTES minutes, with other runs
+sign-off run 11 minutes and the own checks 29 minutes, with other runs
 on the same cores for part of the time.
 
 Other targets:
