@@ -75,10 +75,13 @@ proc repair_clock_drivers {file} {
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect $input_net
     [$twin findITerm Y] connect $twin_net
-    # The twin stands at the centre of the loads it takes: beside the
-    # driver (route-6), its wire stayed as long, and 11 register clock
-    # pins behind such twins in u_way_2 were at 66 to 68 ps at TT with 11
-    # to 14 ps at the twins' outputs.
+    # The twin stands half way between the driver and the centre of the
+    # loads it takes. Beside the driver (route-6), its output wire stayed
+    # as long, and 11 register clock pins behind such twins in u_way_2
+    # were at 66 to 68 ps at TT with 11 to 14 ps at the twins' outputs. At
+    # the centre of its loads (route-7), its input wire ran the whole way
+    # from the trunk: clkbuf_3_5_0_u_way_3/rank_one_clk_twin/A was at
+    # 120.7 ps at SS. Half way, each of the two wires is half as long.
     set sum_x 0
     set sum_y 0
     foreach load [lrange $loads $half end] {
@@ -89,8 +92,9 @@ proc repair_clock_drivers {file} {
       incr sum_y [lindex $load 2]
     }
     set taken [expr {[llength $loads] - $half}]
-    set x [expr {$sum_x / $taken}]
-    set y [expr {$sum_y / $taken}]
+    lassign [$inst getLocation] driver_x driver_y
+    set x [expr {($driver_x + $sum_x / $taken) / 2}]
+    set y [expr {($driver_y + $sum_y / $taken) / 2}]
     $twin setLocation $x $y
     $twin setPlacementStatus PLACED
     incr split
@@ -100,19 +104,31 @@ proc repair_clock_drivers {file} {
   puts "clock slew: $resized clock buffers one size up, $split split with a twin"
 }
 
-# repair_clock_wires TRUNK_NETS LIMIT: a clock net above the last buffer
-# level whose wire takes an input of a clock buffer past LIMIT ps gets a
-# repeater, a buffer of the driver's size (BUFx12f at least) half way
-# between the driver and the loads over the limit. The repeater takes
-# those loads and every other load nearer to their centre than to the
-# driver. Sizing the driver does not help there: route-6's
-# delaynet_26_clk, 150 um from a BUFx16f to the clock buffers of ways 6
-# and 7, gave 146 ps at SS on their inputs. Needs the timing of the
-# session's parasitics; returns the number of repeaters.
-proc repair_clock_wires {trunk_nets limit} {
+# repair_clock_wires TRUNK_NETS LIMIT DATA_LIMIT: a clock net above the
+# last buffer level whose wire takes an input of a clock buffer past LIMIT
+# ps is repaired in one of two ways.
+# - Worst input within DATA_LIMIT (the sign-off limit; LIMIT lies below it
+#   by the repair's margin) and a driver below the largest clock buffer:
+#   the driver takes the next size up. A repeater puts a buffer ahead of
+#   the loads it takes, and no later step balances the tree again:
+#   route-7's first pass gave clknet_4_7_0_clk_regs one for 81.4 ps, and
+#   the 483 registers behind it were clocked about 20 ps later than
+#   before, which took the skew among the clk registers at SS from 89.3 to
+#   123.4 ps and one port register 58.6 ps from the mean, over sign-off's
+#   55.6 ps. A larger driver makes its loads earlier, if anything.
+# - Otherwise a repeater, a buffer of the driver's size (BUFx12f at least)
+#   half way between the driver and the loads over LIMIT. The repeater
+#   takes those loads and every other load nearer to their centre than to
+#   the driver. Sizing the driver does not help there: route-6's
+#   delaynet_26_clk, 150 um from a BUFx16f to the clock buffers of ways 6
+#   and 7, gave 146 ps at SS on their inputs.
+# Needs the timing of the session's parasitics; returns the number of
+# drivers sized and of repeaters made.
+proc repair_clock_wires {trunk_nets limit data_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set repeaters 0
+  set sized 0
   foreach net $trunk_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -143,6 +159,17 @@ proc repair_clock_wires {trunk_nets limit} {
       set worst [expr {max($worst, $slew)}]
     }
     if {![llength $over]} {
+      continue
+    }
+    set driver_master [[$driver getInst] getMaster]
+    set size [lsearch -exact $::clock_buffer_sizes [$driver_master getName]]
+    if {$worst <= $data_limit && $size >= 0 && $size < [llength $::clock_buffer_sizes] - 1} {
+      set larger [lindex $::clock_buffer_sizes [expr {$size + 1}]]
+      [$driver getInst] swapMaster [[ord::get_db] findMaster $larger]
+      puts [format "clock wire: %s, %d of %d loads over %.0f ps, worst %.1f ps, within %.0f ps: driver %s from %s to %s" \
+        [$net getName] [llength $over] [llength $loads] $limit $worst $data_limit [[$driver getInst] getName] \
+        [$driver_master getName] $larger]
+      incr sized
       continue
     }
     set centre_x 0
@@ -186,5 +213,5 @@ proc repair_clock_wires {trunk_nets limit} {
     incr repeaters
   }
   global_connect
-  return $repeaters
+  return [list $sized $repeaters]
 }

@@ -148,6 +148,17 @@ repair_design -slew_margin 20 -verbose
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_route_setup_margin -verbose
 unset_case_analysis [get_ports scan_en]
+# Clock wires on this route's estimates, with the limits of flow/eco.tcl:
+# repair_design leaves clock nets alone, and route-7's last pass made a
+# twin whose input read 112.9 ps here and 120.7 ps at sign-off. The
+# incremental global router, started first, routes the nets that this
+# repair makes or changes.
+global_route -start_incremental
+source flow/clock_nets.tcl
+source flow/clock_slew.tcl
+set clock_wire_limit [expr {0.8 * $::grade_max_transition_data}]
+lassign [repair_clock_wires [lindex [clock_tree_nets $block] 0] $clock_wire_limit $::grade_max_transition_data] sized repeaters
+puts "eco route: $sized clock drivers sized up and $repeaters clock repeaters for inputs over $clock_wire_limit ps"
 set held 0
 set changed 0
 foreach inst [$block getInsts] {
@@ -159,7 +170,6 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-global_route -start_incremental
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $::env(BUILD)/10_eco_repair_congestion.rpt} message]} {
   puts "eco route: $message"

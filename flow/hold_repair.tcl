@@ -1,0 +1,58 @@
+# Hold repair with one margin for the scan shift paths and another for the
+# rest, for the stages before routing (flow/repair_timing.tcl and
+# flow/route_global.tcl). Sourced with the timing of the stage set up,
+# scan_en free and the hold cells freed.
+#
+# repair_hold_by_kind MARGIN SHIFT_MARGIN ?SETUP_MARGIN?: every hold path
+# but those into a scan flop's SI pin is repaired to MARGIN ps; then every
+# path is repaired to SHIFT_MARGIN ps, which leaves the others as they are,
+# since they already have MARGIN. With SETUP_MARGIN, both repairs keep
+# that much setup slack.
+#
+# Why two margins: a shift path runs from one scan flop's QN to the next
+# flop's SI, a few microns away, and mostly on the same leaf clock net.
+# On route-7 the tree stage's estimate of the SI hold slack at FF, after
+# its repair, and sign-off's extraction of the routed wires differed by
+# -2 to +4 ps at 80% of the 7,658 SI pins; 2.6% lost more than 20 ps,
+# all of them behind clock changes made after the tree, which the repairs
+# at global route and in the ECO see. The 25 ps margin that the other paths
+# need (flow/margins.tcl) put about 8,500 hold cells on the shift paths at
+# the tree stage: before it, 3,650 SI pins already had 10 ps or more, and
+# after it the median SI slack was 55 ps, since one HB4xp67 gives about
+# 40 ps at FF where most pins lacked 5 to 15.
+#
+# The shift paths' repair uses HB1xp67 alone, the smallest hold cell (0.058
+# um2 against HB4xp67's 0.102). Given all four, the repair took HB4xp67 for
+# 6,115 of 6,238 cells: with the 10 ps margin for SI pins on route-7's tree
+# (scratch run dev8), 4,799 hold cells went to 4,654 SI endpoints, and the
+# tree stage ended at 55.1% of the L against 55.9% with 25 ps.
+set ::shift_barred_hold_cells {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc repair_hold_by_kind {margin shift_margin {setup_margin ""}} {
+  set shift_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"]
+  if {![llength $shift_pins]} {
+    error "hold repair: no SI pin of a scan flop found"
+  }
+  set setup_options {}
+  if {$setup_margin ne ""} {
+    set setup_options [list -setup_margin $setup_margin]
+  }
+  puts "hold repair: [llength $shift_pins] SI pins repaired to $shift_margin ps, the other endpoints to $margin ps"
+  puts "hold repair: SI pins under $shift_margin ps before the repair: [hold_endpoints_under $shift_pins $shift_margin]"
+  set_false_path -hold -to $shift_pins
+  repair_timing -hold -hold_margin $margin {*}$setup_options -verbose
+  unset_path_exceptions -hold -to $shift_pins
+  set_dont_use $::shift_barred_hold_cells
+  repair_timing -hold -hold_margin $shift_margin {*}$setup_options -verbose
+  unset_dont_use $::shift_barred_hold_cells
+  puts "hold repair: SI pins under $shift_margin ps after the repair: [hold_endpoints_under $shift_pins $shift_margin]"
+}
+
+# The number of PINS whose worst hold slack is under LIMIT ps
+proc hold_endpoints_under {pins limit} {
+  set count 0
+  foreach path [find_timing_paths -path_delay min -to $pins -group_path_count [llength $pins] -endpoint_path_count 1 -slack_max $limit] {
+    incr count
+  }
+  return $count
+}
