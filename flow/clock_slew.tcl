@@ -166,7 +166,7 @@ proc repair_clock_wires {trunk_nets limit data_limit} {
     if {$worst <= $data_limit && $size >= 0 && $size < [llength $::clock_buffer_sizes] - 1} {
       set larger [lindex $::clock_buffer_sizes [expr {$size + 1}]]
       [$driver getInst] swapMaster [[ord::get_db] findMaster $larger]
-      puts [format "clock wire: %s, %d of %d loads over %.0f ps, worst %.1f ps, within %.0f ps: driver %s from %s to %s" \
+      puts [format "clock wire: %s, %d of %d loads over %.0f ps, worst %.1f ps, within the data limit of %.0f ps: driver %s from %s to %s" \
         [$net getName] [llength $over] [llength $loads] $limit $worst $data_limit [[$driver getInst] getName] \
         [$driver_master getName] $larger]
       incr sized

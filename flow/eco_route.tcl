@@ -122,6 +122,14 @@ if {[llength $unguided]} {
 # ones are legalized, and the nets whose cells moved are routed again by
 # the incremental global router; the resizer routes the nets it makes
 # itself.
+# Clock nets are not repaired here either (scratch run dev9, route-8's
+# record): a repeater on this estimate, on the trunk into
+# clkbuf_regs_0_clk, clocked every register later against the way macros
+# and took setup from +11.4 to -26.1 ps and hold at FF from -22.9 to
+# -41.1 ps, with no hold repair after it; sizing the drivers alone, ahead of
+# the setup repair in an incremental route of its own, stopped on EST-0104
+# (inconsistent parasitics state). flow/eco.tcl repairs clock wires on the
+# extracted wires, ahead of its setup and hold repair.
 set eco_route_setup_margin 15
 proc report_route_estimate {title} {
   puts "\neco route: $title"
@@ -148,17 +156,6 @@ repair_design -slew_margin 20 -verbose
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_route_setup_margin -verbose
 unset_case_analysis [get_ports scan_en]
-# Clock wires on this route's estimates, with the limits of flow/eco.tcl:
-# repair_design leaves clock nets alone, and route-7's last pass made a
-# twin whose input read 112.9 ps here and 120.7 ps at sign-off. The
-# incremental global router, started first, routes the nets that this
-# repair makes or changes.
-global_route -start_incremental
-source flow/clock_nets.tcl
-source flow/clock_slew.tcl
-set clock_wire_limit [expr {0.8 * $::grade_max_transition_data}]
-lassign [repair_clock_wires [lindex [clock_tree_nets $block] 0] $clock_wire_limit $::grade_max_transition_data] sized repeaters
-puts "eco route: $sized clock drivers sized up and $repeaters clock repeaters for inputs over $clock_wire_limit ps"
 set held 0
 set changed 0
 foreach inst [$block getInsts] {
@@ -170,6 +167,7 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
+global_route -start_incremental
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $::env(BUILD)/10_eco_repair_congestion.rpt} message]} {
   puts "eco route: $message"
