@@ -4,10 +4,18 @@
 # scan_en free and the hold cells freed.
 #
 # repair_hold_by_kind MARGIN SHIFT_MARGIN ?SETUP_MARGIN?: every hold path
-# but those into a scan flop's SI pin is repaired to MARGIN ps; then every
-# path is repaired to SHIFT_MARGIN ps, which leaves the others as they are,
-# since they already have MARGIN. With SETUP_MARGIN, both repairs keep
-# that much setup slack.
+# but those into a scan flop's SI pin is repaired to MARGIN ps; then the
+# paths into SI pins alone are repaired to SHIFT_MARGIN ps. With
+# SETUP_MARGIN, both repairs keep that much setup slack.
+#
+# The second repair is held to the SI pins by a false path on every other
+# endpoint that the first left under SHIFT_MARGIN. Without it (route-8's
+# first try), the global-route stage's first repair could not take every
+# functional endpoint to 25 ps within the setup margin (RSZ-0064, worst
+# -15.9 ps at u_cleanq/work[26]), the second took them to 10 ps with small
+# buffers on the wb_ready paths, and setup on the route after legalization
+# read -103.8 ps (wb_ready to u_cleanq/current_region[7]) where route-7
+# had read -32.6 ps.
 #
 # Why two margins: a shift path runs from one scan flop's QN to the next
 # flop's SI, a few microns away, and mostly on the same leaf clock net.
@@ -42,9 +50,29 @@ proc repair_hold_by_kind {margin shift_margin {setup_margin ""}} {
   set_false_path -hold -to $shift_pins
   repair_timing -hold -hold_margin $margin {*}$setup_options -verbose
   unset_path_exceptions -hold -to $shift_pins
+  # The other endpoints that the first repair left under SHIFT_MARGIN, the
+  # only ones besides the SI pins that the second would take up
+  set shift_names {}
+  foreach pin $shift_pins {
+    dict set shift_names [get_full_name $pin] 1
+  }
+  set other_ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $shift_margin -group_path_count 1000000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {![dict exists $shift_names [get_full_name $end]]} {
+      lappend other_ends $end
+    }
+  }
+  puts "hold repair: other endpoints under $shift_margin ps, held out of the SI repair: [llength $other_ends]"
+  if {[llength $other_ends]} {
+    set_false_path -hold -to $other_ends
+  }
   set_dont_use $::shift_barred_hold_cells
   repair_timing -hold -hold_margin $shift_margin {*}$setup_options -verbose
   unset_dont_use $::shift_barred_hold_cells
+  if {[llength $other_ends]} {
+    unset_path_exceptions -hold -to $other_ends
+  }
   puts "hold repair: SI pins under $shift_margin ps after the repair: [hold_endpoints_under $shift_pins $shift_margin]"
 }
 
