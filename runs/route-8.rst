@@ -71,10 +71,11 @@ the clock gates, so it times only 1,248 of them):
 Changes
 -------
 
-- ``flow/hold_repair.tcl``, ``flow/margins.tcl`` (a3840b8): at the tree
-  stage and at global route, every hold endpoint but the SI pins is
-  repaired to 25 ps as before; then the SI pins are repaired to 10 ps
-  (``::shift_hold_margin``) with HB1xp67, the smallest hold cell, alone.
+- ``flow/hold_repair.tcl``, ``flow/margins.tcl`` (a3840b8, 11b1f64; taken
+  out again in b33ab60, below): at the tree stage and at global route,
+  every hold endpoint but the SI pins is repaired to 25 ps as before; then
+  the SI pins are repaired to 10 ps (``::shift_hold_margin``) with
+  HB1xp67, the smallest hold cell, alone.
 - ``flow/clock_slew.tcl``, ``flow/eco.tcl`` (a3840b8): a trunk net whose
   wire takes a clock buffer input past 80 ps at SS but not past the data
   limit (100 ps) gets its driver a size up, not a repeater; beyond the
@@ -142,7 +143,60 @@ own; ``estimate_parasitics -global_routing`` after it stopped on EST-0104
 route was taken out (a05ddd2); ``flow/eco.tcl`` repairs clock wires on
 the extracted wires, ahead of its setup and hold repair.
 
-The clean-checkout run
-----------------------
+The clean-checkout run with the shift-path hold margin (stopped)
+----------------------------------------------------------------
 
-(Filled in below as the run goes.)
+``make signoff`` from a clean clone of a3840b8 with an empty build folder,
+in CI's emptied environment (``env -i``), threads pinned at 8 (detailed
+route 12), started at 09:21; a05ddd2 was pulled in at 10:01, before any
+ECO pass.
+
+- First try. The tree stage gave exactly dev8b's figures. At global route
+  the first repair (every endpoint but SI to 25 ps, setup margin 30 ps)
+  could not take every functional endpoint to 25 ps (RSZ-0064, worst -15.9
+  ps at ``u_cleanq/work[26]``; 51 cells), and the second (to 10 ps) took
+  979 endpoints, among them those functional ones, to 10 ps (1,257
+  cells). Setup on the route after the repair read **-103.8 ps** (TNS
+  -6,485.3 ps) on ``wb_ready`` to ``u_cleanq/current_region[7]``, where
+  route-7 had read -32.6 ps; the stage's floor (5% of the period) stopped
+  the run before detailed routing.
+- The path carried three hold cells made at global route: two BUFx2 after
+  the port buffers (48.6 and 67.3 ps at SS) and an HB4xp67 between an OR4
+  and the register's input (114.3 ps). 11b1f64 held the second repair to
+  the SI pins (a false path on the 61 other endpoints that the first left
+  under 10 ps), and make was started again in the clone (10:34; the tree
+  stage ran again, its input script having changed).
+- Scratch run dev10, the global-route stage of 11b1f64 on the first try's
+  tree-stage database (6 threads): the same three cells on the same path,
+  setup **-103.4 ps**. The damage is done by the first repair, which keeps
+  a 30 ps setup margin on paper, and not by the SI repair. The run was
+  stopped at 11:08: with the cause not found, a full run from synthesis
+  could not end within the session.
+
+Scratch run dev11 ran route-7's global-route stage on the same tree-stage
+database, to tell whether the tree stage's new hold cells or the split
+repair make the difference. Its result was lost with the machine (below)
+before it was read, so that question is open.
+
+Route-8: route-7's stages before the ECO, and the ECO of b33ab60
+----------------------------------------------------------------
+
+b33ab60 takes the stages before the ECO back to route-7's scripts. The
+ECO's clock changes stay.
+
+A first try reused route-7's databases up to detailed route with their
+content stamps (same inputs file for file) and ran only the ECO. Its first
+pass, on the extracted wires: setup -44.0 ps and hold at FF +18.5 ps
+before; five clock drivers sized up and two clock repeaters
+(``delaynet_26_clk``, 168.5 ps, and ``clknet_3_7_0_clk``, 105.5 ps);
+``clkbuf_4_7_0_clk_regs`` sized up (81.4 ps) with no repeater, as
+intended; 35 far-port buffers; 2,249 nets touched; setup +13.9 ps and
+hold at FF -22.9 ps on the global route's estimate after the repair. The
+machine was replaced during its second pass and its build folder was
+lost, so that try has no result.
+
+The run recorded here is therefore ``make signoff`` from a clean clone of
+b33ab60 with an empty build folder, in CI's emptied environment
+(``env -i``, empty HOME), started at 12:14 on 2026-12-21.
+
+(Results below when it ends.)
