@@ -19,6 +19,12 @@ set ::cts_setup_margin 30
 set ::cts_hold_margin 25
 set ::grt_setup_margin 30
 set ::grt_hold_margin 25
+# Scan shift paths, QN to the next flop's SI, take a smaller hold margin at
+# both stages (flow/hold_repair.tcl gives the figures): with the chains
+# stitched clock gate by clock gate, nearly every shift path joins flops
+# of one clock branch, and the tree stage's estimate and sign-off agreed
+# within 4 ps at 80% of the SI pins on route-7.
+set ::shift_hold_margin 10
 # Inputs get their hold delay once, at the port, in the tree stage, with the
 # margin of the global-route stage, so that the later hold repairs find
 # nothing left to mend on an input's way to its registers.

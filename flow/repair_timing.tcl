@@ -132,8 +132,9 @@ report_corners "After design repair"
 # sign-off holds it; shift runs at 10 ns. With scan_en free, its paths into
 # pclk registers fall under the crossing's 1111 ps bound and would keep the
 # repair busy on paths that no mode times. Hold is repaired with scan_en
-# free, so that shift paths are covered, with 5 ps to spare at either
-# corner; the ECO stage on the routed database takes what routing moves.
+# free, so that shift paths are covered, with the margins of
+# flow/margins.tcl (flow/hold_repair.tcl); the ECO stage on the routed
+# database takes what routing moves.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::cts_setup_margin -verbose
 unset_case_analysis [get_ports scan_en]
@@ -157,7 +158,8 @@ repair_port_hold $::port_hold_margin $::cts_setup_margin
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin $::cts_hold_margin -verbose
+source flow/hold_repair.tcl
+repair_hold_by_kind $::cts_hold_margin $::shift_hold_margin
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 detailed_placement
 check_placement -verbose

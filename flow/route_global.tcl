@@ -75,7 +75,8 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # 1,611 cells took setup from +30.3 to -63.9 ps once the moved cells were
 # legalized and their nets routed again, two 129 ps hold cells landing on
 # one path from a queue entry into u_cleanq/work[21].
-repair_timing -hold -hold_margin $::grt_hold_margin -setup_margin $::grt_setup_margin -verbose
+source flow/hold_repair.tcl
+repair_hold_by_kind $::grt_hold_margin $::shift_hold_margin $::grt_setup_margin
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 global_route -start_incremental
 detailed_placement

@@ -1,10 +1,10 @@
-# Scan chains by location, after global placement
+# Scan chains by clock gate and location, after global placement
 # Eight chains, scan_in[i] to scan_out[i]. Flops of clk and pclk never share
-# a chain. Each domain's flops are ordered along a serpentine over the die
-# (east-west stripes of 10 um, alternating direction) and cut into equal
-# runs, so a chain covers one compact stretch. QN feeds the next SI, so
-# every chain inverts at each flop. The test bench reads the order from
-# scan_chains.txt beside the database.
+# a chain. Each domain's flops are taken clock gate by clock gate (below),
+# each gate's flops along a serpentine over the die (east-west stripes of
+# 10 um, alternating direction), and cut into equal runs. QN feeds the next
+# SI, so every chain inverts at each flop. The test bench reads the order
+# from scan_chains.txt beside the database.
 set chain_count 8
 set stripe 10.0
 
@@ -82,16 +82,52 @@ proc unfit_chain_end {name} {
   return [expr {$net ne "NULL" && [llength [$net getBTerms]]}]
 }
 
+# Flops behind one clock gate share a branch of the tree; branches of
+# different gates are balanced only coarsely, so a shift path between two
+# of them needs hold delay. On route-8, stitched by location alone, 3,960
+# of the 5,208 shift paths between flops of different gates (or a gate and
+# the root) had under 10 ps of hold slack at FF on the tree, against 43 of
+# the 2,450 within one gate or the root (runs/route-8.rst). Each domain's
+# flops are therefore taken gate by gate: the groups (one per clock net
+# ahead of the tree) in the serpentine order of their centres, and each
+# group's flops in serpentine order.
+proc clock_group {name} {
+  global block
+  return [[[[$block findInst $name] findITerm CLK] getNet] getName]
+}
+
 set chains {}
 foreach clock {clk pclk} {
-  set keyed {}
+  set members [dict create]
   foreach name [dict get $domains $clock] {
-    lappend keyed [list [serpentine_key $name] $name]
+    dict lappend members [clock_group $name] $name
+  }
+  set keyed_groups {}
+  dict for {group names} $members {
+    set x 0.0
+    set y 0.0
+    foreach name $names {
+      lassign [[$block findInst $name] getLocation] fx fy
+      set x [expr {$x + $fx}]
+      set y [expr {$y + $fy}]
+    }
+    set count [llength $names]
+    set cx [expr {$x / $count / 1000.0}]
+    set cy [expr {$y / $count / 1000.0}]
+    set band [expr {int($cy / $stripe)}]
+    lappend keyed_groups [list [list $band [expr {$band % 2 ? -$cx : $cx}]] $group]
   }
   set ordered {}
-  foreach entry [lsort -command compare_serpentine -index 0 $keyed] {
-    lappend ordered [lindex $entry 1]
+  foreach group_entry [lsort -command compare_serpentine -index 0 $keyed_groups] {
+    set keyed {}
+    foreach name [dict get $members [lindex $group_entry 1]] {
+      lappend keyed [list [serpentine_key $name] $name]
+    }
+    foreach entry [lsort -command compare_serpentine -index 0 $keyed] {
+      lappend ordered [lindex $entry 1]
+    }
   }
+  puts "scan: $clock flops in [dict size $members] clock groups"
   set count [dict get $chains_of $clock]
   set total [llength $ordered]
   for {set i 0} {$i < $count} {incr i} {

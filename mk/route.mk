@@ -13,7 +13,7 @@ $(STAMPS)/tree.sum: | $(BUILD)/6_dpl.odb
 $(BUILD)/7_tree.odb: $(STAMPS)/tree.sum
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/7_tree.log
 
-INPUTS_cts = $(BUILD)/7_tree.odb flow/repair_timing.tcl flow/corners.tcl flow/margins.tcl flow/port_hold.tcl flow/layers.tcl $(SDC) $(GRADE)
+INPUTS_cts = $(BUILD)/7_tree.odb flow/repair_timing.tcl flow/hold_repair.tcl flow/corners.tcl flow/margins.tcl flow/port_hold.tcl flow/layers.tcl $(SDC) $(GRADE)
 $(STAMPS)/cts.sum: | $(BUILD)/7_tree.odb
 
 cts: $(BUILD)/7_cts.odb
@@ -21,7 +21,7 @@ cts: $(BUILD)/7_cts.odb
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sum
 	$(OPENROAD) flow/repair_timing.tcl 2>&1 | tee $(BUILD)/7_cts.log
 
-INPUTS_grt = $(BUILD)/7_cts.odb flow/route_global.tcl flow/corners.tcl flow/margins.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
+INPUTS_grt = $(BUILD)/7_cts.odb flow/route_global.tcl flow/hold_repair.tcl flow/corners.tcl flow/margins.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
 $(STAMPS)/grt.sum: | $(BUILD)/7_cts.odb
 
 route-global: $(BUILD)/8_grt.odb
