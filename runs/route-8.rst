@@ -175,8 +175,141 @@ ECO pass.
 
 Scratch run dev11 ran route-7's global-route stage on the same tree-stage
 database, to tell whether the tree stage's new hold cells or the split
-repair make the difference. Its result was lost with the machine (below)
-before it was read, so that question is open.
+repair make the difference. Its first try was lost with the machine
+(below); it was run again on route-8's tree (``7_tree.odb`` of the
+clean-checkout run, 4 threads): a3840b8's tree-stage repair, then
+27599aa's global-route stage (one hold repair to 25 ps for every
+endpoint, SI pins included).
+
+=============================  ==============  ==============
+figure                         route-8         dev11
+=============================  ==============  ==============
+hold cells at the tree stage   8,271           1,208 + 7,342
+design area after the tree     16,132 um2      15,845 um2
+setup after the tree           -62.3 ps        -36.2 ps
+at global route, before
+repair: setup (TNS)            -55.9 (-470.6)  -53.1 (-1,069.0)
+hold at FF, before repair      -15.0 ps        -31.7 ps
+=============================  ==============  ==============
+
+The functional hold endpoints come to global route worse after the
+shift-margin tree stage (worst ``u_cleanq/work[26]``, as in the first
+try's RSZ-0064), whichever global-route code follows: the tree stage's
+result is the cause, not the split repair at global route. dev11's hold
+repair then took the SI pins back to 25 ps and was at +3.7% of design
+area, hold still -9.4 ps at ``u_cleanq/work[51]``, after 5,800 iterations,
+when it was stopped: with the SI pins repaired to 25 ps again at global
+route, the tree stage's saving is lost, so this pairing cannot serve
+utilization either.
+
+Both tree stages put an HB4xp67 (126 ps at SS) between ``_14008_`` and
+``_14015_`` on the setup path into ``u_cleanq/work[26]`` (route-8:
+-55.4 ps there after the tree, on the placement estimate): the tree
+stage's hold repair keeps no setup margin, and took setup from +29.8 to
+-62.3 ps on route-8. Scratch run dev12 repeated route-8's tree and
+global-route stages with ``-setup_margin 30`` on that repair (4 threads):
+
+=============================  ==============  ==============
+figure                         route-8         dev12
+=============================  ==============  ==============
+hold cells at the tree stage   8,271           8,267
+setup after the tree           -62.3 ps        -38.9 ps
+at global route, before
+repair: setup (TNS)            -55.9 (-470.6)  -38.4 (-139.7)
+hold at FF, before repair      -15.0 ps        -16.1 ps
+after the repair: setup (TNS)  -32.6 (-639.8)  -59.1 (-1,550.0)
+hold at FF, after the repair   +21.7 ps        +19.9 ps
+design area after the repair   16,348 um2      16,345 um2
+=============================  ==============  ==============
+
+The setup margin on the tree stage's hold repair gave 23 ps at the tree
+and 17 ps at global route before its repair, and the global-route
+stage's own hold repair (1,644 cells, with its setup margin) then took
+setup to -59.1 ps, past the stage's floor (-55.6 ps). The worst path,
+``u_cleanq/slot[14].u_entry/region[4]`` to ``u_cleanq/work[29]``, carries
+two HB4xp67 hold cells, 126.3 and 119.6 ps at SS: one on the register's
+output, ahead of all its loads, and one ahead of the last OR4. The margin
+alone does not keep hold cells off setup paths once the moved cells are
+legalized and routed again, so it was not taken into the flow.
+
+Where the hold misses come from
+-------------------------------
+
+A timing session at FF on route-8's tree (``7_tree.odb``, placement
+estimate, before any hold repair) sorted the 7,658 scan shift paths, QN
+of one flop to SI of the next, by the clock nets of their two flops:
+
+- 1,334 paths join two flops on the same leaf clock net: 2 of them have
+  under 10 ps of hold slack;
+- 6,324 join flops on different leaf nets: 4,001 have under 10 ps.
+
+The worst, ``u_way_2/rank_one_vector[7]`` to ``u_ingress/s4_socket_eq1``
+(-50.6 ps), runs from a flop behind the way's rank-one clock gate,
+clocked at 136.2 ps, to one on the ungated register tree, at 206.6 ps.
+The chains are stitched by location before the tree is built
+(``flow/scan_stitch.tcl``), so a chain steps between leaf nets, and
+between gated and ungated branches, thousands of times; nearly every
+shift-path hold cell (about 7,000 of route-8's 8,271 at the tree stage,
+dev11's split) pays for that skew and not for the flops' own timing.
+Sorted by the clock net each flop had before the tree (the root ``clk``
+or ``pclk``, or one of the 303 clock gates' outputs):
+
+==============================  =========  ================
+shift path between              paths      under 10 ps
+==============================  =========  ================
+flops of one gate               1,202      5
+flops on the root               1,248      38
+flops of two different gates    4,405      3,389
+a gated flop and a root flop    402        400
+a root flop and a gated flop    401        171
+==============================  =========  ================
+
+Branches of different clock gates are balanced only coarsely (the tree
+builder's known behaviour), and the chains cross between them about
+5,200 times.
+
+Scratch run dev13 stitched the chains gate by gate (each domain's flops
+grouped by their clock net, the groups in serpentine order of their
+centres, each group's flops in serpentine order; the same eight chains of
+1,081 to 1,082 and 86 flops) and ran global placement to the tree stage's
+repair from route-8's ``4_scan.odb`` (4 threads). On its tree the
+cross-gate shift paths fell from 5,208 to 303, and the shift paths under
+10 ps from 4,003 to 178. Yet its tree stage inserted 7,638 hold cells
+against route-8's 8,271 (776 um2 of HB cells against 846; standard cells
+7,404.8 against 7,445.5 um2), since the 25 ps margin still takes every
+shift path between 10 and 25 ps. Setup after the tree stage was -29.2 ps
+against -62.3. Stitching by clock gate serves utilization only together
+with a smaller margin on the shift paths (with the stitching, only some
+180 SI pins lie under 10 ps before the repair). Scratch run dev14 ran
+11b1f64's tree and global-route stages (SI pins to 10 ps with HB1xp67
+alone, the rest to 25 ps) on dev13's tree (4 threads):
+
+=================================  ==============  ==============
+figure                             route-8         dev14
+=================================  ==============  ==============
+SI pins under 10 ps before repair  4,003 (tree)    278 (tree), 97 (global route)
+hold cells, tree stage             8,271           873 + 350
+hold cells, global-route stage     1,669           1,035 + 111
+setup after the tree               -62.3 ps        -30.0 ps
+design area after the tree         16,132 um2      15,428 um2
+global route before repair:
+setup (TNS), hold at FF            -55.9 (-470.6), -51.3 (-1,399.6),
+                                   -15.0 ps        -13.7 ps
+after the repair: setup (TNS)      -32.6 (-639.8)  -44.5 (-686.4)
+hold at FF after the repair        +21.7 ps        +9.9 ps (SI pins at 10)
+design area after global route     16,348 um2      15,591 um2
+=================================  ==============  ==============
+
+The 757 um2 saved are 2.6 points of the L, which would bring route-8's
+57.2%-class utilization to about 54.6% if the ECO adds what it added on
+route-8; that is an estimate, not a measure. Setup at global route is
+11.9 ps worse than route-8's, within the stage's floor, on the same kind
+of path: ``u_cleanq/slot[3].u_entry/region[3]`` to ``u_cleanq/work[19]``,
+through an HB4xp67 on the slot register's output (126.1 ps) and another
+ahead of the last gates (102.0 ps). The functional hold endpoints did not
+come to global route worse, as they had on the location-stitched chains
+(-13.7 against -15.0 ps at FF). Commit 768d65d takes both changes into
+the flow for the next run; they have been judged at global route only.
 
 Route-8: route-7's stages before the ECO, and the ECO of b33ab60
 ----------------------------------------------------------------
@@ -199,4 +332,88 @@ The run recorded here is therefore ``make signoff`` from a clean clone of
 b33ab60 with an empty build folder, in CI's emptied environment
 (``env -i``, empty HOME), started at 12:14 on 2026-12-21.
 
-(Results below when it ends.)
+The stages ran in CI's environment with threads pinned at 8 (detailed
+route 12). Synthesis to detailed route took 83 minutes (12:14 to 13:37),
+the three ECO passes with fill and GDS 2 h 42 min (13:37 to 16:19), with
+scratch runs of 4 threads beside them; the sign-off run ended at 16:34.
+
+Up to detailed route, route-8 repeated route-7 exactly: 8,271 hold cells
+at the tree stage, global route setup -32.6 ps (TNS -639.8), hold +21.7 ps
+at FF, 16,348 um2 of design area, detailed route with 0 violations.
+
+ECO passes
+~~~~~~~~~~
+
+========  ===================  ==================  =================================  ========  =========
+pass      before: setup, hold  clock wires         global route: setup, hold, slew     touched   router
+========  ===================  ==================  =================================  ========  =========
+1         -44.0, +18.5 ps      1 driver up, 2 rep.  +13.9, -22.9 ps, 6 pins             2,249     1 marker
+2         -0.8, -15.2 ps       2 drivers up         +15.5, -11.2 ps, 2 pins             571       0
+3         +3.0, +9.5 ps        1 driver up, 1 rep.  +16.7, -20.2 ps, 0 pins             193       1 marker
+========  ===================  ==================  =================================  ========  =========
+
+Setup and hold 'before' are the ECO's extraction of the database it
+starts from, at SS and FF; the global-route figures are the estimate
+after that pass's repair, on which the detailed route then runs. The
+clock-wire repair sized ``clkbuf_4_7_0_clk_regs`` up (81.4 ps at SS) and
+made no repeater there, as b33ab60 intended; the repeaters went to
+``delaynet_26_clk`` (168.5 ps) and ``clknet_3_7_0_clk`` (105.5 ps) in pass
+1. Pass 3's router ended with one M4 spacing marker that it did not clear
+in its remaining iterations.
+
+Sign-off (``runs/signoff_route-8.txt``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**SIGNOFF FAIL**: 23 checks pass; slack and routing fail; clocks and
+electrical are open on their pending rows.
+
+================================  ================================  ================================
+class                             route-7                           route-8
+================================  ================================  ================================
+setup at SS                       +13.5 ps                          **-6.3 ps**, 3 endpoints, TNS
+                                                                    -8.7 ps (``u_cleanq/slot[3].
+                                                                    u_entry/region[24]`` to
+                                                                    ``u_cleanq/work[61]``)
+setup at TT / FF                  +169.5 / +227.9 ps                +176.2 / +230.3 ps (``wb_ready``)
+hold, both modes                  met (+6.8 ps at FF)               met (+10.9 ps at FF)
+data slew over 100 ps             4 / 3 / 3 pins (clock twin)       2 / 0 / 0 pins at SS / TT / FF:
+                                                                    ``place12842/A`` 103.9 ps,
+                                                                    ``u_merge/wire27427/A`` 101.3 ps
+register clock pins at TT         58.7 ps                           49.5 ps
+port register skew at SS          58.6 ps, 1 of 480 over            **57.1 ps**, 10 of 480 over
+                                                                    (``u_cleanq/wb_addr[28]`` at 385
+                                                                    ps, mean 328 ps); TT 44.9, FF
+                                                                    38.9 ps
+routing                           0 markers                         **1** M4 spacing marker, net10530
+                                                                    against the notch's obstruction
+                                                                    at (87.25, 100.85) um
+cell area                         7,821.8 um2                       7,823.8 um2
+power                             107.7 mW                          107.6 mW
+drc, lvs, ir, equiv, gatesim,     pass                              pass
+bench, coverage, mutants
+================================  ================================  ================================
+
+What the run shows:
+
+- The clock-wire change did what it was for: no data pin on a clock net
+  is over 100 ps any more, and register clock pins at TT improved from
+  58.7 to 49.5 ps. Two data pins at SS remain over by 1.3 and 3.9 ps,
+  made by pass 3's route after its repair (0 pins on its estimate).
+- Port register skew is worse in count (10 registers over, all within
+  1.6 ps of the limit) though better in its worst. No ECO repeater now
+  stands ahead of ``clkbuf_4_7_0_clk_regs``'s registers; which branch
+  puts ``u_cleanq/wb_addr[28]`` 57 ps after the mean was not traced in
+  this session.
+- Setup missed by 6.3 ps on the paths from the queue slots' region
+  registers into ``u_cleanq/work``: pass 3 started at +3.0 ps and its
+  estimate read +16.7 ps, and its detailed route ended 6.3 ps short. These
+  are the paths that carry tree-stage hold cells (126 ps HB4xp67 on a slot
+  register's output, below), which hold repair put there for the skew
+  between the slots' gated clocks and the root's registers.
+- The router's marker sits on the notch's edge (x = 87.318 um), the same
+  corner as the markers of issue 8's note 2.
+
+Own checks
+~~~~~~~~~~
+
+(Filled in below when ``make own-checks`` ends.)

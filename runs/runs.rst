@@ -223,6 +223,66 @@ gives sign-off's own figures on the routed database.
      - 0 (router)
      - 34,021
      - 7,822 + 8,618
+   * - route-8, first try
+     - a3840b8, 11b1f64 clean clone (shift-path hold margin 10 ps)
+     - global route; stopped by the stage's setup floor
+     - -103.8 (flow, global route)
+     - -6,485.3
+     - not judged
+     - 0
+     - not routed
+     - 34,021
+     - see ``route-8.rst``
+   * - dev11
+     - a3840b8 tree stage, 27599aa global route, on route-8's tree
+     - global route, hold repair stopped by hand
+     - -53.1 before repair (flow)
+     - -1,069.0
+     - -31.7 at FF before repair
+     - 0
+     - not routed
+     - 34,021
+     - 15,845 um2 design area after the tree
+   * - dev12
+     - b33ab60 with a setup margin on the tree stage's hold repair
+     - global route
+     - -59.1 (flow, global route)
+     - -1,550.0
+     - +19.9 at FF
+     - 0
+     - not routed
+     - 34,021
+     - 16,345 um2 design area
+   * - dev13
+     - b33ab60 with the chains stitched by clock gate
+     - tree stage
+     - -29.2 (flow, after the tree)
+     - not judged
+     - +24.6 at FF
+     - not routed
+     - not routed
+     - 34,021
+     - 7,404.8 + 8,618
+   * - dev14
+     - dev13's tree, 11b1f64's tree and global-route stages
+     - global route
+     - -44.5 (flow, global route)
+     - -686.4
+     - +9.9 at FF
+     - 0
+     - not routed
+     - 34,021
+     - 15,591 um2 design area (route-8: 16,348)
+   * - route-8
+     - b33ab60 clean clone (empty build folder, CI's environment); 32aa4cf (RTL)
+     - three ECO passes, fill, GDS, whole sign-off: SIGNOFF FAIL (setup; one router marker at the notch)
+     - -6.3 (sign-off)
+     - -8.7 (3 endpoints)
+     - met at every corner (+10.9, FF)
+     - 0
+     - 1 (router, M4 spacing at the notch edge)
+     - 34,021
+     - 7,824 + 8,618
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
@@ -249,4 +309,11 @@ run. Of route-7 (``route-7.rst``): ``signoff_route-7.txt`` (the whole
 sign-off run's verdicts), ``signoff.csv`` (its recorded figures, now
 route-7's), ``layout_route-7.png`` (the final layout), ``clock_layers.txt``
 (failing trunk nets, now route-7's), ``setup_ss_route-7.txt``,
-``measures_route-7.txt`` and ``integration_figures_route-7.txt``.
+``measures_route-7.txt`` and ``integration_figures_route-7.txt``. Of
+route-8 (``route-8.rst``), made by ``scripts/run_excerpts.sh``:
+``signoff_route-8.txt``, ``signoff.csv`` (now route-8's),
+``layout_route-8.png``, ``clock_layers.txt`` (now route-8's),
+``setup_ss_route-8.txt``, ``measures_route-8.txt`` and
+``integration_figures_route-8.txt``. The design areas of the scratch runs
+are OpenROAD's ``report_design_area`` (cells and macros over the core),
+not the L's utilization.
