@@ -301,8 +301,8 @@ design area after global route     16,348 um2      15,591 um2
 =================================  ==============  ==============
 
 The 757 um2 saved are 2.6 points of the L, which would bring route-8's
-57.2%-class utilization to about 54.6% if the ECO adds what it added on
-route-8; that is an estimate, not a measure. Setup at global route is
+57.2% to about 54.6% if the ECO adds what it added on route-8; that is an
+estimate, not a measure. Setup at global route is
 11.9 ps worse than route-8's, within the stage's floor, on the same kind
 of path: ``u_cleanq/slot[3].u_entry/region[3]`` to ``u_cleanq/work[19]``,
 through an HB4xp67 on the slot register's output (126.1 ps) and another
@@ -406,14 +406,36 @@ What the run shows:
   this session.
 - Setup missed by 6.3 ps on the paths from the queue slots' region
   registers into ``u_cleanq/work``: pass 3 started at +3.0 ps and its
-  estimate read +16.7 ps, and its detailed route ended 6.3 ps short. These
-  are the paths that carry tree-stage hold cells (126 ps HB4xp67 on a slot
-  register's output, below), which hold repair put there for the skew
-  between the slots' gated clocks and the root's registers.
+  estimate read +16.7 ps, and its detailed route ended 6.3 ps short. All
+  three start at ``u_cleanq/slot[3].u_entry/region[24]`` and carry two
+  HB4xp67 hold cells in sign-off's report: 136.4 ps at SS on the register's
+  output (``hold28841``) and 112.4 ps ahead of the last gates
+  (``u_cleanq/hold25709``). The same kind of path is the worst in dev12
+  and dev14 (below).
 - The router's marker sits on the notch's edge (x = 87.318 um), the same
   corner as the markers of issue 8's note 2.
 
 Own checks
 ~~~~~~~~~~
 
-(Filled in below when ``make own-checks`` ends.)
+``make own-checks`` after the sign-off run (16:34 to 17:03;
+``runs/measures_route-8.txt``, ``runs/clock_layers.txt``,
+``runs/setup_ss_route-8.txt``, ``runs/integration_figures_route-8.txt``):
+
+- Failing: the clock layer report, 69 of 832 trunk nets with 234.9 um of
+  wire below M6 beyond pin access, 66 of them under 10 um (route-7: 63
+  nets, 288.3 um); utilization over the L 57.2% against 53% +/- 3
+  (route-7: 57.2%); clk skew at SS 124.8 ps against 100 ps, arrivals
+  265.0 to 389.9 ps (route-7: 123.4 ps), 92.4 ps at TT; the router marker
+  check, on the marker above.
+- Passing, each with its bad input where it has one: the scan shift
+  through all eight chains of the final netlist, the derated SS setup
+  report, the hand-off views and their read-backs, the integration
+  figures, the SLVT share (16.8%) and the layout picture
+  (``runs/layout_route-8.png``).
+
+The clk skew did not move with the repeater gone. Which registers are the
+earliest and the latest was not traced on route-8; on route-7 the
+earliest were behind ``u_way_2``'s rank-one clock gate and the latest on
+the root's register tree, the kind of spread that the shift paths' hold
+cells pay for (below).

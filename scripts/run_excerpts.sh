@@ -77,7 +77,7 @@ need "$signoff_log" "$setup" "$figures" "$layers" $measures "$picture"
     echo "# Made by scripts/run_excerpts.sh."
     awk '/^net / { print; header = 1; next }
          !header { print; next }
-         / PASS$/ { next }
+         / (PASS|pass)$/ { next }
          { print }' "$layers"
 } > "$out/clock_layers.txt"
 
