@@ -1,5 +1,5 @@
-route-8: a smaller hold margin on scan shift paths; clock-wire repair that sizes before it adds a buffer
-=======================================================================================================
+route-8: clock-wire repair that sizes before it adds a buffer; shift-path hold cells traced to chains that cross clock gates
+============================================================================================================================
 
 Route-7 ended at SIGNOFF FAIL on two items that its own ECO passes had
 made (a clock net into a twin at 120.7 ps, and one port register 58.6 ps
@@ -177,7 +177,8 @@ Scratch run dev11 ran route-7's global-route stage on the same tree-stage
 database, to tell whether the tree stage's new hold cells or the split
 repair make the difference. Its first try was lost with the machine
 (below); it was run again on route-8's tree (``7_tree.odb`` of the
-clean-checkout run, 4 threads): a3840b8's tree-stage repair, then
+clean-checkout run, 4 threads) (hold cells in these tables are
+``repair_timing``'s own count, RSZ-0032): a3840b8's tree-stage repair, then
 27599aa's global-route stage (one hold repair to 25 ps for every
 endpoint, SI pins included).
 
@@ -248,9 +249,17 @@ The worst, ``u_way_2/rank_one_vector[7]`` to ``u_ingress/s4_socket_eq1``
 clocked at 136.2 ps, to one on the ungated register tree, at 206.6 ps.
 The chains are stitched by location before the tree is built
 (``flow/scan_stitch.tcl``), so a chain steps between leaf nets, and
-between gated and ungated branches, thousands of times; nearly every
-shift-path hold cell (about 7,000 of route-8's 8,271 at the tree stage,
-dev11's split) pays for that skew and not for the flops' own timing.
+between gated and ungated branches, thousands of times. Nearly every
+shift path under 10 ps crosses between clock gates (below); the 25 ps
+margin also takes the shift paths with 10 to 25 ps, which lie within one
+gate as often as across (dev13, below). Of route-8's 8,271 hold cells at
+the tree stage, about 7,000 are on shift paths (dev11's split: 1,208
+cells for the other endpoints).
+This session loads the FF views alone, with the functional SDC as
+sign-off reads it; the flow's repair session, with every corner loaded and
+scan_en free, counted 4,633 SI pins under 10 ps on the same tree. The
+split by clock gate below is from this session.
+
 Sorted by the clock net each flop had before the tree (the root ``clk``
 or ``pclk``, or one of the 303 clock gates' outputs):
 
@@ -284,21 +293,20 @@ with a smaller margin on the shift paths (with the stitching, only some
 11b1f64's tree and global-route stages (SI pins to 10 ps with HB1xp67
 alone, the rest to 25 ps) on dev13's tree (4 threads):
 
-=================================  ==============  ==============
-figure                             route-8         dev14
-=================================  ==============  ==============
-SI pins under 10 ps before repair  4,003 (tree)    278 (tree), 97 (global route)
-hold cells, tree stage             8,271           873 + 350
-hold cells, global-route stage     1,669           1,035 + 111
-setup after the tree               -62.3 ps        -30.0 ps
-design area after the tree         16,132 um2      15,428 um2
-global route before repair:
-setup (TNS), hold at FF            -55.9 (-470.6), -51.3 (-1,399.6),
-                                   -15.0 ps        -13.7 ps
-after the repair: setup (TNS)      -32.6 (-639.8)  -44.5 (-686.4)
-hold at FF after the repair        +21.7 ps        +9.9 ps (SI pins at 10)
-design area after global route     16,348 um2      15,591 um2
-=================================  ==============  ==============
+=======================================  =================  =============================
+figure                                   route-8            dev14
+=======================================  =================  =============================
+SI pins under 10 ps before repair        4,003 (tree)       278 (tree), 97 (global route)
+hold cells, tree stage                   8,271              873 + 350
+hold cells, global-route stage           1,669              1,035 + 111
+setup after the tree                     -62.3 ps           -30.0 ps
+design area after the tree               16,132 um2         15,428 um2
+global route before repair: setup (TNS)  -55.9 (-470.6) ps  -51.3 (-1,399.6) ps
+global route before repair: hold at FF   -15.0 ps           -13.7 ps
+after the repair: setup (TNS)            -32.6 (-639.8) ps  -44.5 (-686.4) ps
+hold at FF after the repair              +21.7 ps           +9.9 ps (SI pins at 10)
+design area after global route           16,348 um2         15,591 um2
+=======================================  =================  =============================
 
 The 757 um2 saved are 2.6 points of the L, which would bring route-8's
 57.2% to about 54.6% if the ECO adds what it added on route-8; that is an
@@ -320,10 +328,10 @@ ECO's clock changes stay.
 A first try reused route-7's databases up to detailed route with their
 content stamps (same inputs file for file) and ran only the ECO. Its first
 pass, on the extracted wires: setup -44.0 ps and hold at FF +18.5 ps
-before; five clock drivers sized up and two clock repeaters
-(``delaynet_26_clk``, 168.5 ps, and ``clknet_3_7_0_clk``, 105.5 ps);
-``clkbuf_4_7_0_clk_regs`` sized up (81.4 ps) with no repeater, as
-intended; 35 far-port buffers; 2,249 nets touched; setup +13.9 ps and
+before; 42 clock pins over 55 ps at TT behind 5 drivers; one clock
+driver sized up, ``clkbuf_4_7_0_clk_regs`` (81.4 ps), with no repeater,
+as intended, and two clock repeaters (``delaynet_26_clk``, 168.5 ps, and
+``clknet_3_7_0_clk``, 105.5 ps); 35 far-port buffers; 2,249 nets touched; setup +13.9 ps and
 hold at FF -22.9 ps on the global route's estimate after the repair. The
 machine was replaced during its second pass and its build folder was
 lost, so that try has no result.
@@ -337,20 +345,24 @@ route 12). Synthesis to detailed route took 83 minutes (12:14 to 13:37),
 the three ECO passes with fill and GDS 2 h 42 min (13:37 to 16:19), with
 scratch runs of 4 threads beside them; the sign-off run ended at 16:34.
 
-Up to detailed route, route-8 repeated route-7 exactly: 8,271 hold cells
-at the tree stage, global route setup -32.6 ps (TNS -639.8), hold +21.7 ps
-at FF, 16,348 um2 of design area, detailed route with 0 violations.
+Up to detailed route, route-8 gave route-7's figures: setup -32.6 ps at
+global route (TNS -639.8 ps), hold +21.7 ps at FF, 16,348 um2 of design
+area, detailed route with 0 violations; its first ECO pass touched the
+same 2,249 nets as the lost first try. The hold cells counted in this
+record are those that ``repair_timing`` reports inserting (RSZ-0032):
+8,271 at route-8's tree stage; with the input ports' hold cells the tree
+stage's database holds about 8,500, as route-7's did (8,512).
 
 ECO passes
 ~~~~~~~~~~
 
-========  ===================  ==================  =================================  ========  =========
-pass      before: setup, hold  clock wires         global route: setup, hold, slew     touched   router
-========  ===================  ==================  =================================  ========  =========
-1         -44.0, +18.5 ps      1 driver up, 2 rep.  +13.9, -22.9 ps, 6 pins             2,249     1 marker
-2         -0.8, -15.2 ps       2 drivers up         +15.5, -11.2 ps, 2 pins             571       0
-3         +3.0, +9.5 ps        1 driver up, 1 rep.  +16.7, -20.2 ps, 0 pins             193       1 marker
-========  ===================  ==================  =================================  ========  =========
+====  ===================  ========================  ===============================  =======  ========
+pass  before: setup, hold  clock wires               global route: setup, hold, slew  touched  router
+====  ===================  ========================  ===============================  =======  ========
+1     -44.0, +18.5 ps      1 driver up, 2 repeaters  +13.9, -22.9 ps, 6 pins          2,249    1 marker
+2     -0.8, -15.2 ps       2 drivers up              +15.5, -11.2 ps, 2 pins          571      0
+3     +3.0, +9.5 ps        1 driver up, 1 repeater   +16.7, -20.2 ps, 0 pins          193      1 marker
+====  ===================  ========================  ===============================  =======  ========
 
 Setup and hold 'before' are the ECO's extraction of the database it
 starts from, at SS and FF; the global-route figures are the estimate
