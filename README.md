@@ -50,11 +50,12 @@ one.
 
 The flow has changed since route-8 in two stages (commit 768d65d): the
 scan chains are stitched clock gate by clock gate, and shift paths get a
-10 ps hold margin before routing. Route-8's scratch runs found that the
-tree stage's 8,271 hold cells go mostly to shift paths between flops of
+10 ps hold margin before routing. Route-8's scratch runs found that about
+7,000 of the tree stage's 8,271 hold cells go to shift paths, and that
+the shift paths under 10 ps of hold slack lie almost all between flops of
 different clock gates, whose branches the tree builder balances only
-coarsely; with both changes the tree stage made 1,223 and global route
-ended with 757 um2 less cell area (2.6 points of the L). That flow has
+coarsely; with both changes the tree stage made 1,223 hold cells and
+global route ended with 757 um2 less cell area (2.6 points of the L). That flow has
 been judged at global route only (dev13 and dev14 in `runs/route-8.rst`);
 no routed run or sign-off of it exists yet.
 
@@ -151,7 +152,7 @@ been tried three times; setup and routing have no row and fail):
 - Utilization over the L: 57.2% (cells and macros) on route-8's final
   database, above the plan's band of 53% +/- 3 (`make measures` fails on
   it; 55.1% placed). The excess is hold cells: 8,271 at the tree stage,
-  mostly on scan shift paths between flops of different clock gates.
+  about 7,000 of them on scan shift paths.
   Stitching the chains gate by gate with a 10 ps shift-path margin (flow
   of 768d65d) took 757 um2 (2.6 points) off at global route in a scratch
   run; it has not been routed. The block is not made larger for it.
