@@ -23,11 +23,12 @@ proc set_cut_resistances {} {
 }
 
 # Nets named like an instance
-# The repair stage's scan enable tree named each buffer and its output net
-# alike. A SPEF names pins as instance:pin and nets by name, so a reader
-# takes such a net's nodes for the instance's pins and drops them
-# (STA-1652). Such nets get a suffix; the rule is the same in every session,
-# so a SPEF written in one reads back in another.
+# A SPEF names pins as instance:pin and nets by name, so a reader takes the
+# nodes of a net named like an instance for the instance's pins and drops
+# them (STA-1652). The repair stage's scan enable tree named each buffer and
+# its output net alike until its nets took the suffix _net at the source
+# (flow/repair_timing.tcl); any such net left gets the suffix here, by the
+# same rule in every session, so a SPEF written in one reads back in another.
 proc rename_clashing_nets {} {
   set block [ord::get_db_block]
   set renamed 0

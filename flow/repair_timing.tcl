@@ -40,7 +40,9 @@ report_corners "Before repair"
 # gates, whose clock arrives some 170 ps before the registers'. The chains
 # are taken out and the net rebuilt as a tree by location: a leaf buffer
 # for the loads of each 8 um square, a branch buffer for the leaves of each
-# 40 um square, and one root buffer.
+# 40 um square, and one root buffer. Each buffer's output net takes the
+# buffer's name with _net, so that no net is named like an instance (a SPEF
+# reader takes such a net's nodes for the instance's pins).
 set block [ord::get_db_block]
 set scan_enable_buffers {}
 set frontier [list [get_nets scan_en]]
@@ -81,7 +83,7 @@ proc buffer_by_square {loads square master prefix} {
     }
     set name ${prefix}_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     foreach member $members {
       $member disconnect
       $member connect $net
