@@ -2,6 +2,10 @@
 source flow/setup.tcl
 read_db $::env(BUILD)/10_eco.odb
 
+# The routing aid along the notch's edges comes off (flow/notch_edges.tcl)
+source flow/notch_edges.tcl
+remove_notch_edge_obstructions [ord::get_db_block]
+
 # Decap first, where the gaps allow, then plain fillers, in every Vt
 # flavour, since a gap takes the implant of the cells beside it
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -9,8 +13,9 @@ global_connect
 check_placement -verbose
 
 # Nets named like an instance
-# The scan enable tree of the repair stage named each buffer and its output
-# net alike, which a Verilog netlist cannot hold, so such nets get a suffix.
+# A Verilog netlist cannot hold a net named like an instance. The repair
+# stage's scan enable tree now names its nets apart at the source
+# (flow/repair_timing.tcl); any such net left gets a suffix here.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -16,6 +16,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.3
 
+# Obstruction strips along the notch's edges (flow/notch_edges.tcl); they
+# stay in the database through detailed route and the ECO passes.
+source flow/notch_edges.tcl
+add_notch_edge_obstructions [ord::get_db_block]
+
 # Clocks, before routing, so that the router finds the clock nets
 # scan_en is left free, so that hold repair covers the shift paths; setup
 # repair and the reports hold it low, as sign-off's functional mode does.

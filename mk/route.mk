@@ -21,7 +21,7 @@ cts: $(BUILD)/7_cts.odb
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sum
 	$(OPENROAD) flow/repair_timing.tcl 2>&1 | tee $(BUILD)/7_cts.log
 
-INPUTS_grt = $(BUILD)/7_cts.odb flow/route_global.tcl flow/hold_repair.tcl flow/corners.tcl flow/margins.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
+INPUTS_grt = $(BUILD)/7_cts.odb flow/route_global.tcl flow/notch_edges.tcl flow/hold_repair.tcl flow/corners.tcl flow/margins.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
 $(STAMPS)/grt.sum: | $(BUILD)/7_cts.odb
 
 route-global: $(BUILD)/8_grt.odb
@@ -82,7 +82,7 @@ $(BUILD)/10_eco.odb: $(BUILD)/10_eco_pass$(ECO_PASSES).odb
 	cat $(foreach pass,$(ECO_PASS_LIST),$(BUILD)/10_eco_pass$(pass).log) > $(BUILD)/10_eco.log
 	cp $< $@
 
-INPUTS_final = $(BUILD)/10_eco.odb flow/finish.tcl $(STAGE_COMMON)
+INPUTS_final = $(BUILD)/10_eco.odb flow/finish.tcl flow/notch_edges.tcl $(STAGE_COMMON)
 $(STAMPS)/final.sum: | $(BUILD)/10_eco.odb
 
 final: $(BUILD)/final.odb
