@@ -80,10 +80,27 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # 1,611 cells took setup from +30.3 to -63.9 ps once the moved cells were
 # legalized and their nets routed again, two 129 ps hold cells landing on
 # one path from a queue entry into u_cleanq/work[21].
+# Paths from the data inputs are held out of it and repaired at their
+# ports instead, as at the tree stage (flow/port_hold.tcl: hold cells
+# right after the port buffer, each kept only while the input's own setup
+# slack stays over the margin). Repaired with the rest, a hold cell lands
+# on an input's shared path after its port buffer and delays every path
+# of the input: in scratch runs dev15 and dev18 (runs/route-9.rst) this
+# repair put a BUFx2 of about 60 ps after wb_ready's port buffer, and 65
+# and 75 paths from wb_ready into u_cleanq missed setup by up to 38 ps.
+# The port repair runs inside the incremental global route, so that its
+# new nets are routed with the moved cells' (dev21: 53 hold cells on 50
+# inputs, setup -39.9 ps against -51.2 with the inputs in the general
+# repair, hold +10.0 ps at FF).
 source flow/hold_repair.tcl
+set data_inputs [all_inputs -no_clocks]
+set_false_path -hold -from $data_inputs
 repair_hold_by_kind $::grt_hold_margin $::shift_hold_margin $::grt_setup_margin
-set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_path_exceptions -hold -from $data_inputs
 global_route -start_incremental
+source flow/port_hold.tcl
+repair_port_hold $::port_hold_margin $::grt_setup_margin
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $::env(BUILD)/8_grt_repair_congestion.rpt} message]} {
   puts "global route after repair: $message"

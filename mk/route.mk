@@ -21,7 +21,7 @@ cts: $(BUILD)/7_cts.odb
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sum
 	$(OPENROAD) flow/repair_timing.tcl 2>&1 | tee $(BUILD)/7_cts.log
 
-INPUTS_grt = $(BUILD)/7_cts.odb flow/route_global.tcl flow/notch_edges.tcl flow/hold_repair.tcl flow/corners.tcl flow/margins.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
+INPUTS_grt = $(BUILD)/7_cts.odb flow/route_global.tcl flow/notch_edges.tcl flow/hold_repair.tcl flow/port_hold.tcl flow/corners.tcl flow/margins.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
 $(STAMPS)/grt.sum: | $(BUILD)/7_cts.odb
 
 route-global: $(BUILD)/8_grt.odb
