@@ -108,6 +108,109 @@ read_sdc $::env(SDC)
 lassign [arrival_means] free_mean gated_mean free_register
 puts [format "clk after the builder: free registers %.1f ps, gated registers %.1f ps" $free_mean $gated_mean]
 
+# Early clock gates onto the mean register arrival
+# The builder gives each clock gate's registers a tree of their own below
+# the gate, and the gate's arrival is whatever its trunk tap gives. On
+# route-8's tree (placement estimates at SS) every leaf net lay within 10 ps
+# of its own mean, and the leaf nets' means set the skew: the rank-one
+# vector gates of ways 0 to 3, 90 registers each, came out at 273 to 289 ps
+# (way 2) and 302 to 313 ps (ways 0, 1 and 3), every other leaf net at 313
+# to 384 ps, with a mean of 345 ps; sign-off then read 124.8 ps of clk skew
+# from 265.0 ps. A gate whose registers' mean arrival lies more than
+# gate_lead_limit before the mean of all clk registers gets clock buffers in
+# series on its clock input, beside it, one at a time, until the lead is
+# under half the delay of the last buffer or the gate has gate_buffer_limit
+# of them. The new nets are clock nets above the last buffer level, so they
+# take the trunk layers like the net they leave. On route-9's placement
+# (scratch runs dev15 and dev22, runs/route-9.rst) 7 of 303 gates got one
+# buffer each; the arrivals after the tree spanned 80.5 ps against 122.5,
+# and setup at global route read -29.3 ps against -39.9 without it.
+proc clock_gate_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc gate_arrivals {} {
+  set sums {}
+  set counts {}
+  set all_sum 0.0
+  set all_count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set all_sum [expr {$all_sum + $arrival}]
+    incr all_count
+    set gate [clock_gate_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate eq ""} {
+      continue
+    }
+    set name [$gate getName]
+    if {![dict exists $sums $name]} {
+      dict set sums $name 0.0
+      dict set counts $name 0
+    }
+    dict set sums $name [expr {[dict get $sums $name] + $arrival}]
+    dict incr counts $name
+  }
+  set means {}
+  dict for {name sum} $sums {
+    dict set means $name [expr {$sum / [dict get $counts $name]}]
+  }
+  return [list [expr {$all_sum / $all_count}] $means $counts]
+}
+
+set gate_lead_limit 20.0
+set gate_buffer_limit 6
+set gate_buffer_master BUFx4_ASAP7_75t_L
+lassign [gate_arrivals] register_mean gate_means gate_counts
+set early_gates {}
+dict for {name mean} $gate_means {
+  if {$register_mean - $mean > $gate_lead_limit} {
+    lappend early_gates $name
+  }
+}
+puts [format "clk: mean register arrival %.1f ps; %d of %d clock gates lead it by more than %.0f ps" \
+  $register_mean [llength $early_gates] [dict size $gate_means] $gate_lead_limit]
+set gate_buffers 0
+foreach name $early_gates {
+  set gate [$block findInst $name]
+  lassign [$gate getLocation] gate_x gate_y
+  set first_mean [dict get $gate_means $name]
+  set lead [expr {$register_mean - $first_mean}]
+  set added 0
+  set last_delay 0.0
+  while {$added < $gate_buffer_limit && $lead >= $last_delay / 2 && $lead > 0} {
+    set clock_pin [get_pins $name/CLK]
+    set before [get_property $clock_pin arrival_max_rise]
+    insert_buffer -buffer_cell $gate_buffer_master -load_pins [list $clock_pin] \
+      -location [list [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}]] \
+      -buffer_name gate_delay_clk -net_name gate_delay_clk
+    [[$gate findITerm CLK] getNet] setSigType CLOCK
+    incr added
+    incr gate_buffers
+    estimate_parasitics -placement
+    set last_delay [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $before}]
+    lassign [gate_arrivals] - means -
+    set lead [expr {$register_mean - [dict get $means $name]}]
+  }
+  puts [format "clk gate %s (%d registers): mean %.1f -> %.1f ps with %d buffers" \
+    $name [dict get $gate_counts $name] $first_mean [expr {$register_mean - $lead}] $added]
+}
+lassign [arrival_means] free_mean gated_mean free_register
+puts [format "clk after %d gate delay buffers: free registers %.1f ps, gated registers %.1f ps" $gate_buffers $free_mean $gated_mean]
+
 # Series delay buffers from the free registers back to the root
 set chain {}
 set net [$free_register getNet]
