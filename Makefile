@@ -51,7 +51,9 @@ ORFS = GAUGE_CORNER_ROLE=slow $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 ORFS_RESULTS = $(BUILD)/synth/results/asap7/gauge_drt/base
 
 INPUTS_synth = $(RTL_FILES) flow/config.mk
-SETTINGS_synth = $(ORFS)
+# The settings without the checkout's own folder, so that a build folder
+# copied into another checkout keeps its synthesis
+SETTINGS_synth = $(subst $(CURDIR)/,,$(ORFS))
 
 synth: $(BUILD)/1_synth.v
 
