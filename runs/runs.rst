@@ -283,6 +283,96 @@ gives sign-off's own figures on the routed database.
      - 1 (router, M4 spacing at the notch edge)
      - 34,021
      - 7,824 + 8,618
+   * - route-9
+     - 6968eaa clean clone (flow of 768d65d; empty build folder, CI's environment); 32aa4cf (RTL)
+     - three ECO passes, fill, GDS, whole sign-off: SIGNOFF FAIL (one router marker at the notch edge; 10 register clock pins over 60 ps at TT)
+     - +4.1 (sign-off)
+     - 0
+     - met at every corner (+9.0, FF)
+     - 0
+     - 1 (router, M4 spacing at the notch edge)
+     - 34,021
+     - 7,098 + 8,618
+   * - dev15
+     - 6968eaa with early clock gates delayed (971ea48, later fa81ae2)
+     - global route
+     - -41.5 (flow, global route)
+     - -2,760.5
+     - +10.0 at FF
+     - 0
+     - not routed
+     - 34,021
+     - 15,647 um2 design area (route-9: 15,591)
+   * - dev16
+     - route-9's tree, repair stage with 68e176f
+     - tree stage
+     - -30.0 (flow, after the tree)
+     - not judged
+     - +10.0 at FF
+     - not routed
+     - not routed
+     - 34,021
+     - 15,428 um2 design area, as route-9
+   * - dev17
+     - route-9's 7_cts, notch strips of 0.5 um
+     - global route, stopped before its repair
+     - -88.4 (flow, before repair)
+     - -2,924.7
+     - -32.9 at FF before repair
+     - 0
+     - not routed
+     - 34,021
+     - not judged
+   * - dev18
+     - route-9's 7_cts, notch strips of 0.15 um (7290e37)
+     - global route
+     - -51.2 (flow, global route)
+     - -2,522.4
+     - +10.0 at FF
+     - 0
+     - not routed
+     - 34,021
+     - 15,594 um2 design area
+   * - dev19
+     - dev18 with the inputs out of the hold repair
+     - global route
+     - -39.8 (flow, global route)
+     - -733.5
+     - -29.7 at FF (inputs)
+     - 0
+     - not routed
+     - 34,021
+     - 15,589 um2 design area
+   * - dev21
+     - dev19 with the inputs' hold at their ports (ccf3089)
+     - global route
+     - -39.9 (flow, global route)
+     - -729.0
+     - +10.0 at FF
+     - 0
+     - not routed
+     - 34,021
+     - 15,592 um2 design area
+   * - dev20
+     - dev15's 7_cts, dev19's global route
+     - global route
+     - -29.3 (flow, global route)
+     - -441.0
+     - -29.9 at FF (inputs)
+     - 0
+     - not routed
+     - 34,021
+     - 15,591 um2 design area
+   * - dev22
+     - dev15's 7_cts, dev21's global route (the flow of fa81ae2)
+     - global route
+     - -29.3 (flow, global route)
+     - -441.0
+     - +6.6 at FF
+     - 0
+     - not routed
+     - 34,021
+     - 15,595 um2 design area
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
@@ -314,6 +404,10 @@ route-8 (``route-8.rst``), made by ``scripts/run_excerpts.sh``:
 ``signoff_route-8.txt``, ``signoff.csv`` (now route-8's),
 ``layout_route-8.png``, ``clock_layers.txt`` (now route-8's),
 ``setup_ss_route-8.txt``, ``measures_route-8.txt`` and
-``integration_figures_route-8.txt``. The design areas of the scratch runs
+``integration_figures_route-8.txt``. Of route-9 (``route-9.rst``), by the
+same script: ``signoff_route-9.txt``, ``signoff.csv`` (now route-9's),
+``layout_route-9.png``, ``clock_layers.txt`` (now route-9's),
+``setup_ss_route-9.txt``, ``measures_route-9.txt`` and
+``integration_figures_route-9.txt``. The design areas of the scratch runs
 are OpenROAD's ``report_design_area`` (cells and macros over the core),
 not the L's utilization.

@@ -15,49 +15,61 @@ on its own clock. It is built to the long-life grade (aging derate on the slow
 corner, 100 ps data and 60 ps clock transition, clock trunks on M6 and M7) in
 an L-shaped outline around the home agent.
 
-![Routed layout of route-8](runs/layout_route-8.png)
+![Routed layout of route-9](runs/layout_route-9.png)
 
-The picture is the final layout of run route-8 (the RTL of 32aa4cf, flow
-of b33ab60): the tag macros (narrow) and vector macros (wide)
-of ways 0 to 3 in the west arm and of ways 4 to 7 along the south edge, in
-blue, over the cell rows in grey; the signal wires of M6 (orange) and M7
-(red), where the clock trunks run, the lighter M4 and M5 wires, and the M9
-power mesh. The compare, merge, queue and victim logic sit in the corner
-square.
+The picture is the final layout of run route-9 (the RTL of 32aa4cf, flow
+of 768d65d, run from commit 6968eaa): the tag macros (narrow) and vector
+macros (wide) of ways 0 to 3 in the west arm and of ways 4 to 7 along the
+south edge, in blue, over the cell rows in grey; the signal wires of M6
+(orange) and M7 (red), where the clock trunks run, the lighter M4 and M5
+wires, and the M9 power mesh. The compare, merge, queue and victim logic
+sit in the corner square.
 
 ## State
 
 **The block is not signed off.** Release 1.0 is commit 8ea7ffb (git tag
 `release-1.0`; `runs/release-1.0.rst`, run route-6). The latest run is
-route-8 (`runs/route-8.rst`): `make signoff` from a clean clone of commit
-b33ab60 with an empty build folder, in CI's emptied environment, every
+route-9 (`runs/route-9.rst`): `make signoff` from a clean clone of commit
+6968eaa with an empty build folder, in CI's emptied environment, every
 stage from synthesis to the own checks. Its sign-off gave **SIGNOFF
-FAIL**: 23 checks pass; it failed on setup at SS (-6.3 ps on 3 endpoints,
-TNS -8.7 ps, from the queue slots' region registers into
-`u_cleanq/work`; route-7 had +13.5 ps) and on one router marker (M4
-spacing against the notch's edge); clocks and electrical are open on
-their pending rows (port register skew 57.1 ps against 55.6 ps at SS, 10
-of 480 registers; 2 data pins at SS over 100 ps by 1.3 and 3.9 ps). Hold
-is met at every corner in both modes, and register clock pins at TT are
-at 49.5 ps (route-7: 58.7). Of the project's own checks, the clock layer
-report fails (69 trunk nets with wire below M6 beyond pin access), the own
-measures fail on utilization (57.2% against 53% +/- 3) and on clk skew
-(124.8 ps at SS against the project's 100 ps), and the router marker check
-fails on the same marker; the scan shift through every chain, the derated
-SS setup report, the hand-off views and their read-backs, the integration
-figures and the layout picture pass, each with its bad input where it has
-one.
+FAIL**: 24 checks pass; it failed on one router marker (M4 spacing
+against the notch's west edge, left by the third ECO pass, by the same
+mechanism as route-8's) and on register clock pin slew at TT (10 of 7,658
+pins over 60 ps, worst 71.6 ps, behind one leaf driver of way 3's
+rank-one branch); electrical is open on its pending rows (5 pins over 100
+ps at SS, all inputs of clock buffers in way 2's rank-one branch). Setup
+is met at every corner (+4.1 ps at SS; route-8: -6.3 ps), hold at every
+corner in both modes (+9.0 ps at FF), and the port register skew (30.5 ps
+against 55.6 ps; route-8: 57.1 ps), so its pending row is gone. Of the
+project's own checks, utilization (54.7% of the L; route-8: 57.2%) and
+clk skew (93.4 ps at SS against 100 ps; route-8: 124.8 ps) now pass; the
+clock layer report fails (70 trunk nets with wire below M6 beyond pin
+access) and the router marker check fails on the same marker; the scan
+shift through every chain, the derated SS setup report, the hand-off
+views and their read-backs, the integration figures, the SLVT share and
+the layout picture pass, each with its bad input where it has one.
 
-The flow has changed since route-8 in two stages (commit 768d65d): the
-scan chains are stitched clock gate by clock gate, and shift paths get a
-10 ps hold margin before routing. Route-8's scratch runs found that about
-7,000 of the tree stage's 8,271 hold cells go to shift paths, and that
-the shift paths under 10 ps of hold slack lie almost all between flops of
-different clock gates, whose branches the tree builder balances only
-coarsely; with both changes the tree stage made 1,223 hold cells and
-global route ended with 757 um2 less cell area (2.6 points of the L). That flow has
-been judged at global route only (dev13 and dev14 in `runs/route-8.rst`);
-no routed run or sign-off of it exists yet.
+The flow has changed since route-9 (`runs/route-9.rst`, "Flow for the
+next run"), each change judged at global route only; no routed run or
+sign-off of it exists yet:
+- obstruction strips of 0.15 um along the notch's two edges on the
+  routing layers parallel to each (7290e37), for the router marker:
+  route-8's and route-9's markers were both vias from an M5 wire that the
+  detailed router ran along the empty margin beside the notch's west
+  edge;
+- the global-route stage's hold repair holds the data inputs' paths out
+  and repairs them at their ports (ccf3089): in two scratch runs it had
+  put a 60 ps cell on wb_ready's shared path and 65 to 75 paths missed
+  setup;
+- clock gates that lead the mean register arrival by over 20 ps get
+  clock buffers on their clock input (fa81ae2): the tree's arrival spread
+  fell from 122.5 to 80.5 ps, and with the two changes above global route
+  read -29.3 ps setup against route-9's -44.5 ps;
+- scan enable nets named apart from their buffers at the source
+  (68e176f), and a synthesis stamp that no longer names the checkout's
+  folder (389f8f7).
+The register clock pins and clock-buffer inputs that route-9's last ECO
+pass made slow are not addressed by these.
 
 The RTL is frozen at commit 32aa4cf (`doc/plan.rst`, RTL freeze), moved from
 55e9331 for route-2's sign-off setup miss on the victim select (design review
@@ -70,78 +82,77 @@ every net in detail with the clock trunks' guides moved up to M6 and M7
 (`flow/eco.tcl`, `flow/eco_route.tcl`, `flow/clock_slew.tcl`,
 `flow/trunk_guides.tcl`).
 
-Every figure below is from route-8 unless the row names another run: the
-whole `signoff run` of `make signoff` (`runs/signoff_route-8.txt`, figures
+Every figure below is from route-9 unless the row names another run: the
+whole `signoff run` of `make signoff` (`runs/signoff_route-9.txt`, figures
 in `runs/signoff.csv`) and the own checks that `make signoff` runs after it
 (excerpts under `runs/`). The function checks ran in the same sign-off run.
 
 | Target | Specification | Figure | Run, commit |
 |---|---|---|---|
-| Read throughput | 1 per cycle | 1 | route-8 sign-off (bench), b33ab60 |
-| New-bit write throughput | 1 per 2 cycles | 2 | route-8 sign-off (bench) |
-| Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | route-8 sign-off (bench) |
-| Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | route-8 sign-off (bench) |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | route-8 sign-off |
-| Mutants | 85% of all, 70% of control | 90% and 95% (default draw: 27 of 30, 19 of 20); seeds 1 to 3: 30/30 18/20, 30/30 20/20, 27/30 19/20 (survivors in `doc/design_review.rst`) | route-8 sign-off; seeds: `signoff run --only mutants`, 754e119 |
-| Gate-level simulation | every run on both netlists | pass | route-8 sign-off |
-| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-8 sign-off |
-| Crossings | every crossing listed | pass | route-8 sign-off |
-| Size | about 48,000 cells | 34,021 synthesized; 31,475 in sign-off's count (buffers and ties aside); 16 macros; cell area 7,823.8 um2 | route-8 sign-off |
-| Setup at SS, 1111 ps, all derates | met | **-6.3 ps**, 3 endpoints, TNS -8.7 ps (`u_cleanq/slot[3].u_entry/region[24]` to `u_cleanq/work[61]`); +176.2 ps at TT, +230.3 ps at FF (route-7: +13.5 ps at SS) | route-8 sign-off |
-| Hold at SS, TT and FF, 8 ps uncertainty | met | met at every corner, both modes (worst +10.9 ps at FF) | route-8 sign-off |
-| Transition | 100 ps data, 60 ps clock | **2 pins** over 100 ps at SS (`place12842/A` 103.9 ps, `u_merge/wire27427/A` 101.3 ps), 0 at TT and FF (route-7: 4, 3 and 3 pins on one clock net; route-6: 73, 14 and 11); register clock pins met at TT (worst 49.5 ps; route-7: 58.7 ps) | route-8 sign-off |
-| Port buffers | a buffer beside every switching port | pass | route-8 sign-off |
-| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **69 trunk nets** fail, 234.9 um in all, 66 of them under 10 um (route-7: 63 nets, 288.3 um; route-6: 66 nets, 244.2 um) | route-8, `make clock-layers` |
-| Clock skew and insertion | port registers within 5% of the period | clk at SS: 328.0 ps mean insertion, **skew 124.8 ps** against the project's 100 ps; **port register `u_cleanq/wb_addr[28]` +57.1 ps** from the mean against 55.6 ps, 10 of 480 over (sign-off); at TT 243.3 ps and 92.4 ps, port registers within +44.9 ps (route-7: skew 123.4 ps, +58.6 ps; route-6: 89.3 ps, +35.0 ps) | route-8, `make measures`; route-8 sign-off |
-| Static IR drop | at most 2% per rail | 1.85% (12.9 mV) | route-8 sign-off |
-| Power | reported | 107.6 mW | route-8 sign-off |
-| Routing, DRC, LVS | clean | **routing fails on 1 marker** (M4 spacing, net10530 against the notch's edge at (87.25, 100.85) um; the third ECO pass's router ended with it); drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-8 sign-off |
+| Read throughput | 1 per cycle | 1 | route-9 sign-off (bench), 6968eaa |
+| New-bit write throughput | 1 per 2 cycles | 2 | route-9 sign-off (bench) |
+| Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | route-9 sign-off (bench) |
+| Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | route-9 sign-off (bench) |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | route-9 sign-off |
+| Mutants | 85% of all, 70% of control | 90% and 95% (default draw: 27 of 30, 19 of 20); seeds 1 to 3: 30/30 18/20, 30/30 20/20, 27/30 19/20 (survivors in `doc/design_review.rst`) | route-9 sign-off; seeds: `signoff run --only mutants`, 754e119 |
+| Gate-level simulation | every run on both netlists | pass | route-9 sign-off |
+| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-9 sign-off |
+| Crossings | every crossing listed | pass | route-9 sign-off |
+| Size | about 48,000 cells | 34,021 synthesized; 31,475 in sign-off's count (buffers and ties aside); 16 macros; cell area 7,097.8 um2 | route-9 sign-off |
+| Setup at SS, 1111 ps, all derates | met | +4.1 ps (`u_cleanq/current_region[8]` to `u_cleanq/current_region[0]`); +155.2 ps at TT, +209.9 ps at FF (route-8: -6.3 ps at SS, 3 endpoints) | route-9 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | met at every corner, both modes (worst +9.0 ps at FF) | route-9 sign-off |
+| Transition | 100 ps data, 60 ps clock | **5 pins** over 100 ps at SS, 4 at TT and at FF, all clock buffer inputs (worst `clkbuf_3_2_0_u_way_2/rank_one_clk_twin/A` 113.3 ps at SS; route-8: 2, 0 and 0 data pins); **register clock pins at TT: 10 of 7,658 over 60 ps**, worst 71.6 ps at `u_way_3/rank_one_vector[38]` (route-8: worst 49.5 ps) | route-9 sign-off |
+| Port buffers | a buffer beside every switching port | pass | route-9 sign-off |
+| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **70 trunk nets** fail, 228.2 um in all, 67 of them under 10 um (route-8: 69 nets, 234.9 um; route-7: 63 nets, 288.3 um) | route-9, `make clock-layers` |
+| Clock skew and insertion | port registers within 5% of the period | clk at SS: 332.1 ps mean insertion, skew 93.4 ps against the project's 100 ps; port registers within 30.5 ps of the mean against 55.6 ps, 0 of 481 over (sign-off); at TT 247.3 ps and 67.9 ps (route-8: skew 124.8 ps, port register +57.1 ps) | route-9, `make measures`; route-9 sign-off |
+| Utilization over the L | 53% +/- 3 | 54.7% (cells and macros; route-8: 57.2%) | route-9, `make measures` |
+| Static IR drop | at most 2% per rail | 1.85% (12.9 mV) | route-9 sign-off |
+| Power | reported | 107.6 mW | route-9 sign-off |
+| Routing, DRC, LVS | clean | **routing fails on 1 marker** (M4 spacing, `u_way_3/net12076` against the notch's west edge at (87.285, 116.844) um; the third ECO pass's router ended with it); drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-9 sign-off |
 | DRC coverage | every window drawn once | 179 of the 320 windows that meet the L, over five mapped draws of seven (all seven pass drc) | route-6, `runs/drc_coverage.rst` |
-| Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-8 |
-| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk; every chain flushed on the final netlist (`make scan-shift`) | route-8 |
-| SLVT share | at most 35% | 16.8% of placed cells | route-8, `make measures` |
+| Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-9 |
+| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk, stitched clock gate by clock gate; every chain flushed on the final netlist (`make scan-shift`) | route-9 |
+| SLVT share | at most 35% | 19.6% of the final cells | route-9, `make measures` |
 | Grade only tightens the kit | script check | pass; fails on `tests/cases/grade_loose.tcl` | `make check-grade check-grade-bad`, CI |
 
 Closed:
-- Register clock pins at TT: worst 49.5 ps against 60 ps (route-7: 58.7
-  ps; route-6: 11 pins over, 68.0 ps).
-- Slew on clock nets: no data pin on a clock net is over 100 ps at any
-  corner (route-7: 4, 3 and 3 pins on the net into one twin buffer); the
-  ECO sizes a clock driver up where its worst input is within the data
-  limit, and places a twin half way to its loads (`flow/clock_slew.tcl`).
+- Setup at every corner: +4.1 ps at SS in route-9 (route-8: -6.3 ps; the
+  misses' two HB4xp67 hold cells on queue slot outputs went with the
+  shift-path hold cells, 768d65d).
+- Hold at every corner, both modes (+9.0 ps at FF in route-9).
+- Port register skew: 30.5 ps at SS against 55.6 ps (route-8: 57.1 ps).
+- Utilization over the L: 54.7% (route-8: 57.2%), from 1,223 hold cells
+  at the tree stage against 8,271 once the scan chains were stitched
+  clock gate by clock gate.
+- Clock skew among the clk registers: 93.4 ps at SS against the project's
+  100 ps (route-8: 124.8 ps). Why it fell was not traced.
 - Correlation of the flow's timing with sign-off's (issue 8, item 1),
   shown on route-3 and route-7 (`runs/correlation_route-3.txt`,
   `runs/route-7.rst`).
-- Hold at every corner, both modes (+10.9 ps at FF in route-8).
 - Port buffers.
 - Mutant survivors of the current RTL: each has its test or its reason
   (`doc/design_review.rst`).
 - P-6: the model's trace check covers every bench run (`make model-check`).
+- Scan enable nets named apart from their buffers at the source (68e176f;
+  the repair stage's database was compared with route-9's, not routed).
 
 Open (`signoff/pending` holds those that sign-off judges and that have
-been tried three times; setup and routing have no row and fail):
-- Setup at SS: -6.3 ps on 3 endpoints in route-8, from the queue slots'
-  region registers into `u_cleanq/work` (route-7: +13.5 ps with the same
-  stages before the ECO). The third ECO pass began at +3.0 ps and its
-  estimate read +16.7 ps; its detailed route ended 6.3 ps short. All
-  three start at `u_cleanq/slot[3].u_entry/region[24]` and carry two
-  HB4xp67 hold cells (136.4 and 112.4 ps at SS in sign-off's report). P-5 (`wb_ready`): met at every corner (+176.2 ps at
-  TT; it is not among the SS misses).
-- Routing: one M4 spacing marker against the notch's edge, left by the
-  third ECO pass's router (passes 1 and 3 each ended with one marker,
-  pass 2 with none).
-- Port register skew: 57.1 ps from the mean at SS against 55.6 ps, 10 of
-  480 port registers over by at most 1.6 ps (route-7: 58.6 ps, 1 over;
-  route-6: 35.0 ps). The ECO does not judge port skew.
-- Transition: 2 data pins at SS over 100 ps by 1.3 and 3.9 ps, made by the
-  third pass's detailed route after its repair; 0 at TT and FF.
-- Clock skew among the clk registers: 124.8 ps at SS against the project's
-  100 ps (route-7: 123.4 ps; route-6: 89.3 ps), 92.4 ps at TT. The spread
-  lies between the branches of the 303 clock gates and the root's
-  registers; `flow/cts.tcl` balances only the means of the gated and the
-  free registers.
-- Clock trunk wire below M6: 69 nets, 234.9 um, 66 of them under 10 um
-  (route-7: 63 nets, 288.3 um). The global router puts some trunk guides
+been tried three times; routing and register clock pin slew have no row
+and fail):
+- Routing: one M4 spacing marker against the notch's west edge, left by
+  the third ECO pass's router, as in route-8 (passes 1 and 2 ended with
+  none). The notch strips of 7290e37 are the change for it; not routed
+  yet.
+- Register clock pins at TT: 10 of 7,658 over 60 ps (worst 71.6 ps),
+  behind one leaf driver of `u_way_3/rank_one_clk`. The third ECO pass's
+  route made them slow; no pass after it judges that route (route-8: 0
+  over, worst 49.5 ps).
+- Transition: 5 pins at SS over 100 ps (4 at TT and FF), all inputs of
+  clock buffers: four hang on `clknet_0_u_way_2/rank_one_clk`, to which
+  the second and third ECO passes each added a twin after the net had
+  been judged; one on `clkbuf_leaf_50_clk` (101.0 ps). Pending rows.
+- Clock trunk wire below M6: 70 nets, 228.2 um, 67 of them under 10 um
+  (route-8: 69 nets, 234.9 um). The global router puts some trunk guides
   below M6 in its overflow iterations; the ECO moves them up, and the
   detailed router still leaves short runs on M4 and M5 near pins
   (`runs/route-6.rst`). Three attempts have missed it (the router's clock
@@ -149,20 +160,10 @@ been tried three times; setup and routing have no row and fail):
 - DRC coverage: 179 of the 320 windows that meet the L over five mapped
   draws; the draw favours the corner square, and `scripts/drc_windows.py`
   stopped on an ambiguous clip in two further draws (`runs/drc_coverage.rst`).
-- Utilization over the L: 57.2% (cells and macros) on route-8's final
-  database, above the plan's band of 53% +/- 3 (`make measures` fails on
-  it; 55.1% placed). The excess is hold cells: 8,271 at the tree stage,
-  about 7,000 of them on scan shift paths.
-  Stitching the chains gate by gate with a 10 ps shift-path margin (flow
-  of 768d65d) took 757 um2 (2.6 points) off at global route in a scratch
-  run; it has not been routed. The block is not made larger for it.
 - The planned size of 48,000 cells was not reached: 34,021 synthesized at
   `CQ_DEPTH` 20, the top of its range (`doc/plan.rst`, Size).
 - Mutant 5 of the default draw is caught only by random traffic of
   `+test=registers` (`doc/design_review.rst`).
-- The scan enable tree of the repair stage names buffers and nets alike;
-  the extraction and the final stage rename the nets. The source fix waits
-  for a run that may change the tree stage's inputs.
 
 ## Layout of the repository
 
@@ -216,12 +217,13 @@ clock layer report and its bad input, the derated SS setup report, the own
 measures and their bad inputs, the hand-off views with their read-backs and
 bad inputs, the integration figures, the picture of the routed layout, and
 the router marker check (`make check-route`, no marker left by the ECO's
-router). On route-8 (this machine, 15 cores, 47 GB) synthesis to detailed
-route took 83 minutes, the three ECO passes 54, 46 and 62 minutes (most of
-each the detailed route of every net; fill and the GDS within the last),
-the sign-off run 15 minutes and the own checks 29 minutes, with
-scratch runs of 4 threads and a CI run on the same cores for part of the
-time (route-7, less loaded: 71 minutes, 40, 36 and 39, 11 and 29).
+router). On route-9 (this machine, 15 cores, 47 GB) synthesis to detailed
+route took 75 minutes, the three ECO passes 50, 45 and 33 minutes (most of
+each the detailed route of every net), fill and the GDS one, the sign-off
+run 8 minutes and the own checks about 48 minutes, with scratch runs of 8
+threads and a CI run on the same cores for part of the time (route-8: 83
+minutes, 54, 46 and 62, 15 and 29). A detailed route peaks at about 23 GB,
+so two cannot run side by side on this machine.
 
 Other targets:
 
