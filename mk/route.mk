@@ -50,7 +50,13 @@ $(BUILD)/9_drt.odb: $(STAMPS)/drt.sum
 # Three passes: route-7's two passes left setup at -4.1 ps on 3 endpoints,
 # one data pin at 101.0 ps and 4 register clock pins over 60 ps at TT, each
 # pass's repair about a fifth of the one before (2,249 and 392 nets touched).
-ECO_PASSES = 3
+# Four: the last pass's clock repairs and route are judged by no pass after
+# it, and route-9's third pass left 10 register clock pins over 60 ps at TT
+# (worst 71.6 ps) and 5 clock buffer inputs over 100 ps at SS behind its
+# twins. A fourth pass run by hand on route-9's third-pass database
+# (runs/route-9.rst) took both to 0 (worst 45.5 ps and 94.5 ps) with setup
+# +6.3 ps at SS and hold +4.6 ps at FF in sign-off's own check.
+ECO_PASSES = 4
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_guides.tcl flow/extract.tcl flow/corners.tcl \
 	flow/clock_slew.tcl flow/clock_nets.tcl scripts/clock_slew_drivers.tcl scripts/corner_session.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
 ECO_PASS_LIST = $(shell seq 1 $(ECO_PASSES))

@@ -323,6 +323,35 @@ ports (53 cells on 50 inputs); two inputs stayed under the 25 ps margin,
 where a further cell would have cost setup beyond the margin:
 ``req_valid`` at 18.5 ps and ``wb_ready`` at 12.8 ps.
 
+Scratch run dev23: a fourth ECO pass on route-9's third-pass database
+---------------------------------------------------------------------
+
+Both clock-slew items of route-9 came from the third pass's own changes
+(a twin on an already judged net, and a route that no pass judged). The
+stage commands of one more pass (``flow/eco_extract.tcl``,
+``scripts/clock_slew_drivers.tcl``, ``flow/eco.tcl``,
+``flow/eco_route.tcl``, the scripts of 6968eaa) were run by hand in
+route-9's build folder on ``10_eco_pass3.odb``, then ``flow/finish.tcl``,
+the GDS and ``signoff run --only clocks,electrical,slack,routing`` (22:00
+to 22:52; route-9's own final files were kept aside).
+
+- The pass found 15 clock pins over 55 ps at TT behind 2 drivers and gave
+  both a twin (among them ``clkbuf_3_5_0_u_way_3/rank_one_clk``, 71.6
+  ps), and put repeaters on ``clknet_0_u_way_2/rank_one_clk`` (7 of 11
+  loads, worst 113.3 ps) and ``clknet_3_5_0_clk`` (worst 101.0 ps).
+- Sign-off on the result: setup +6.3 ps at SS, +155.4 ps at TT; hold +4.6
+  ps at FF; port register skew 34.1 ps, 0 of 481 over; register clock
+  pins at TT worst 45.5 ps, 0 over; data slew 0 pins over at every corner
+  (worst 94.5 ps at SS). Only routing failed: one M4 spacing marker
+  against the notch's west edge at (87.251, 92.640) um, on
+  ``clknet_0_u_way_1/rank_one_clk``, the same mechanism a third time.
+- The pending slew and port-skew rows of 6968eaa were flagged as having
+  nothing under them.
+
+So four passes (below) would have left only the marker, which
+7290e37 addresses. Not a sign-off of the flow: the pass was run by hand,
+and the strips, the input hold change and the gate delays were not in it.
+
 Flow for the next run
 ---------------------
 
@@ -341,6 +370,7 @@ detailed-routed or signed off:
 - 389f8f7: the synthesis stamp no longer names the checkout's folder, so
   that a build folder copied into another clone keeps its stages (dev15
   ran every stage again for that reason).
+- ECO_PASSES = 4 (mk/route.mk; dev23 above).
 
 Not known before a routed run: whether the strips leave the ECO passes'
 detailed routes without a marker at the notch, and whether the narrower

@@ -373,6 +373,16 @@ gives sign-off's own figures on the routed database.
      - not routed
      - 34,021
      - 15,595 um2 design area
+   * - dev23
+     - route-9's 10_eco_pass3.odb, a fourth ECO pass by hand (scripts of 6968eaa)
+     - fourth ECO pass, fill, GDS; sign-off's clocks, electrical, slack and routing only
+     - +6.3 (sign-off)
+     - 0
+     - met (+4.6, FF)
+     - 0
+     - 1 (router, M4 spacing at the notch edge)
+     - 34,021
+     - not measured
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:

@@ -67,9 +67,12 @@ sign-off of it exists yet:
   read -29.3 ps setup against route-9's -44.5 ps;
 - scan enable nets named apart from their buffers at the source
   (68e176f), and a synthesis stamp that no longer names the checkout's
-  folder (389f8f7).
-The register clock pins and clock-buffer inputs that route-9's last ECO
-pass made slow are not addressed by these.
+  folder (389f8f7);
+- four ECO passes instead of three (`mk/route.mk`): a fourth pass run by
+  hand on route-9's third-pass database (scratch run dev23) took the
+  register clock pins at TT to a worst of 45.5 ps and the data slew to 0
+  pins, with setup +6.3 ps and hold +4.6 ps in sign-off's own checks; its
+  router left one marker at the notch's edge, the same mechanism again.
 
 The RTL is frozen at commit 32aa4cf (`doc/plan.rst`, RTL freeze), moved from
 55e9331 for route-2's sign-off setup miss on the victim select (design review
@@ -146,11 +149,13 @@ and fail):
 - Register clock pins at TT: 10 of 7,658 over 60 ps (worst 71.6 ps),
   behind one leaf driver of `u_way_3/rank_one_clk`. The third ECO pass's
   route made them slow; no pass after it judges that route (route-8: 0
-  over, worst 49.5 ps).
+  over, worst 49.5 ps). A fourth pass by hand (dev23) cleared them; the
+  flow now runs four.
 - Transition: 5 pins at SS over 100 ps (4 at TT and FF), all inputs of
   clock buffers: four hang on `clknet_0_u_way_2/rank_one_clk`, to which
   the second and third ECO passes each added a twin after the net had
-  been judged; one on `clkbuf_leaf_50_clk` (101.0 ps). Pending rows.
+  been judged; one on `clkbuf_leaf_50_clk` (101.0 ps). Pending rows. The
+  fourth pass of dev23 left 0 pins over.
 - Clock trunk wire below M6: 70 nets, 228.2 um, 67 of them under 10 um
   (route-8: 69 nets, 234.9 um). The global router puts some trunk guides
   below M6 in its overflow iterations; the ECO moves them up, and the
