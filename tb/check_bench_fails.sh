@@ -73,6 +73,8 @@ expect_failure empty_entry_flag_inverted vector_upset "expected release of probe
     tests/cases/empty_entry_flag_inverted.sed:rtl/drt_cleanq.v -- tb/gauge_drt_upset_tb.sv
 expect_failure owned_parity_ignored registers "none of the socket's own ways" gauge_drt_tb \
     tests/cases/owned_parity_ignored.sed:rtl/drt_way.v
+expect_failure second_slot_socket_bit0 hazards "starts the wrong region" gauge_drt_tb \
+    tests/cases/second_slot_socket_bit0.sed:rtl/drt_ingress.v
 
 wait
 for name in "${names[@]}"; do

@@ -558,6 +558,56 @@
     wait_queue_empty();
   endtask
 
+  // The socket-equal flag of the request two slots ahead. A write allocates a region of set Y for socket 5, a read of
+  // another set follows, and a second write to set Y comes two edges after the first, so that only the merge stage's
+  // correction from the second slot shows the first write's way and owner. Socket 5's counter has its top bit set.
+  // Same socket (5): way w is socket 5's only way, so the second write evicts the region that the first allocated.
+  // Other socket (4, whose counter also has its top bit set and which owns no way of set Y): the second write takes
+  // the pseudo-LRU way among all eight, not way w, which the first write made the most recent. Once per way for each.
+  task automatic second_slot_owner(logic [33:0] other);
+    logic [33:0] residents [8];
+    int          owners [8];
+    logic [33:0] allocated;
+    int          set;
+    int          first_entry;
+    bit          evicted;
+    logic [3:0]  second_socket;
+    set = 8'h60;
+    for (int same = 1; same >= 0; same--)
+      for (int w = 0; w < 8; w++) begin
+        second_socket = same ? 4'd5 : 4'd4;
+        while (!set_empty(set)) set++;
+        for (int i = 0; i < 8; i++) owners[i] = i == w ? 5 : 8 + i;
+        fill_set(set, 26'h3E00, owners, residents);
+        while (socket_count[5] < 3'd4) begin
+          push_request(OP_READ, residents[w], 0, 5, 0);
+          wait_requests();
+        end
+        while (socket_count[4] < 3'd4) begin
+          push_request(OP_READ, other, 0, 4, 0);
+          wait_requests();
+        end
+        if (victim_region(set, 4'd5) != residents[w]) fail("bench: socket 5 does not choose its own way");
+        allocated = region_in_set(set, 26'h3E20);
+        first_entry = next_entry;
+        marked_edges.delete();
+        push_request(OP_WRITE, allocated, 3, 5, 0, 0, 1'b1);
+        push_request(OP_READ, other, 1, 1, 0, 0, 1'b1);
+        push_request(OP_WRITE, region_in_set(set, 26'h3E21), 4, second_socket, 0, 0, 1'b1);
+        wait_requests();
+        if (marked_edges.size() != 3 || marked_edges[1] != marked_edges[0] + 1 || marked_edges[2] != marked_edges[0] + 2)
+          fail("bench: the write, read and write were not accepted back to back");
+        evicted = 1'b0;
+        for (int id = first_entry; id < next_entry; id++)
+          if (entry_region[slot_of(id)] == allocated) evicted = 1'b1;
+        if (evicted != same)
+          fail($sformatf("bench: the second write of socket %0d %s the region that the first allocated", second_socket,
+                         same ? "did not evict" : "evicted"));
+        wait_queue_empty();
+        set++;
+      end
+  endtask
+
   // DR-1 and DR-4: requests that meet in the pipeline
   task automatic test_hazards();
     logic [33:0] a [4];
@@ -734,6 +784,9 @@
     victim_correction(8'hA3, 1'b0, 1, 26'h3700, c);
     victim_correction(8'hA5, 1'b1, 2, 26'h3800, c);
     victim_correction(8'hA7, 1'b1, 1, 26'h3900, c);
+
+    // The second slot's socket-equal flag, last, so that the parts above keep their random draws
+    second_slot_owner(c);
   endtask
 
   // wb_ready high at one edge alone, low before and after it
