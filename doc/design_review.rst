@@ -652,5 +652,19 @@ mutant 5 (``drt_ingress.v:212``, ``s4_socket[0]`` stuck at 0 in
 version of the mutant 28 case, placed in the middle of that test, shifted
 those random draws, and mutant 5 then survived (26 of 30); a copy of the RTL
 with that change by hand confirmed it against both benches. The case now
-stands last, and mutant 5 is caught again, but by chance of the draw. A
-directed test of the socket-equal flag of the second slot is open.
+stands last, and mutant 5 is caught again, but by chance of the draw.
+
+Commit a240e30 adds the directed test, at the end of ``+test=hazards`` so
+that the parts before it keep their random draws. In each of 16 empty sets,
+socket 5 owns one way alone and its counter has its top bit set; a write
+of socket 5 allocates a new region there, a read of another set follows,
+and a second write to the same set comes two edges after the first, so
+that only the merge stage's correction from the second slot shows the
+first write's way and owner. When the second write is socket 5's (8 sets)
+it must evict the region the first allocated; when it is socket 4's (8
+sets, counter top bit set, no way of its own in the set) it must not. The
+mutant made by hand (``tests/cases/second_slot_socket_bit0.sed``) fails
+that test with "starts the wrong region" (``tb/check_bench_fails.sh``).
+``signoff run signoff/gauge_drt.toml --only lock,design,bench,coverage,mutants``
+on a240e30 (clean clone, empty HOME) passed, with the default draw's
+survivors 7, 11, 22 (all) and 96 (control), as in the table above.

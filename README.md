@@ -135,6 +135,11 @@ Closed:
 - Port buffers.
 - Mutant survivors of the current RTL: each has its test or its reason
   (`doc/design_review.rst`).
+- Mutant 5 of the default draw (the second slot's socket-equal flag),
+  caught before only by random traffic, now has a directed test at the end
+  of `+test=hazards` (a240e30), which fails on the mutant made by hand
+  (`tb/check_bench_fails.sh`); sign-off's bench, coverage and mutants
+  checks passed on a240e30 with the same survivors.
 - P-6: the model's trace check covers every bench run (`make model-check`).
 - Scan enable nets named apart from their buffers at the source (68e176f;
   the repair stage's database was compared with route-9's, not routed).
@@ -167,8 +172,6 @@ and fail):
   stopped on an ambiguous clip in two further draws (`runs/drc_coverage.rst`).
 - The planned size of 48,000 cells was not reached: 34,021 synthesized at
   `CQ_DEPTH` 20, the top of its range (`doc/plan.rst`, Size).
-- Mutant 5 of the default draw is caught only by random traffic of
-  `+test=registers` (`doc/design_review.rst`).
 
 ## Layout of the repository
 
