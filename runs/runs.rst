@@ -383,6 +383,26 @@ gives sign-off's own figures on the routed database.
      - 1 (router, M4 spacing at the notch edge)
      - 34,021
      - not measured
+   * - route-10
+     - 5f2a1c9 clean clone (empty build folder, CI's environment); 32aa4cf (RTL)
+     - four ECO passes, fill, GDS, whole sign-off: SIGNOFF FAIL (one hold endpoint at FF, -3.8 ps)
+     - +12.4 (sign-off)
+     - 0
+     - -3.8 at FF (1 endpoint); +25.2 SS, +16.4 TT
+     - 0
+     - 0
+     - 34,021
+     - 7,106 + 8,618
+   * - dev24
+     - route-10's 10_eco_pass4.odb, a fifth ECO pass (ECO_PASSES=5, scripts of 5f2a1c9)
+     - fifth ECO pass, fill, GDS; sign-off's clocks, electrical, slack and routing only
+     - +14.7 (sign-off)
+     - 0
+     - met (+3.7, FF)
+     - 0
+     - 0 (but 3 clock pins at 60.9 ps at TT, 3 clock buffer inputs over 100 ps at SS)
+     - 34,021
+     - not measured
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
@@ -418,6 +438,10 @@ route-8 (``route-8.rst``), made by ``scripts/run_excerpts.sh``:
 same script: ``signoff_route-9.txt``, ``signoff.csv`` (now route-9's),
 ``layout_route-9.png``, ``clock_layers.txt`` (now route-9's),
 ``setup_ss_route-9.txt``, ``measures_route-9.txt`` and
-``integration_figures_route-9.txt``. The design areas of the scratch runs
+``integration_figures_route-9.txt``. Of route-10 (``route-10.rst``), by the same
+script: ``signoff_route-10.txt``, ``signoff.csv`` (now route-10's),
+``layout_route-10.png``, ``clock_layers.txt`` (now route-10's),
+``setup_ss_route-10.txt``, ``measures_route-10.txt`` and
+``integration_figures_route-10.txt``. The design areas of the scratch runs
 are OpenROAD's ``report_design_area`` (cells and macros over the core),
 not the L's utilization.
