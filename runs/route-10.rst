@@ -1,5 +1,5 @@
 route-10: the flow of 5f2a1c9 through sign-off (notch strips, input hold at the ports, early gates delayed, four ECO passes)
-===========================================================================================================================
+============================================================================================================================
 
 Route-9 (6968eaa) ended at SIGNOFF FAIL on one router marker at the
 notch's west edge and on 10 register clock pins over 60 ps at TT. The
@@ -123,10 +123,12 @@ Own checks:
 
 What made the difference against route-9: the notch strips (7290e37) kept
 every pass's detailed route free of markers; the fourth pass (5f2a1c9)
-cleared the third pass's clock pins and clock buffer inputs, as in dev23;
-setup gained 8.3 ps at SS. What it left: the fourth pass's own clock
-repeater and full route, which no pass judges, gave the one hold miss and
-moved the clk skew over 100 ps.
+repaired the 14 register clock pins that the third pass's route had left
+over the flow's 55 ps mark at TT and the clock buffer inputs at 100.7 ps
+behind ``delaybuf_4_clk``, as dev23 had on route-9; setup gained 8.3 ps at
+SS. What it left: its own clock repeater and full route, which no pass
+judges, gave the one hold miss; the clk skew rose to 104.5 ps, not traced
+to a branch.
 
 Scratch run dev24: a fifth pass
 -------------------------------
