@@ -55,7 +55,10 @@ $(BUILD)/9_drt.odb: $(STAMPS)/drt.sum
 # (worst 71.6 ps) and 5 clock buffer inputs over 100 ps at SS behind its
 # twins. A fourth pass run by hand on route-9's third-pass database
 # (runs/route-9.rst) took both to 0 (worst 45.5 ps and 94.5 ps) with setup
-# +6.3 ps at SS and hold +4.6 ps at FF in sign-off's own check.
+# +6.3 ps at SS and hold +4.6 ps at FF in sign-off's own check. No fifth
+# full pass: run on route-10's fourth-pass database (scratch run dev24), its
+# route put 3 register clock pins at 60.9 ps at TT. The last pass below
+# repairs hold without routing the rest again.
 ECO_PASSES = 4
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_guides.tcl flow/extract.tcl flow/corners.tcl \
 	flow/clock_slew.tcl flow/clock_nets.tcl scripts/clock_slew_drivers.tcl scripts/corner_session.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
@@ -81,11 +84,34 @@ $(BUILD)/10_eco_drc_pass$(1).rpt: $(BUILD)/10_eco_pass$(1).odb
 endef
 $(foreach pass,$(ECO_PASS_LIST),$(eval $(call eco_pass,$(pass))))
 
+# The last pass repairs hold on the last full pass's routed database and
+# routes only the nets it touched; every other wire, the clock nets' above
+# all, stays as that pass routed it (flow/eco_touch.tcl). The route starts
+# again in a new session, at most three times, when the router stops on a
+# pin with no access point (exit code 3, pins in 10_eco_touch_release.txt).
+INPUTS_ecotouch = $(BUILD)/10_eco_pass$(ECO_PASSES).odb flow/eco_touch.tcl $(ECO_SCRIPTS)
+$(STAMPS)/ecotouch.sum: | $(BUILD)/10_eco_pass$(ECO_PASSES).odb
+
+$(BUILD)/10_eco_touch.odb: $(STAMPS)/ecotouch.sum
+	rm -f $(BUILD)/10_eco_touch.log $(BUILD)/10_eco_touch_release.txt
+	echo "eco: last pass, hold only, on $(BUILD)/10_eco_pass$(ECO_PASSES).odb" | tee $(BUILD)/10_eco_touch.log
+	ECO_IN=$(BUILD)/10_eco_pass$(ECO_PASSES).odb $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee -a $(BUILD)/10_eco_touch.log
+	for start in 1 2 3 4; do \
+		status=0; \
+		ECO_IN=$(BUILD)/10_eco_pass$(ECO_PASSES).odb ECO_IN_REPORT=$(BUILD)/10_eco_drc_pass$(ECO_PASSES).rpt ECO_OUT=$@ ECO_DRC=$(BUILD)/10_eco_drc_touch.rpt \
+			$(OPENROAD_ROUTE) flow/eco_touch.tcl 2>&1 | tee -a $(BUILD)/10_eco_touch.log || status=$$?; \
+		if [ $$status = 0 ]; then break; fi; \
+		if [ $$status != 3 ] || [ $$start = 4 ]; then echo "eco: last pass stopped (exit $$status, start $$start)"; exit 1; fi; \
+		echo "eco: last pass starts again with the nets of $(BUILD)/10_eco_touch_release.txt released" | tee -a $(BUILD)/10_eco_touch.log; \
+	done
+
+$(BUILD)/10_eco_drc_touch.rpt: $(BUILD)/10_eco_touch.odb
+
 eco: $(BUILD)/10_eco.odb
 
-$(BUILD)/10_eco.odb: $(BUILD)/10_eco_pass$(ECO_PASSES).odb
-	cp $(BUILD)/10_eco_drc_pass$(ECO_PASSES).rpt $(BUILD)/10_eco_drc.rpt
-	cat $(foreach pass,$(ECO_PASS_LIST),$(BUILD)/10_eco_pass$(pass).log) > $(BUILD)/10_eco.log
+$(BUILD)/10_eco.odb: $(BUILD)/10_eco_touch.odb
+	cp $(BUILD)/10_eco_drc_touch.rpt $(BUILD)/10_eco_drc.rpt
+	cat $(foreach pass,$(ECO_PASS_LIST),$(BUILD)/10_eco_pass$(pass).log) $(BUILD)/10_eco_touch.log > $(BUILD)/10_eco.log
 	cp $< $@
 
 INPUTS_final = $(BUILD)/10_eco.odb flow/finish.tcl flow/notch_edges.tcl $(STAGE_COMMON)

@@ -1,0 +1,247 @@
+# Last ECO pass: hold on the routed database of the last full pass
+# (ECO_IN), repaired with hold cells only, and routed incrementally: the
+# nets that the repair touched lose their wires and are routed again; every
+# other net, the clock nets above all, keeps its wires.
+#
+# Why: each full pass (flow/eco.tcl, flow/eco_route.tcl) takes every wire
+# off and routes the whole design again, which moves clock slew and clock
+# arrivals by a few ps, and no pass judges the route of the last one.
+# Route-10's fourth pass left one hold endpoint at -3.8 ps at FF in
+# sign-off (a shift path whose capture clock ran behind a clock repeater of
+# that pass), and a fifth full pass (scratch run dev24) met hold but its
+# route put 3 register clock pins at 60.9 ps at TT and 3 clock buffer
+# inputs over 100 ps at SS (runs/route-10.rst). This pass changes no clock
+# net and no cell on a clock net, so the clock wires that the fourth pass's
+# route made, and that sign-off judged, stand.
+#
+# Route-5's incremental route failed with 1,853 touched nets (750 slew
+# buffers, 201 resized cells, 78 trunk nets), its markers piled up at the
+# notch's inner corner. Here the repair is hold cells alone, and the notch
+# edges are closed to the router since 7290e37 (flow/notch_edges.tcl). On
+# route-10's fourth-pass database (scratch run dev25) it put in 5 hold
+# cells, touched 10 nets, and the detailed router ended with 0 markers in
+# about 10 minutes.
+source flow/corners.tcl
+read_db $::env(ECO_IN)
+source $platform/setRC.tcl
+source flow/layers.tcl
+set trunk_layers $::grade_clock_trunk_layers
+set_routing_layers -signal M2-M7 -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
+set_wire_rc -clock -layers $trunk_layers
+
+# Hold margin, in ps. On route-10's fourth-pass wires the flow's extraction
+# read hold at FF 7.6 ps more pessimistic than sign-off (-11.4 against
+# -3.8 ps, runs/route-10.rst), and here the wires of untouched nets stay as
+# extracted, so the margin covers only the placement estimate of the
+# touched nets and the neighbours that the router moves. The setup margin
+# is that of flow/eco.tcl: a hold cell may not take a path's setup slack
+# below it.
+set touch_hold_margin 5
+set touch_setup_margin 20
+
+# The nets that the extraction session renamed, renamed alike here
+source flow/extract.tcl
+puts "eco touch: [rename_clashing_nets] nets renamed apart from their instances"
+
+# Placement estimates for nets the repair makes, then the extracted wires
+# (flow/eco_extract.tcl on ECO_IN), then the constraints (flow/eco.tcl
+# says why in this order)
+estimate_parasitics -placement
+read_spef -corner slow $::env(BUILD)/10_eco_in.spef
+read_spef -corner fast $::env(BUILD)/10_eco_in.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+set block [ord::get_db_block]
+
+proc report_touch {title} {
+  puts "\neco touch: $title"
+  set_case_analysis 0 [get_ports scan_en]
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  unset_case_analysis [get_ports scan_en]
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1]
+    puts [format "worst hold slack at %s %.1f" $corner [get_property [lindex $paths 0] slack]]
+  }
+  set hold_ends [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  puts "hold endpoints below 0: $hold_ends"
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+report_touch "routed, before the repair"
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay min -group_path_count 5 -format end
+unset_case_analysis [get_ports scan_en]
+report_checks -path_delay min -corner fast -group_path_count 1 -digits 1
+
+# What each net connects and where, to find the nets the repair touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PIN [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+set signatures {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set signatures [$net getName] [net_signature $net]
+}
+set standing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set standing [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# The clock nets as they stand, so that the stage can show that it changed
+# none (flow/clock_nets.tcl)
+source flow/clock_nets.tcl
+set clock_nets [concat {*}[clock_tree_nets $block]]
+
+# The incremental global router is started before the repair, so that it
+# routes the nets that the repair makes and those whose pins it moves
+global_route -start_incremental
+
+# Hold repair, with scan_en free (both modes) and the hold cells freed, as
+# in flow/eco.tcl; no slew, setup or clock repair
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin $touch_hold_margin -setup_margin $touch_setup_margin -verbose
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Legalize: cells that stood before and kept their master stay put
+set held 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    incr held
+  }
+}
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $::env(BUILD)/10_eco_touch_congestion.rpt -verbose} message]} {
+  puts "eco touch: $message"
+  error "eco touch: incremental global route left overflow: see $::env(BUILD)/10_eco_touch_congestion.rpt"
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+puts "eco touch: $held cells held in place while the rest were legalized"
+
+# Nets that the repair touched: new nets, and nets whose pins changed,
+# moved or changed master
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    lappend touched $net
+  }
+}
+puts "eco touch: [llength $touched] nets touched"
+# A repair that touched no net leaves the routed database and its marker
+# report as they were
+if {![llength $touched]} {
+  puts "eco touch: no net touched; $::env(ECO_IN) and $::env(ECO_IN_REPORT) stand"
+  file copy -force $::env(ECO_IN_REPORT) $::env(ECO_DRC)
+  file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+  exit 0
+}
+set touched_clock_nets 0
+foreach net $clock_nets {
+  if {[dict get $signatures [$net getName]] ne [net_signature $net]} {
+    puts "eco touch: clock net [$net getName] touched"
+    incr touched_clock_nets
+  }
+}
+if {$touched_clock_nets} {
+  error "eco touch: the hold repair touched $touched_clock_nets clock nets"
+}
+report_touch "after the repair, touched nets on placement estimates"
+
+# Nets released by an earlier start of this stage: the detailed router
+# stopped on a pin of theirs with no access point (below)
+set released {}
+if {[file exists $::env(BUILD)/10_eco_touch_release.txt]} {
+  set stream [open $::env(BUILD)/10_eco_touch_release.txt]
+  foreach pin [split [string trim [read $stream]] "\n"] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      error "eco touch: cell of released pin $pin is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco touch: released pin $pin has no net"
+    }
+    lappend released [$iterm getNet]
+  }
+  close $stream
+}
+
+# Wires off the touched and released nets; every guide stays. A touched net
+# that has no guide cannot be routed, so the stage stops on it.
+set unwired 0
+foreach net [concat $touched $released] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+  if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    error "eco touch: touched net [$net getName] has no global route"
+  }
+}
+puts "eco touch: wires taken off $unwired touched or released nets that still had them ([llength $released] released by an earlier start)"
+
+# Detailed route of the nets without wires, around every wire that stands.
+# The router can stop on a pin with no access point (DRT-1231) of a net
+# that was not touched, when it takes up such a net beside a changed cell
+# (route-5). Run again in the same session, route-5's router started from a
+# worse state and stalled, so the stage ends with exit code 3 and the pins
+# in 10_eco_touch_release.txt, and mk/route.mk starts it again in a new
+# session, which takes those nets' wires off as well.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  set pins [lsort -unique [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {set pin}]]
+  if {![llength $pins]} {
+    error "eco touch: detailed_route stopped: $message"
+  }
+  set stream [open $::env(BUILD)/10_eco_touch_release.txt a]
+  foreach pin $pins {
+    puts $stream $pin
+    puts "eco touch: pin $pin has no access point; the stage starts again with its net's wires off"
+  }
+  close $stream
+  exit 3
+}
+
+set report [open $::env(ECO_DRC)]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "eco touch: $violations violations"
+
+# Clock nets whose wires the router changed, for the log
+set trunk_reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set lowest_trunk_level [[[[ord::get_db] getTech] findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+set low_trunks 0
+foreach net [lindex [clock_tree_nets $block] 0] {
+  if {[$net getWire] ne "NULL" && [lindex [net_wire $net $trunk_reach $lowest_trunk_level] 1] > 0} {
+    incr low_trunks
+  }
+}
+puts "eco touch: $low_trunks trunk nets with wire below [lindex $trunk_layers 0] beyond pin access"
+write_db $::env(ECO_OUT)

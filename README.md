@@ -56,9 +56,12 @@ inputs over 100 ps at SS. Each ECO pass takes every wire off, clock nets
 too, and routes the whole design again, so the last pass's route moves
 clock slews and hold by a few picoseconds and no pass judges it: route-8,
 route-9, route-10 and dev24 each ended on a different miss of that kind.
-The next change is a last pass that keeps the wires of every net it does
-not touch and routes only its own (`runs/route-10.rst`); it is not
-written yet.
+The change after route-10 is a last ECO pass that repairs hold alone and
+routes only the nets it touched, keeping every other wire, clock nets
+included (`flow/eco_touch.tcl`). On route-10's fourth-pass database
+(scratch run dev25) it put in 5 hold cells on 10 nets and its detailed
+route ended with 0 markers; a clean `make signoff` with it (route-11) is
+the next run, and the figures below stay route-10's until it ends.
 
 The RTL is frozen at commit 32aa4cf (`doc/plan.rst`, RTL freeze), moved from
 55e9331 for route-2's sign-off setup miss on the victim select (design review
@@ -69,7 +72,10 @@ each output driven from afar, slew, setup, hold), routes every net again
 globally, repairs slew and setup on that route's estimates, and routes
 every net in detail with the clock trunks' guides moved up to M6 and M7
 (`flow/eco.tcl`, `flow/eco_route.tcl`, `flow/clock_slew.tcl`,
-`flow/trunk_guides.tcl`).
+`flow/trunk_guides.tcl`). A last pass after them repairs hold with hold
+cells only, on the extracted wires of the fourth pass, and routes only the
+nets it touched (`flow/eco_touch.tcl`): no clock net changes, and every
+untouched wire stays as the fourth pass routed it.
 
 Every figure below is from route-10 unless the row names another run: the
 whole `signoff run` of `make signoff` (`runs/signoff_route-10.txt`,
@@ -229,7 +235,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | Grade, synthesis and every stage through detailed placement; each stage reruns only when its inputs' checksum changes |
-| `make cts`, `make route-global`, `make route`, `make eco`, `make final`, `make gds` | Clock tree and repair, global route, detailed route, ECO on the routed database (four passes, each a stage of its own: a repair on the extracted wires, a global route of every net and a repair on its estimates, then the detailed route of every net), fill, GDS stream |
+| `make cts`, `make route-global`, `make route`, `make eco`, `make final`, `make gds` | Clock tree and repair, global route, detailed route, ECO on the routed database (four passes, each a stage of its own: a repair on the extracted wires, a global route of every net and a repair on its estimates, then the detailed route of every net; then a last pass of hold cells alone, whose detailed route takes only the nets it touched), fill, GDS stream |
 | `make clock-layers`, `make setup-report` | The two grade reports, into `build/gauge_drt/reports/` |
 | `make measures`, `make test-measures` | Utilization over the L, skew and insertion per clock, SLVT share, IR report; each measure's bad input |
 | `make views` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC into `build/gauge_drt/views/` |
