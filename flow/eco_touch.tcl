@@ -19,8 +19,8 @@
 # notch's inner corner. Here the repair is hold cells alone, and the notch
 # edges are closed to the router since 7290e37 (flow/notch_edges.tcl). On
 # route-10's fourth-pass database (scratch run dev25) it put in 5 hold
-# cells, touched 10 nets, and the detailed router ended with 0 markers in
-# about 10 minutes.
+# cells, touched 10 nets, and the detailed router ended with 0 markers; the
+# stage, extraction included, took 6 minutes.
 source flow/corners.tcl
 read_db $::env(ECO_IN)
 source $platform/setRC.tcl

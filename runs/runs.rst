@@ -403,6 +403,16 @@ gives sign-off's own figures on the routed database.
      - 0 (but 3 clock pins at 60.9 ps at TT, 3 clock buffer inputs over 100 ps at SS)
      - 34,021
      - not measured
+   * - dev25
+     - route-10's 10_eco_pass4.odb, the last pass of hold cells with an incremental route (``flow/eco_touch.tcl``, scripts of cec3a6a with the new stage)
+     - last pass, fill, GDS; sign-off's clocks, electrical, slack and routing only: all four pass
+     - +12.4 (sign-off)
+     - 0
+     - met (+10.2, FF); +25.2 SS, +18.3 TT
+     - 0
+     - 0 (0 clock pins over 60 ps at TT, 0 data pins over 100 ps; every untouched net's wiring the same as the fourth pass's)
+     - 34,021
+     - not measured
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
@@ -442,6 +452,7 @@ same script: ``signoff_route-9.txt``, ``signoff.csv`` (now route-9's),
 script: ``signoff_route-10.txt``, ``signoff.csv`` (now route-10's),
 ``layout_route-10.png``, ``clock_layers.txt`` (now route-10's),
 ``setup_ss_route-10.txt``, ``measures_route-10.txt`` and
-``integration_figures_route-10.txt``. The design areas of the scratch runs
+``integration_figures_route-10.txt``. Scratch run dev25 is in
+``route-11.rst``. The design areas of the scratch runs
 are OpenROAD's ``report_design_area`` (cells and macros over the core),
 not the L's utilization.
