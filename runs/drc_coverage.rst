@@ -146,3 +146,21 @@ Both draws passed drc.
 
 Coverage stays open: the draw favours the corner square, and the south arm
 and the west arm's north end are drawn least.
+
+Route-11: ten draws, seven placed
+---------------------------------
+
+On route-11's layout (``route-11.rst``): the default draw of the whole
+sign-off run, and seeds 9 to 17, each ``signoff run
+signoff/gauge_drt.toml --only drc -j 2 --seed N``, run on scratch run
+dev25's GDS, which holds the same layout. Every draw passes drc with 0
+markers of the judged rules. ``scripts/drc_windows.py`` placed the clips
+of the default draw and seeds 9, 10, 12, 13, 15 and 17
+(``drc_windows_route-11.txt``): of the 320 windows that meet the L, 188
+were drawn (80 of 90 in the corner square, 38 of 90 in the west arm, 70 of
+140 in the south arm); seed 9's clip moved to (9, 18) in the notch, as
+seed 3's did on route-6. For seeds 11, 14 and 16 the script stopped on the
+draw's last clip, ``window91.gds``, 32 points on row 9 that fell in a
+window another clip of the same draw held. Seven placed draws cover less
+than two thirds of the L, and each further draw adds fewer windows than
+the one before (four draws 162, six 180, seven 188): coverage stays open.

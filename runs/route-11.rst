@@ -1,14 +1,14 @@
 route-11: the flow of c6527f0 through sign-off (a last ECO pass of hold cells, routed incrementally)
-=====================================================================================================
+====================================================================================================
 
-Route-10 (5f2a1c9) ended at SIGNOFF FAIL on one hold endpoint at FF
-(-3.8 ps), a shift path whose capture clock ran behind the fourth ECO
-pass's clock repeater; the fourth pass's full re-route had moved it, and
-a fifth full pass (dev24) moved 3 register clock pins over 60 ps instead
+Route-10 (5f2a1c9) ended at SIGNOFF FAIL on one hold endpoint at FF (-3.8
+ps), a shift path whose capture clock ran behind the fourth ECO pass's
+clock repeater; the fourth pass's full re-route had moved it, and a fifth
+full pass (dev24) moved 3 register clock pins over 60 ps instead
 (``route-10.rst``). This record gives the scratch run that tried the
-change on route-10's databases (dev25), the clean-checkout run of the
-flow with it (route-11), and a trace of the clk skew. All times are UTC
-on 2026-12-22.
+change on route-10's databases (dev25), the clean-checkout run of the flow
+with it (route-11), nine more drc draws, and a trace of the clk skew. All
+times are UTC on 2026-12-22.
 
 The change: a last pass that keeps every untouched wire
 -------------------------------------------------------
@@ -38,7 +38,7 @@ pessimistic than sign-off (-11.4 against -3.8 ps), and here only the
 touched nets are estimated.
 
 Scratch run dev25: the last pass on route-10's fourth-pass database
---------------------------------------------------------------------
+-------------------------------------------------------------------
 
 Route-10's build folder copied into a clone of cec3a6a with the new stage
 (the stamps of the four passes held, so only the new stage ran), then
@@ -72,8 +72,79 @@ signoff/gauge_drt.toml --only clocks,electrical,slack,routing`` and
 What it leaves: the clk skew (104.5 ps, below) and the clock trunk wire
 below M6 are the fourth pass's, untouched by this pass.
 
-Where the clk skew comes from (dev25's final database)
-------------------------------------------------------
+The run: make signoff from a clean clone of c6527f0
+---------------------------------------------------
+
+``make signoff`` in a fresh clone of commit c6527f0 with no build folder,
+in CI's emptied environment (``env -i``, an empty HOME, the plain system
+PATH), threads pinned at 8 (detailed route 12), from 05:03: synthesis to
+``9_drt.odb`` in 50 minutes (global route ended 05:31), the four full ECO
+passes to 06:25, 06:48, 07:07 and 07:25, the last pass to 07:34, fill and
+GDS in under one minute, the sign-off run to 07:40 and the own checks to
+07:55. The draws of drc beside it (below) shared the cores.
+
+Every stage up to the fourth pass gave route-10's figures: global route
+-29.3 ps (TNS -441.0 ps), hold +30.0 / +6.6 ps after its repair; the
+passes touched 2,142, 435, 292 and 155 nets, and each detailed route
+ended with 0 markers. The last pass read the fourth pass's wires at hold
+-11.4 ps at FF (4 endpoints below 0), put in 5 hold cells on 10 nets, read
++6.8 ps after, and its detailed route ended with 0 markers; it was not
+started again. Its final DEF is the same as dev25's, header comments
+aside, and its GDS holds the same layout as dev25's (klayout's
+``LayoutDiff``; the files differ only in the stream's dates), so dev25's
+net-by-net compare above holds for route-11.
+
+Sign-off (``signoff_route-11.txt``, figures in ``signoff.csv``):
+**SIGNOFF PASS**, 27 checks pass; lock, frozen, antenna, rebuilt, levels,
+faults and record are not applicable (lock: the clone has no locked limits
+beside it to compare; ``signoff run --only lock`` on the final commit is
+in the README).
+
+- Setup met at every corner: +12.4 ps at SS
+  (``u_ingress/s4_socket[3]`` to ``u_ctrl/vec_ce[2]``), +165.1 ps at TT
+  and +221.2 ps at FF (route-10: the same).
+- Hold met at every corner in both modes: +25.2 ps at SS, +18.3 ps at TT
+  and **+10.2 ps at FF** (``u_way_3/rank_one_tag[24]`` to
+  ``u_way_3/rank_one_tag[10]``) (route-10: -3.8 ps at FF on one endpoint).
+- Transition: 0 data pins over 100 ps, 0 register clock pins over 60 ps
+  at TT (worst 45.1 ps).
+- Port register skew: 46.3 ps at SS against 55.6 ps.
+- Routing: 0 violations, shorts and opens.
+- IR drop, power (107.6 mW), cell area (7,107.0 um2), drc (one draw of 92
+  windows), lvs, equivalence, gate-level simulation, bench, coverage and
+  mutants (the same four survivors) pass.
+
+Own checks (``make signoff`` ends with an error on the two that fail):
+
+- clk skew among the 7,572 registers: **104.5 ps at SS** against the
+  project's 100 ps, 82.7 ps at TT, 71.2 ps at FF (route-10: the same;
+  pending row, cause below).
+- Clock trunk wire below M6: 67 of 838 trunk nets fail (route-10: the
+  same; pending row).
+- Utilization over the L 54.7%, the router marker check (0 markers), the
+  SS setup report (+12.4 ps, ``setup_ss_route-11.txt``), scan shift
+  through every chain, the views and their read-backs, the integration
+  figures, SLVT (19.6%) and the layout picture: pass.
+
+Further drc draws on route-11's layout
+--------------------------------------
+
+Nine draws beside the default one, ``signoff run signoff/gauge_drt.toml
+--only drc -j 2 --seed N`` for N = 9 to 17, on dev25's GDS (the same
+layout as route-11's, above), two or three side by side from 05:22 to
+07:20: each passes drc with 0 markers of the judged rules, in 18 to 27
+minutes. ``scripts/drc_windows.py`` placed the clips of the default draw
+and seeds 9, 10, 12, 13, 15 and 17 (``drc_windows_route-11.txt``): 188 of
+the 320 windows that meet the L were drawn (80 of 90 in the corner
+square, 38 of 90 in the west arm, 70 of 140 in the south arm), and one
+window in the notch, (9, 18), where seed 9's clip was moved off a shared
+window as in route-6. For seeds 11, 14 and 16 the script stopped, as it
+must when it cannot decide: the draw's last clip, ``window91.gds``, of 32
+points on row 9 (the L's edge under the notch), fell in a window already
+held by another clip of the same draw. Their windows are not counted.
+
+Where the clk skew comes from (dev25's final database, route-11's layout)
+-------------------------------------------------------------------------
 
 Traced at SS in a session of ``scripts/corner_session.tcl`` (extracted
 wires), arrivals midway between early and late as the skew measure takes

@@ -413,6 +413,16 @@ gives sign-off's own figures on the routed database.
      - 0 (0 clock pins over 60 ps at TT, 0 data pins over 100 ps; every untouched net's wiring the same as the fourth pass's)
      - 34,021
      - not measured
+   * - route-11
+     - c6527f0 clean clone (empty build folder, CI's environment); 32aa4cf (RTL)
+     - four ECO passes, the last pass of hold cells, fill, GDS, whole sign-off: SIGNOFF PASS (own checks: clk skew 104.5 ps and clock trunk wire below M6 fail, pending rows)
+     - +12.4 (sign-off)
+     - 0
+     - met (+10.2, FF); +25.2 SS, +18.3 TT
+     - 0
+     - 0
+     - 34,021
+     - 7,107 + 8,618
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
@@ -452,7 +462,13 @@ same script: ``signoff_route-9.txt``, ``signoff.csv`` (now route-9's),
 script: ``signoff_route-10.txt``, ``signoff.csv`` (now route-10's),
 ``layout_route-10.png``, ``clock_layers.txt`` (now route-10's),
 ``setup_ss_route-10.txt``, ``measures_route-10.txt`` and
-``integration_figures_route-10.txt``. Scratch run dev25 is in
-``route-11.rst``. The design areas of the scratch runs
+``integration_figures_route-10.txt``. Scratch run dev25 and route-11
+are in ``route-11.rst``; of route-11, by the same script:
+``signoff_route-11.txt``,
+``signoff.csv`` (now route-11's), ``layout_route-11.png``,
+``clock_layers.txt`` (now route-11's), ``setup_ss_route-11.txt``,
+``measures_route-11.txt``, ``integration_figures_route-11.txt``, and
+``drc_windows_route-11.txt`` (the windows of seven drc draws, by
+``scripts/drc_windows.py``). The design areas of the scratch runs
 are OpenROAD's ``report_design_area`` (cells and macros over the core),
 not the L's utilization.

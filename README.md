@@ -15,10 +15,10 @@ on its own clock. It is built to the long-life grade (aging derate on the slow
 corner, 100 ps data and 60 ps clock transition, clock trunks on M6 and M7) in
 an L-shaped outline around the home agent.
 
-![Routed layout of route-10](runs/layout_route-10.png)
+![Routed layout of route-11](runs/layout_route-11.png)
 
-The picture is the final layout of run route-10 (the RTL of 32aa4cf, flow
-and commit 5f2a1c9): the tag macros (narrow) and vector macros (wide) of
+The picture is the final layout of run route-11 (the RTL of 32aa4cf, flow
+and commit c6527f0): the tag macros (narrow) and vector macros (wide) of
 ways 0 to 3 in the west arm and of ways 4 to 7 along the south edge, in
 blue, over the cell rows in grey; the signal wires of M6 (orange) and M7
 (red), where the clock trunks run, the lighter M4 and M5 wires, and the
@@ -27,41 +27,39 @@ corner square.
 
 ## State
 
-**The block is not signed off.** Release 1.0 is commit 8ea7ffb (git tag
-`release-1.0`; `runs/release-1.0.rst`, run route-6). The latest run is
-route-10 (`runs/route-10.rst`): `make signoff` from a clean clone of
-commit 5f2a1c9 with an empty build folder, in CI's emptied environment,
-every stage from synthesis to the own checks. Its sign-off gave
-**SIGNOFF FAIL** on one check item: hold at FF, where one of 16,558
-endpoints misses by 3.8 ps (a scan shift path between two counter banks,
-whose capture clock runs behind a clock repeater that the fourth ECO pass
-added). Electrical failed only because nothing fails under its two pending
-rows any more; they are removed. 25 checks pass, among them routing (0
-markers; route-9: 1), register clock pin slew (worst 45.1 ps at TT, 0
-over; route-9: 10 over), data slew (0 pins over 100 ps at every corner;
-route-9: 5), setup at every corner (+12.4 ps at SS; route-9: +4.1 ps) and
-port register skew (46.3 ps against 55.6 ps). Of the project's own
-checks, the clk skew measure fails (104.5 ps at SS against 100 ps;
-route-9: 93.4 ps) and the clock layer report fails (67 trunk nets with
-wire below M6 beyond pin access); both have pending rows. Utilization
-(54.7%), the router marker check, the scan shift through every chain,
-the derated SS setup report, the hand-off views and their read-backs,
-the integration figures, the SLVT share and the layout picture pass,
-each with its bad input where it has one.
+**Sign-off passes; two of the project's own checks do not.** The latest
+run is route-11 (`runs/route-11.rst`): `make signoff` from a clean clone
+of commit c6527f0 with an empty build folder, in CI's emptied
+environment, every stage from synthesis to the own checks. Its sign-off
+gave **SIGNOFF PASS**: 27 checks pass, among them setup at every corner
+(+12.4 ps at SS), hold at every corner in both modes (+10.2 ps at FF;
+route-10: -3.8 ps on one endpoint), register clock pin slew (worst
+45.1 ps at TT), data slew (0 pins over 100 ps), port register skew
+(46.3 ps against 55.6 ps) and routing (0 markers). Lock was not applicable
+in the clone, which has no locked limits beside it; `signoff run --only
+lock` on this repository passes. Of the project's own checks, two fail
+and stay open with pending rows, each after three attempts: the clk skew
+measure (104.5 ps at SS against the project's 100 ps) and the clock layer
+report (67 trunk nets with wire below M6 beyond pin access). So the block
+is not signed off against the project's own limits. Utilization (54.7%),
+the router marker check, the scan shift through every chain, the derated
+SS setup report, the hand-off views and their read-backs, the
+integration figures, the SLVT share and the layout picture pass, each
+with its bad input where it has one. Release 1.0 is commit 8ea7ffb (git
+tag `release-1.0`; `runs/release-1.0.rst`, run route-6); no release has
+been made from route-11.
 
-A fifth ECO pass run on route-10's fourth-pass database (scratch run
-dev24) cleared the hold miss (+3.7 ps at FF) and the skew (88.8 ps) but
-its route put 3 register clock pins at 60.9 ps at TT and 3 clock buffer
-inputs over 100 ps at SS. Each ECO pass takes every wire off, clock nets
-too, and routes the whole design again, so the last pass's route moves
-clock slews and hold by a few picoseconds and no pass judges it: route-8,
-route-9, route-10 and dev24 each ended on a different miss of that kind.
-The change after route-10 is a last ECO pass that repairs hold alone and
-routes only the nets it touched, keeping every other wire, clock nets
-included (`flow/eco_touch.tcl`). On route-10's fourth-pass database
-(scratch run dev25) it put in 5 hold cells on 10 nets and its detailed
-route ended with 0 markers; a clean `make signoff` with it (route-11) is
-the next run, and the figures below stay route-10's until it ends.
+What closed hold: a last ECO pass that repairs hold alone and routes only
+the nets it touched, keeping every other wire, clock nets included
+(`flow/eco_touch.tcl`, c6527f0). Before it, each pass took every wire
+off and routed the whole design again, so the last pass's route moved
+clock slews and hold by a few picoseconds and no pass judged it (route-8,
+route-9, route-10 and scratch run dev24 each ended on a different miss
+of that kind). In route-11 the last pass put in 5 hold cells on 10 nets;
+a net-by-net compare of the routed DEFs before and after it (scratch run
+dev25, whose layout route-11 repeats exactly) shows every other net's
+wiring unchanged. The commits after c6527f0 change records, documents,
+pending rows and one comment in `flow/eco_touch.tcl`.
 
 The RTL is frozen at commit 32aa4cf (`doc/plan.rst`, RTL freeze), moved from
 55e9331 for route-2's sign-off setup miss on the victim select (design review
@@ -77,97 +75,94 @@ cells only, on the extracted wires of the fourth pass, and routes only the
 nets it touched (`flow/eco_touch.tcl`): no clock net changes, and every
 untouched wire stays as the fourth pass routed it.
 
-Every figure below is from route-10 unless the row names another run: the
-whole `signoff run` of `make signoff` (`runs/signoff_route-10.txt`,
+Every figure below is from route-11 unless the row names another run: the
+whole `signoff run` of `make signoff` (`runs/signoff_route-11.txt`,
 figures in `runs/signoff.csv`) and the own checks that `make signoff` runs
 after it (excerpts under `runs/`). The function checks ran in the same
 sign-off run.
 
 | Target | Specification | Figure | Run, commit |
 |---|---|---|---|
-| Read throughput | 1 per cycle | 1 | route-10 sign-off (bench), 5f2a1c9 |
-| New-bit write throughput | 1 per 2 cycles | 2 | route-10 sign-off (bench) |
-| Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | route-10 sign-off (bench) |
-| Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | route-10 sign-off (bench) |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | route-10 sign-off |
-| Mutants | 85% of all, 70% of control | 90% and 95% (default draw: 27 of 30, 19 of 20); seeds 1 to 3: 30/30 18/20, 30/30 20/20, 27/30 19/20 (survivors in `doc/design_review.rst`) | route-10 sign-off; seeds: `signoff run --only mutants`, 754e119 |
-| Gate-level simulation | every run on both netlists | pass | route-10 sign-off |
-| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-10 sign-off |
-| Crossings | every crossing listed | pass | route-10 sign-off |
-| Size | about 48,000 cells | 34,021 synthesized; 31,475 in sign-off's count (buffers and ties aside); 16 macros; cell area 7,106.5 um2 | route-10 sign-off |
-| Setup at SS, 1111 ps, all derates | met | +12.4 ps (`u_ingress/s4_socket[3]` to `u_ctrl/vec_ce[2]`); +165.1 ps at TT, +221.2 ps at FF, both from `wb_ready` (route-9: +4.1 ps at SS) | route-10 sign-off |
-| Hold at SS, TT and FF, 8 ps uncertainty | met | **1 of 16,558 endpoints misses at FF by 3.8 ps**, both modes: `u_regs/counter_bank[1].u_counter/count[2]` to the scan input of `u_regs/counter_bank[0].u_counter/count[11]`; met at SS (+25.2 ps) and TT (+16.4 ps) (route-9: met, +9.0 ps at FF) | route-10 sign-off |
-| Transition | 100 ps data, 60 ps clock | 0 pins over 100 ps at every corner, both modes (worst 91.6 ps at SS; route-9: 5 pins); register clock pins at TT: 0 of 7,658 over 60 ps, worst 45.1 ps (route-9: 10 over, worst 71.6 ps) | route-10 sign-off |
-| Port buffers | a buffer beside every switching port | pass | route-10 sign-off |
-| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **67 trunk nets** fail, 247.0 um in all, 64 of them under 10 um (route-9: 70 nets, 228.2 um; route-8: 69 nets, 234.9 um) | route-10, `make clock-layers` |
-| Clock skew and insertion | port registers within 5% of the period | clk at SS: 340.5 ps mean insertion, **skew 104.5 ps against the project's 100 ps** (route-9: 93.4 ps); port registers within 46.3 ps of the mean against 55.6 ps, 0 of 481 over (sign-off; route-9: 30.5 ps); at TT 253.2 ps and 82.7 ps | route-10, `make measures`; route-10 sign-off |
-| Utilization over the L | 53% +/- 3 | 54.7% (cells and macros; route-9: 54.7%) | route-10, `make measures` |
-| Static IR drop | at most 2% per rail | 1.85% (12.9 mV) VDD, 1.29% VSS | route-10 sign-off |
-| Power | reported | 107.6 mW | route-10 sign-off |
-| Routing, DRC, LVS | clean | routing: 0 violations, shorts and opens (route-9: 1 marker at the notch's west edge); drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-10 sign-off |
-| DRC coverage | every window drawn once | 179 of the 320 windows that meet the L, over five mapped draws of seven (all seven pass drc) | route-6, `runs/drc_coverage.rst` |
-| Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-10 |
-| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk, stitched clock gate by clock gate; every chain flushed on the final netlist (`make scan-shift`) | route-10 |
-| SLVT share | at most 35% | 19.6% of the final cells | route-10, `make measures` |
+| Read throughput | 1 per cycle | 1 | route-11 sign-off (bench), c6527f0 |
+| New-bit write throughput | 1 per 2 cycles | 2 | route-11 sign-off (bench) |
+| Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | route-11 sign-off (bench) |
+| Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | route-11 sign-off (bench) |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | route-11 sign-off |
+| Mutants | 85% of all, 70% of control | 90% and 95% (default draw: 27 of 30, 19 of 20); seeds 1 to 3: 30/30 18/20, 30/30 20/20, 27/30 19/20 (survivors in `doc/design_review.rst`) | route-11 sign-off; seeds: `signoff run --only mutants`, 754e119 |
+| Gate-level simulation | every run on both netlists | pass | route-11 sign-off |
+| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-11 sign-off |
+| Crossings | every crossing listed | pass | route-11 sign-off |
+| Size | about 48,000 cells | 34,021 synthesized; 31,475 in sign-off's count (buffers and ties aside); 16 macros; cell area 7,107.0 um2 | route-11 sign-off |
+| Setup at SS, 1111 ps, all derates | met | +12.4 ps (`u_ingress/s4_socket[3]` to `u_ctrl/vec_ce[2]`); +165.1 ps at TT, +221.2 ps at FF, both from `wb_ready` (route-10: the same) | route-11 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | met in both modes: +25.2 ps at SS, +18.3 ps at TT, +10.2 ps at FF (`u_way_3/rank_one_tag[24]` to `u_way_3/rank_one_tag[10]`) (route-10: 1 of 16,558 endpoints missed at FF by 3.8 ps) | route-11 sign-off |
+| Transition | 100 ps data, 60 ps clock | 0 pins over 100 ps at every corner, both modes (worst 91.6 ps at SS); register clock pins at TT: 0 of 7,658 over 60 ps, worst 45.1 ps | route-11 sign-off |
+| Port buffers | a buffer beside every switching port | pass | route-11 sign-off |
+| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **67 trunk nets** fail, 247.0 um in all, 64 of them under 10 um (route-10: the same; route-9: 70 nets, 228.2 um) | route-11, `make clock-layers` |
+| Clock skew and insertion | port registers within 5% of the period | clk at SS: 340.5 ps mean insertion, **skew 104.5 ps against the project's 100 ps** (route-10: the same; route-9: 93.4 ps); port registers within 46.3 ps of the mean against 55.6 ps, 0 of 481 over (sign-off); at TT 253.2 ps and 82.7 ps | route-11, `make measures`; route-11 sign-off |
+| Utilization over the L | 53% +/- 3 | 54.7% (cells and macros; route-10: 54.7%) | route-11, `make measures` |
+| Static IR drop | at most 2% per rail | 1.85% (12.9 mV) VDD, 1.29% VSS | route-11 sign-off |
+| Power | reported | 107.6 mW | route-11 sign-off |
+| Routing, DRC, LVS | clean | routing: 0 violations, shorts and opens; drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-11 sign-off |
+| DRC coverage | every window drawn once | 188 of the 320 windows that meet the L, over seven placed draws of ten on route-11's layout (all ten pass drc) | route-11, `runs/drc_coverage.rst` |
+| Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-11 |
+| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk, stitched clock gate by clock gate; every chain flushed on the final netlist (`make scan-shift`) | route-11 |
+| SLVT share | at most 35% | 19.6% of the final cells | route-11, `make measures` |
 | Grade only tightens the kit | script check | pass; fails on `tests/cases/grade_loose.tcl` | `make check-grade check-grade-bad`, CI |
 
 Closed:
-- Setup at every corner: +12.4 ps at SS in route-10 (route-9: +4.1 ps;
-  route-8: -6.3 ps).
-- Routing: 0 markers in route-10, and each of its four ECO passes' detailed
-  routes ended with 0; the obstruction strips of 0.15 um along the notch's
-  edges (7290e37) keep the router's M5 wires out of the margin where
-  route-8's and route-9's markers arose.
+- Sign-off: **SIGNOFF PASS** from `make signoff` on a clean clone of
+  c6527f0 (route-11), the whole run recorded in `runs/signoff.csv`.
+- Hold at every corner in both modes: +10.2 ps at FF in route-11
+  (route-10: -3.8 ps on one endpoint), by the last ECO pass of hold cells
+  that keeps every untouched wire (`flow/eco_touch.tcl`).
+- Setup at every corner: +12.4 ps at SS in route-11 and route-10
+  (route-9: +4.1 ps; route-8: -6.3 ps).
+- Routing: 0 markers in route-11, in each of its four full passes' detailed
+  routes and in the last pass's; the obstruction strips of 0.15 um along
+  the notch's edges (7290e37) keep the router's M5 wires out of the margin
+  where route-8's and route-9's markers arose.
 - Transition: 0 data pins over 100 ps at every corner, and 0 register
-  clock pins over 60 ps at TT (worst 45.1 ps), in route-10; the two
-  electrical pending rows are removed.
-- Port register skew: 46.3 ps at SS against 55.6 ps in route-10 (route-9:
-  30.5 ps).
-- Utilization over the L: 54.7% in route-10 and route-9 (route-8: 57.2%).
+  clock pins over 60 ps at TT (worst 45.1 ps), in route-11 and route-10.
+- Port register skew: 46.3 ps at SS against 55.6 ps in route-11.
+- Utilization over the L: 54.7% in route-11, route-10 and route-9
+  (route-8: 57.2%).
 - Correlation of the flow's timing with sign-off's (issue 8, item 1),
   shown on route-3 and route-7 (`runs/correlation_route-3.txt`,
   `runs/route-7.rst`); on route-10's fourth-pass wires the flow read the
   same setup as sign-off (+12.4 ps) and hold 7.6 ps worse (-11.4 against
-  -3.8 ps at FF).
+  -3.8 ps at FF), the figure the last pass's 5 ps hold margin is set from.
 - Port buffers.
 - Mutant survivors of the current RTL: each has its test or its reason
-  (`doc/design_review.rst`).
-- Mutant 5 of the default draw (the second slot's socket-equal flag),
-  caught before only by random traffic, now has a directed test at the end
-  of `+test=hazards` (a240e30), which fails on the mutant made by hand
-  (`tb/check_bench_fails.sh`); sign-off's bench, coverage and mutants
-  checks passed on a240e30 with the same survivors.
+  (`doc/design_review.rst`); mutant 5 of the default draw has a directed
+  test at the end of `+test=hazards` (a240e30).
 - P-6: the model's trace check covers every bench run (`make model-check`).
 
-Open (`signoff/pending` holds those that have been tried three times;
-hold has no row and fails):
-- Hold at FF: one shift path misses by 3.8 ps in route-10 (route-9: met,
-  +9.0 ps). Its capture clock runs behind `delaybuf_4_clk_repeater`, which
-  the fourth ECO pass added; that pass repaired hold on placement
-  estimates of the new wires, and its route made the capture later. A
-  fifth pass (dev24) met hold but its route put 3 register clock pins
-  at 60.9 ps at TT and 3 clock buffer inputs over 100 ps at SS. The cause
-  is the same in route-8, route-9, route-10 and dev24: each pass routes
-  every net again, clock nets too, and the last pass's route is judged by
-  no pass. The change for it, a last pass that keeps the wires of the
-  nets it does not touch and routes only its own, is not written yet.
+Open (`signoff/pending` holds both own-check rows, each tried three
+times):
 - Clock skew among the clk registers: 104.5 ps at SS against the
-  project's 100 ps in route-10 (route-9: 93.4 ps; dev24: 88.8 ps). Pending
-  row; three attempts (branch means balanced after the tree, no ECO
-  repeater ahead of a register branch, early gates delayed). The ECO's
-  clock repairs and full routes move branches after the tree and nothing
-  judges skew there.
+  project's 100 ps in route-11 (route-10: the same; route-9: 93.4 ps).
+  Traced on route-11's layout (`runs/route-11.rst`): the late end is the
+  PLRU state registers of sets 180 and 184, behind the fourth pass's
+  clock repeater `delaybuf_4_clk_repeater` on the tree builder's delay
+  chain; the early end is way 0's rank-one registers; about 50 registers
+  at either end make the figure. Three attempts (branch means balanced
+  after the tree, no ECO repeater ahead of a register branch, early gates
+  delayed) have missed it. A fix changes the clock tree and so needs a
+  full pass and its route; not tried.
 - Clock trunk wire below M6: 67 nets, 247.0 um, 64 of them under 10 um
   (route-9: 70 nets, 228.2 um). The global router puts some trunk guides
   below M6 in its overflow iterations; the ECO moves them up, and the
   detailed router still leaves short runs on M4 and M5 near pins
   (`runs/route-6.rst`). Three attempts have missed it (the router's clock
   layer range, the trunk nets routed alone first, the guides moved up).
-- DRC coverage: 179 of the 320 windows that meet the L over five mapped
-  draws; the draw favours the corner square, and `scripts/drc_windows.py`
-  stopped on an ambiguous clip in two further draws (`runs/drc_coverage.rst`).
+- DRC coverage: 188 of the 320 windows that meet the L over seven placed
+  draws of route-11's layout (ten draws run, all pass drc); the draw
+  favours the corner square, and `scripts/drc_windows.py` stops on an
+  ambiguous clip in three of the ten (`runs/drc_coverage.rst`).
 - The planned size of 48,000 cells was not reached: 34,021 synthesized at
   `CQ_DEPTH` 20, the top of its range (`doc/plan.rst`, Size).
+- No release has been made from route-11; release 1.0 (route-6) is the
+  last release.
 
 ## Layout of the repository
 
@@ -221,14 +216,14 @@ clock layer report and its bad input, the derated SS setup report, the own
 measures and their bad inputs, the hand-off views with their read-backs and
 bad inputs, the integration figures, the picture of the routed layout, and
 the router marker check (`make check-route`, no marker left by the ECO's
-router). On route-10 (this machine, 15 cores, 47 GB) synthesis to
-detailed route took 86 minutes, the four ECO passes 42, 41, 33 and 29
-minutes (most of each the detailed route of every net), fill and the GDS
-under one, the sign-off run 9 minutes and the own checks 26 minutes, with
-a scratch run of 8 threads and a CI run on the same cores for part of the
-time (route-9: 75 minutes, 50, 45 and 33, 1, 8 and about 48). A detailed
-route peaks at about 23 GB, so two cannot run side by side on this
-machine.
+router). On route-11 (this machine, 15 cores, 47 GB) synthesis to
+detailed route took 50 minutes, the four full ECO passes 32, 23, 19 and 18
+minutes (most of each the detailed route of every net), the last pass 9,
+fill and the GDS under one, the sign-off run 6 minutes and the own checks
+15 minutes, with drc draws of 4 to 6 threads on the same cores (route-10:
+86 minutes, 42, 41, 33 and 29, 9 and 26, with a scratch run and CI beside
+it). A detailed route peaks at about 23 GB, so two cannot run side by
+side on this machine.
 
 Other targets:
 
