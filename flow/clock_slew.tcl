@@ -104,18 +104,78 @@ proc repair_clock_drivers {file} {
   puts "clock slew: $resized clock buffers one size up, $split split with a twin"
 }
 
+# clock_input_slews NET: the slew at each input pin on NET, on the
+# session's parasitics
+proc clock_input_slews {net} {
+  set slews {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      error "clock wire: no timing pin for $name"
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "clock wire: no slew at $name"
+    }
+    lappend slews $slew
+  }
+  return $slews
+}
+
+# larger_clock_driver NET INST DATA_LIMIT: tries the clock buffer sizes
+# above INST's, smallest first, and keeps the first one with which every
+# input on NET and INST's own input are within DATA_LIMIT ps on the
+# session's parasitics. Returns that size and the worst input on NET with
+# it, or "" with INST back at its own size when no size is enough or INST
+# is not a clock buffer. An input of INST already over DATA_LIMIT may not
+# get worse.
+proc larger_clock_driver {net inst data_limit} {
+  set db [ord::get_db]
+  set own [[$inst getMaster] getName]
+  set size [lsearch -exact $::clock_buffer_sizes $own]
+  if {$size < 0} {
+    return ""
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set upstream_limit [tcl::mathfunc::max $data_limit {*}[clock_input_slews $input_net]]
+  foreach larger [lrange $::clock_buffer_sizes [expr {$size + 1}] end] {
+    $inst swapMaster [$db findMaster $larger]
+    set worst [tcl::mathfunc::max {*}[clock_input_slews $net]]
+    set upstream [tcl::mathfunc::max {*}[clock_input_slews $input_net]]
+    if {$worst <= $data_limit && $upstream <= $upstream_limit} {
+      return [list $larger $worst]
+    }
+  }
+  $inst swapMaster [$db findMaster $own]
+  return ""
+}
+
 # repair_clock_wires TRUNK_NETS LIMIT DATA_LIMIT: a clock net above the
 # last buffer level whose wire takes an input of a clock buffer past LIMIT
 # ps is repaired in one of two ways.
-# - Worst input within DATA_LIMIT (the sign-off limit; LIMIT lies below it
-#   by the repair's margin) and a driver below the largest clock buffer:
-#   the driver takes the next size up. A repeater puts a buffer ahead of
-#   the loads it takes, and no later step balances the tree again:
-#   route-7's first pass gave clknet_4_7_0_clk_regs one for 81.4 ps, and
-#   the 483 registers behind it were clocked about 20 ps later than
-#   before, which took the skew among the clk registers at SS from 89.3 to
-#   123.4 ps and one port register 58.6 ps from the mean, over sign-off's
-#   55.6 ps. A larger driver makes its loads earlier, if anything.
+# - If a larger driver brings every input on the net within DATA_LIMIT
+#   (the sign-off limit; LIMIT lies below it by the repair's margin), and
+#   keeps the driver's own input within it (or no worse, if it was over
+#   already): the driver takes the smallest such size. Each size is timed
+#   on the session's parasitics before it is kept; if none is enough, the
+#   driver keeps its size. A repeater puts a
+#   buffer ahead of the loads it takes, and no later step balances the tree
+#   again: route-7's first pass gave clknet_4_7_0_clk_regs one for
+#   81.4 ps, and the 483 registers behind it were clocked about 20 ps later
+#   than before, which took the skew among the clk registers at SS from
+#   89.3 to 123.4 ps and one port register 58.6 ps from the mean, over
+#   sign-off's 55.6 ps. Route-10's fourth pass put one on delaynet_4_clk,
+#   between two of the tree builder's delay buffers, for two inputs at
+#   100.7 ps, 0.7 ps over the limit; the PLRU sets behind it were the
+#   latest registers of route-11, 52.7 ps after the delay buffer's output,
+#   and the clk skew was 104.5 ps. A larger driver makes its loads earlier,
+#   if anything. Up to route-11 a net got the next size only when its worst
+#   input was already within DATA_LIMIT, as a prediction; now the sizes
+#   are timed.
 # - Otherwise a repeater, a buffer of the driver's size (BUFx12f at least)
 #   half way between the driver and the loads over LIMIT. The repeater
 #   takes those loads and every other load nearer to their centre than to
@@ -162,13 +222,11 @@ proc repair_clock_wires {trunk_nets limit data_limit} {
       continue
     }
     set driver_master [[$driver getInst] getMaster]
-    set size [lsearch -exact $::clock_buffer_sizes [$driver_master getName]]
-    if {$worst <= $data_limit && $size >= 0 && $size < [llength $::clock_buffer_sizes] - 1} {
-      set larger [lindex $::clock_buffer_sizes [expr {$size + 1}]]
-      [$driver getInst] swapMaster [[ord::get_db] findMaster $larger]
-      puts [format "clock wire: %s, %d of %d loads over %.0f ps, worst %.1f ps, within the data limit of %.0f ps: driver %s from %s to %s" \
-        [$net getName] [llength $over] [llength $loads] $limit $worst $data_limit [[$driver getInst] getName] \
-        [$driver_master getName] $larger]
+    set larger [larger_clock_driver $net [$driver getInst] $data_limit]
+    if {$larger ne ""} {
+      puts [format "clock wire: %s, %d of %d loads over %.0f ps, worst %.1f ps: driver %s from %s to %s, worst %.1f ps" \
+        [$net getName] [llength $over] [llength $loads] $limit $worst [[$driver getInst] getName] \
+        [$driver_master getName] [lindex $larger 0] [lindex $larger 1]]
       incr sized
       continue
     }
