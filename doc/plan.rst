@@ -739,6 +739,39 @@ against 55.6 ps, a result of the ECO's clock repeaters) and on the two
 pending rows under which nothing failed any more. The block is not signed
 off; ``runs/route-7.rst`` gives the diagnosis and the next steps.
 
+Route-8 to route-11
+-------------------
+
+Each of these runs is ``make signoff`` from a clean clone with an empty
+build folder, in CI's emptied environment, on the RTL of 32aa4cf; each
+changed the flow where the run before it had failed, and each record in
+``runs/`` gives the diagnosis, the scratch runs that decided the change,
+and the figures before and after.
+
+- Route-8 (``runs/route-8.rst``, b33ab60): a clock trunk net within the
+  data limit gets its driver a size up rather than a repeater, and a
+  driver's twin stands half way to its loads. Clock-net pins over 100 ps
+  and register clock pins over 60 ps closed; it ended at SIGNOFF FAIL on
+  setup (-6.3 ps, paths from the queue slots into ``u_cleanq/work``
+  through shift-path hold cells) and one router marker at the notch's
+  edge.
+- Route-9 (``runs/route-9.rst``, 6968eaa): scan chains stitched clock gate
+  by clock gate and a 10 ps hold margin for the shift paths. Setup met
+  (+4.1 ps) and utilization over the L came back to 54.7%; it ended at
+  SIGNOFF FAIL on one router marker at the notch's edge and 10 register
+  clock pins over 60 ps at TT.
+- Route-10 (``runs/route-10.rst``, 5f2a1c9): obstruction strips along the
+  notch's edges, input hold repaired at the ports, clock gates that lead
+  the mean register arrival delayed onto it, and four ECO passes. Routing
+  clean and both slew classes closed; it ended at SIGNOFF FAIL on one hold
+  endpoint at FF (-3.8 ps), moved there by the fourth pass's full
+  re-route.
+- Route-11 (``runs/route-11.rst``, c6527f0): a last ECO pass that repairs
+  hold alone and routes only the nets it touched, keeping every other
+  wire. **SIGNOFF PASS** (27 checks). Of the project's own checks, the
+  clk skew (104.5 ps at SS against 100 ps) and the clock trunk wire below
+  M6 (67 nets) fail and stay open with pending rows.
+
 Protocol model checking
 -----------------------
 
