@@ -156,34 +156,39 @@ proc larger_clock_driver {net inst data_limit} {
 
 # repair_clock_wires TRUNK_NETS LIMIT DATA_LIMIT: a clock net above the
 # last buffer level whose wire takes an input of a clock buffer past LIMIT
-# ps is repaired in one of two ways.
+# ps is repaired in one of three ways.
 # - If a larger driver brings every input on the net within DATA_LIMIT
 #   (the sign-off limit; LIMIT lies below it by the repair's margin), and
 #   keeps the driver's own input within it (or no worse, if it was over
 #   already): the driver takes the smallest such size. Each size is timed
 #   on the session's parasitics before it is kept; if none is enough, the
-#   driver keeps its size. A repeater puts a
-#   buffer ahead of the loads it takes, and no later step balances the tree
-#   again: route-7's first pass gave clknet_4_7_0_clk_regs one for
-#   81.4 ps, and the 483 registers behind it were clocked about 20 ps later
-#   than before, which took the skew among the clk registers at SS from
-#   89.3 to 123.4 ps and one port register 58.6 ps from the mean, over
-#   sign-off's 55.6 ps. Route-10's fourth pass put one on delaynet_4_clk,
-#   between two of the tree builder's delay buffers, for two inputs at
-#   100.7 ps, 0.7 ps over the limit; the PLRU sets behind it were the
-#   latest registers of route-11, 52.7 ps after the delay buffer's output,
-#   and the clk skew was 104.5 ps. A larger driver makes its loads earlier,
-#   if anything. Up to route-11 a net got the next size only when its worst
-#   input was already within DATA_LIMIT, as a prediction; now the sizes
-#   are timed.
-# - Otherwise a repeater, a buffer of the driver's size (BUFx12f at least)
-#   half way between the driver and the loads over LIMIT. The repeater
-#   takes those loads and every other load nearer to their centre than to
-#   the driver. Sizing the driver does not help there: route-6's
-#   delaynet_26_clk, 150 um from a BUFx16f to the clock buffers of ways 6
-#   and 7, gave 146 ps at SS on their inputs.
+#   driver keeps its size. Up to route-12 a net got the next size only when
+#   its worst input was already within DATA_LIMIT, as a prediction. A
+#   larger driver makes its loads earlier, if anything, and no later step
+#   balances the tree again.
+# - Otherwise a twin of the driver, a buffer of the driver's size (BUFx12f
+#   at least) fed from the driver's own input net, half way between the
+#   driver and the loads over LIMIT. The twin takes those loads and every
+#   other load nearer to their centre than to the driver; a driver left
+#   with no load is removed, so that the twin stands in its place. Sizing
+#   the driver does not help there: route-6's delaynet_26_clk, 150 um from
+#   a BUFx16f to the clock buffers of ways 6 and 7, gave 146 ps at SS on
+#   their inputs. A twin adds no stage to the loads' branch, where a
+#   repeater, fed from the net itself, adds one: route-7's first pass gave
+#   clknet_4_7_0_clk_regs a repeater for 81.4 ps, and the 483 registers
+#   behind it were clocked about 20 ps later than before, which took the
+#   skew among the clk registers at SS from 89.3 to 123.4 ps; route-10's
+#   fourth pass put delaybuf_4_clk_repeater on delaynet_4_clk, whose
+#   driver was already a BUFx24, for two inputs at 100.7 ps, and the PLRU
+#   sets behind it were the latest registers at SS (clk skew 104.5 ps in
+#   route-10, route-11 and route-12). With a twin there instead (scratch
+#   run dev26 on route-12's third-pass database) the skew was 91.2 ps.
+# - A driver that is not a clock buffer, or whose input net has a port
+#   (the clock port buffers, which stay alone on their port nets), gets a
+#   repeater on the net, a buffer of the driver's size (BUFx12f at least)
+#   at the same place, taking the same loads.
 # Needs the timing of the session's parasitics; returns the number of
-# drivers sized and of repeaters made.
+# drivers sized and of twins and repeaters made.
 proc repair_clock_wires {trunk_nets limit data_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -253,20 +258,48 @@ proc repair_clock_wires {trunk_nets limit data_limit} {
     if {[lsearch -exact $::clock_buffer_sizes [$master getName]] < [lsearch -exact $::clock_buffer_sizes BUFx12f_ASAP7_75t_L]} {
       set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     }
-    set name [unused_clock_name $block "[[$driver getInst] getName]_repeater"]
-    set repeater [odb::dbInst_create $block $master $name]
-    set repeater_net [odb::dbNet_create $block ${name}_net]
-    $repeater_net setSigType CLOCK
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $repeater_net
+    # A buffer driver fed from a clock net without a port gets a twin: a
+    # buffer of its size on its own input net, which takes the loads. A
+    # repeater takes them behind one more stage.
+    set driver_inst [$driver getInst]
+    set driver_input [$driver_inst findITerm A]
+    set twin 0
+    if {[lsearch -exact $::clock_buffer_sizes [[$driver_inst getMaster] getName]] >= 0 && $driver_input ne "NULL"} {
+      set input_net [$driver_input getNet]
+      if {$input_net ne "NULL" && [llength [$input_net getBTerms]] == 0} {
+        set twin 1
+      }
+    }
+    if {$twin} {
+      set name [unused_clock_name $block "[$driver_inst getName]_twin"]
+      set repeater [odb::dbInst_create $block $master $name]
+      set repeater_net [odb::dbNet_create $block ${name}_net]
+      $repeater_net setSigType CLOCK
+      [$repeater findITerm A] connect $input_net
+      [$repeater findITerm Y] connect $repeater_net
+    } else {
+      set name [unused_clock_name $block "[$driver_inst getName]_repeater"]
+      set repeater [odb::dbInst_create $block $master $name]
+      set repeater_net [odb::dbNet_create $block ${name}_net]
+      $repeater_net setSigType CLOCK
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $repeater_net
+    }
     foreach iterm $taken {
       $iterm disconnect
       $iterm connect $repeater_net
     }
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
-    puts [format "clock wire: %s, %d of %d loads (%d over %.0f ps, worst %.1f ps) behind %s (%s) at (%.1f, %.1f) um" \
-      [$net getName] [llength $taken] [llength $loads] [llength $over] $limit $worst $name [$master getName] \
+    set net_name [$net getName]
+    # A driver whose twin took every load stands where the twin stands now
+    if {$twin && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      puts "clock wire: [$driver_inst getName] has no load left; removed, its twin drives the loads"
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $net
+    }
+    puts [format "clock wire: %s, %d of %d loads (%d over %.0f ps, worst %.1f ps) behind %s %s (%s) at (%.1f, %.1f) um" \
+      $net_name [llength $taken] [llength $loads] [llength $over] $limit $worst [expr {$twin ? "twin" : "repeater"}] $name [$master getName] \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr repeaters
   }

@@ -115,7 +115,7 @@ read_spef -corner fast $::env(BUILD)/10_eco_in.spef
 source flow/clock_nets.tcl
 set clock_wire_limit [expr {0.8 * $::grade_max_transition_data}]
 lassign [repair_clock_wires [lindex [clock_tree_nets $block] 0] $clock_wire_limit $::grade_max_transition_data] sized repeaters
-puts "eco: $sized clock drivers sized up and $repeaters clock repeaters for inputs over $clock_wire_limit ps"
+puts "eco: $sized clock drivers sized up and $repeaters clock twins or repeaters for inputs over $clock_wire_limit ps"
 # Output ports driven by a buffer or an inverter that stands more than
 # 10 um away get a buffer of their own beside them (route-6: prb_ready,
 # rls_valid and rls_id[0], on the notch's inner edge, were driven from 30
