@@ -423,6 +423,26 @@ gives sign-off's own figures on the routed database.
      - 0
      - 34,021
      - 7,107 + 8,618
+   * - route-12
+     - 7b65ca6 clean clone (empty build folder, CI's environment); 32aa4cf (RTL)
+     - four ECO passes, the last pass of hold cells, fill, GDS, whole sign-off: SIGNOFF PASS, every figure as route-11 (own checks: clk skew 104.5 ps and clock trunk wire below M6 fail, pending rows)
+     - +12.4 (sign-off)
+     - 0
+     - met (+10.2, FF); +25.2 SS, +18.3 TT
+     - 0
+     - 0
+     - 34,021
+     - 7,107 + 8,618
+   * - dev26
+     - route-12's 10_eco_pass3.odb, the fourth pass with a twin in place of the clock repeater (flow/clock_slew.tcl of 08cc7df)
+     - fourth pass, last pass (no net touched), fill, GDS; sign-off's clocks, electrical, slack, routing, corners and parasitics: all pass; clk skew 91.2 ps at SS
+     - +13.3 (sign-off)
+     - 0
+     - met (+7.7, FF); +26.9 SS, +18.5 TT
+     - 0
+     - 0 (78 trunk nets with wire below M6)
+     - 34,021
+     - not measured
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
@@ -469,6 +489,12 @@ are in ``route-11.rst``; of route-11, by the same script:
 ``clock_layers.txt`` (now route-11's), ``setup_ss_route-11.txt``,
 ``measures_route-11.txt``, ``integration_figures_route-11.txt``, and
 ``drc_windows_route-11.txt`` (the windows of seven drc draws, by
-``scripts/drc_windows.py``). The design areas of the scratch runs
+``scripts/drc_windows.py``). Route-12 and scratch run dev26 are in
+``route-12.rst``; of route-12, by the same script:
+``signoff_route-12.txt``, ``signoff.csv`` (route-12's, the same file as
+route-11's), ``clock_layers.txt`` (now route-12's),
+``setup_ss_route-12.txt``, ``measures_route-12.txt`` and
+``integration_figures_route-12.txt``; its layout picture has the same
+pixels as ``layout_route-11.png`` and is not committed again. The design areas of the scratch runs
 are OpenROAD's ``report_design_area`` (cells and macros over the core),
 not the L's utilization.
