@@ -739,7 +739,7 @@ against 55.6 ps, a result of the ECO's clock repeaters) and on the two
 pending rows under which nothing failed any more. The block is not signed
 off; ``runs/route-7.rst`` gives the diagnosis and the next steps.
 
-Route-8 to route-11
+Route-8 to route-12
 -------------------
 
 Each of these runs is ``make signoff`` from a clean clone with an empty
@@ -771,6 +771,12 @@ and the figures before and after.
   wire. **SIGNOFF PASS** (27 checks). Of the project's own checks, the
   clk skew (104.5 ps at SS against 100 ps) and the clock trunk wire below
   M6 (67 nets) fail and stay open with pending rows.
+- Route-12 (``runs/route-12.rst``, 7b65ca6): a clock trunk driver's
+  larger sizes timed before a repeater is made. It did not act where the
+  skew comes from (the driver there was already a BUFx24), and the run
+  repeated route-11's figures. A twin of the driver in place of the
+  repeater (08cc7df) gave 91.2 ps in a scratch run of the fourth pass
+  (dev26); the next clean-checkout run is the first full run with it.
 
 Protocol model checking
 -----------------------
