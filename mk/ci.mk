@@ -32,7 +32,8 @@ check-route-bad:
 	$(call expect_failure,eco_markers_left,tclsh scripts/check_route_markers.tcl tests/cases/eco_markers.rpt,ROUTE CHECK FAIL)
 
 # The map of sign-off's drc clips to the die's windows, on a clip inside
-# one window and on a clip whose markers lie in two
+# one window and on a clip whose markers lie in two; the count of the L's
+# windows on route-11's placed draws and on a window beyond the grid
 test-drc-windows:
 	@mkdir -p $(TESTS)
 	$(PYTHON_EXE) tests/cases/drc_windows_case.py $(TESTS)/drc_windows_good good
@@ -40,6 +41,9 @@ test-drc-windows:
 	grep -q ": 1 windows: 7,5$$" $(TESTS)/drc_windows_good.txt
 	$(PYTHON_EXE) tests/cases/drc_windows_case.py $(TESTS)/drc_windows_split split
 	$(call expect_failure,drc_windows_split,$(PYTHON_EXE) scripts/drc_windows.py $(TESTS)/drc_windows_split.txt $(TESTS)/drc_windows_split,markers lie outside window)
+	$(PYTHON_EXE) scripts/drc_l_coverage.py runs/drc_windows_route-11.txt | grep -q "windows of the L drawn: 188 of 320 (80 of 90 in the corner square, 38 of 90 in the west arm, 70 of 140 in the south arm)"
+	sed -f tests/cases/drc_windows_outside.sed runs/drc_windows_route-11.txt > $(TESTS)/drc_windows_outside.txt
+	$(call expect_failure,drc_windows_outside,$(PYTHON_EXE) scripts/drc_l_coverage.py $(TESTS)/drc_windows_outside.txt,window 23.2 lies outside)
 
 # Windows covered by the drc draws of sign-off runs kept under DRC_DRAWS
 # (each `signoff run --only drc [--seed N] --out DRC_DRAWS/NAME`)

@@ -164,3 +164,38 @@ draw's last clip, ``window91.gds``, 32 points on row 9 that fell in a
 window another clip of the same draw held. Seven placed draws cover less
 than two thirds of the L, and each further draw adds fewer windows than
 the one before (four draws 162, six 180, seven 188): coverage stays open.
+
+Route-12: seven more draws, six placed
+--------------------------------------
+
+On route-12's final GDS (``route-12.rst``): the default draw of the whole
+sign-off run, and seeds 18 to 23, each ``signoff run
+signoff/gauge_drt.toml --only drc -j 2 --seed N --out
+build/signoff/drc/seedN``, three side by side (18 to 20 from 18:44, 21
+to 23 from 19:08), 22 to 24 minutes each. Every draw passes drc with 0
+markers of the judged rules. Route-12's default draw holds the same 92
+windows as route-11's, with the same marker count in every rule that
+stock blocks keep (``drc_windows_route-11.txt``,
+``drc_windows_route-12.txt``).
+
+``scripts/drc_windows.py`` placed the default draw and seeds 18 to 22
+(``drc_windows_route-12.txt``); for seed 23 it stopped on
+``window90.gds``, 32 points that fell in window (17, 9), held by another
+clip of the same draw. Three clips of seeds 18 and 20, at the west arm's
+east edge, moved to free windows in the notch ((9, 12), (9, 15), (9,
+18)), the script's fault listed under route-6.
+
+``scripts/drc_l_coverage.py`` counts the windows of the L in these
+reports (the L's three parts as above; CI runs it on
+``drc_windows_route-11.txt``, where it gives the 188 below, and on a
+report with a window beyond the grid, where it must stop):
+
+- route-12's six placed draws: 190 of the 320 windows (81 of 90 in the
+  corner square, 42 of 90 in the west arm, 67 of 140 in the south arm);
+- with route-11's seven placed draws, whose layout route-12 repeats by
+  every sign-off figure and by its default draw: 219 of 320 (83, 51 and
+  85). ``python3 scripts/drc_l_coverage.py runs/drc_windows_route-12.txt
+  runs/drc_windows_route-11.txt`` gives it.
+
+101 windows of the L have not been drawn in any placed draw of this
+layout; coverage stays open.

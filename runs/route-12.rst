@@ -151,5 +151,6 @@ Open after route-12
   with the twin, on the fourth pass only. Pending row renewed.
 - Clock trunk wire below M6: 67 nets in route-12, 78 in dev26. Pending
   row renewed.
-- DRC coverage of route-12's layout is route-11's (the same wires): 188
-  of the 320 windows in the L over seven placed draws.
+- DRC coverage: seven draws of route-12's GDS (default and seeds 18 to
+  23), all passing drc; six placed give 190 of the L's 320 windows, and
+  219 with route-11's seven placed draws (``drc_coverage.rst``).

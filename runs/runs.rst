@@ -493,8 +493,9 @@ are in ``route-11.rst``; of route-11, by the same script:
 ``route-12.rst``; of route-12, by the same script:
 ``signoff_route-12.txt``, ``signoff.csv`` (route-12's, the same file as
 route-11's), ``clock_layers.txt`` (now route-12's),
-``setup_ss_route-12.txt``, ``measures_route-12.txt`` and
-``integration_figures_route-12.txt``; its layout picture has the same
+``setup_ss_route-12.txt``, ``measures_route-12.txt``,
+``integration_figures_route-12.txt`` and ``drc_windows_route-12.txt``
+(the windows of six drc draws, by ``scripts/drc_windows.py``); its layout picture has the same
 pixels as ``layout_route-11.png`` and is not committed again. The design areas of the scratch runs
 are OpenROAD's ``report_design_area`` (cells and macros over the core),
 not the L's utilization.

@@ -120,7 +120,7 @@ sign-off run.
 | Static IR drop | at most 2% per rail | 1.85% (12.9 mV) VDD, 1.29% VSS | route-12 sign-off |
 | Power | reported | 107.6 mW | route-12 sign-off |
 | Routing, DRC, LVS | clean | routing: 0 violations, shorts and opens; drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-12 sign-off |
-| DRC coverage | every window drawn once | 188 of the 320 windows that meet the L, over seven placed draws of ten on route-11's layout (all ten pass drc); route-12's layout gives the same wire length, via count and picture | route-11, `runs/drc_coverage.rst` |
+| DRC coverage | every window drawn once | 219 of the 320 windows that meet the L, over thirteen placed draws of seventeen: seven of route-11's layout and six of route-12's, which repeats it by every sign-off figure and by its default draw (all seventeen pass drc) | route-11 and route-12, `runs/drc_coverage.rst`, `scripts/drc_l_coverage.py` |
 | Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-12 |
 | Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk, stitched clock gate by clock gate; every chain flushed on the final netlist (`make scan-shift`) | route-12 |
 | SLVT share | at most 35% | 19.6% of the final cells | route-12, `make measures` |
@@ -179,10 +179,11 @@ times or more):
   detailed router still leaves short runs on M4 and M5 near pins
   (`runs/route-6.rst`). Three attempts have missed it (the router's clock
   layer range, the trunk nets routed alone first, the guides moved up).
-- DRC coverage: 188 of the 320 windows that meet the L over seven placed
-  draws of route-11's layout (ten draws run, all pass drc); the draw
-  favours the corner square, and `scripts/drc_windows.py` stops on an
-  ambiguous clip in three of the ten (`runs/drc_coverage.rst`).
+- DRC coverage: 219 of the 320 windows that meet the L over thirteen
+  placed draws of route-11's and route-12's layout (seventeen draws run,
+  all pass drc); the draw favours the corner square, and
+  `scripts/drc_windows.py` stops on an ambiguous clip in four of the
+  seventeen (`runs/drc_coverage.rst`).
 - The planned size of 48,000 cells was not reached: 34,021 synthesized at
   `CQ_DEPTH` 20, the top of its range (`doc/plan.rst`, Size).
 - No release has been made from route-11 or route-12; release 1.0
@@ -263,7 +264,7 @@ Other targets:
 | `make scan-shift`, `make scan-shift-bad` | Shift simulation through every scan chain of the final database; broken chains that must fail |
 | `make layout-routed` | Picture of the routed layout from the final DEF, into `build/gauge_drt/reports/layout_routed.png` |
 | `make check-route`, `make check-route-bad` | No marker in the ECO router's last report; the check failing on a report with markers |
-| `make drc-windows`, `make test-drc-windows` | The die's windows drawn by the drc draws kept under `build/signoff/drc/*/` and those never drawn; the map on a clip in one window and failing on a clip split over two |
+| `make drc-windows`, `make test-drc-windows` | The die's windows drawn by the drc draws kept under `build/signoff/drc/*/` and those never drawn; the map on a clip in one window and failing on a clip split over two; the L's windows counted from such reports (`scripts/drc_l_coverage.py`) on route-11's and failing on a window beyond the grid |
 | `make reports` | Per-unit cells, SLVT share, utilization, placed timing, layout picture |
 | `make test-checks` | Shows each flow check failing on its bad input in `tests/cases/` |
 | `make check-bench-bad`, `make bench-upset` | The bench's bad inputs; the vector upset run |
