@@ -1,7 +1,8 @@
-# Last ECO pass: hold on the routed database of the last full pass
-# (ECO_IN), repaired with hold cells only, and routed incrementally: the
-# nets that the repair touched lose their wires and are routed again; every
-# other net, the clock nets above all, keeps its wires.
+# Last ECO pass: data slew and hold on the routed database of the last full
+# pass (ECO_IN), repaired on its extracted wires by sizing, buffers on data
+# nets and hold cells, and routed incrementally: the nets that the repair
+# touched lose their wires and are routed again; every other net, the clock
+# nets above all, keeps its wires.
 #
 # Why: each full pass (flow/eco.tcl, flow/eco_route.tcl) takes every wire
 # off and routes the whole design again, which moves clock slew and clock
@@ -39,6 +40,15 @@ set_wire_rc -clock -layers $trunk_layers
 set touch_hold_margin 5
 set touch_setup_margin 20
 
+# Slew margin, in ps. The fourth pass repairs slew on global-route
+# estimates before its detailed route, and that route can take a data pin
+# past the limit: route-13's fourth pass left u_merge/_5532_/A2 at 104.2 ps
+# at SS, which this stage read on the extracted wires (104.22 ps) and
+# sign-off read alike (104.2 ps, electrical failed). Untouched wires stay as
+# extracted, so the margin covers only the placement estimate of the nets
+# that the repair makes or changes.
+set touch_slew_margin 5
+
 # The nets that the extraction session renamed, renamed alike here
 source flow/extract.tcl
 puts "eco touch: [rename_clashing_nets] nets renamed apart from their instances"
@@ -51,7 +61,9 @@ read_spef -corner slow $::env(BUILD)/10_eco_in.spef
 read_spef -corner fast $::env(BUILD)/10_eco_in.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+# The cells the repair may not use; flow/data_slew.tcl keeps to them too
+set touch_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_dont_use $touch_dont_use
 
 set block [ord::get_db_block]
 
@@ -110,8 +122,16 @@ set clock_nets [concat {*}[clock_tree_nets $block]]
 # routes the nets that the repair makes and those whose pins it moves
 global_route -start_incremental
 
-# Hold repair, with scan_en free (both modes) and the hold cells freed, as
-# in flow/eco.tcl; no slew, setup or clock repair
+# Data slew, capacitance and fanout on the extracted wires (repair_design
+# leaves clock nets alone); then the drivers of data nets still over the
+# limit less the margin, sized on the extracted wires (flow/data_slew.tcl:
+# repair_design estimates the wires from placement and changed nothing on
+# route-13's two nets); then hold with scan_en free (both modes) and the
+# hold cells freed, as in flow/eco.tcl; no setup or clock repair
+repair_design -slew_margin $touch_slew_margin -verbose
+source flow/data_slew.tcl
+lassign [repair_data_slew $block $clock_nets [expr {$::grade_max_transition_data - $touch_slew_margin}] $touch_setup_margin $touch_dont_use] slew_sized slew_left
+puts "eco touch: $slew_sized data net drivers sized for slew, $slew_left nets left over the limit"
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $touch_hold_margin -setup_margin $touch_setup_margin -verbose
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -157,6 +177,11 @@ if {![llength $touched]} {
   puts "eco touch: no net touched; $::env(ECO_IN) and $::env(ECO_IN_REPORT) stand"
   file copy -force $::env(ECO_IN_REPORT) $::env(ECO_DRC)
   file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+  # file copy keeps the source's date, which is older than this stage's
+  # stamp, so make would take the stage for out of date and run it again
+  # at every later call (route-13's own checks ran it seven times more)
+  file mtime $::env(ECO_DRC) [clock seconds]
+  file mtime $::env(ECO_OUT) [clock seconds]
   exit 0
 }
 set touched_clock_nets 0
@@ -167,7 +192,7 @@ foreach net $clock_nets {
   }
 }
 if {$touched_clock_nets} {
-  error "eco touch: the hold repair touched $touched_clock_nets clock nets"
+  error "eco touch: the repair touched $touched_clock_nets clock nets"
 }
 report_touch "after the repair, touched nets on placement estimates"
 

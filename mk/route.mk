@@ -84,17 +84,17 @@ $(BUILD)/10_eco_drc_pass$(1).rpt: $(BUILD)/10_eco_pass$(1).odb
 endef
 $(foreach pass,$(ECO_PASS_LIST),$(eval $(call eco_pass,$(pass))))
 
-# The last pass repairs hold on the last full pass's routed database and
-# routes only the nets it touched; every other wire, the clock nets' above
+# The last pass repairs data slew and hold on the last full pass's routed
+# database, on its extracted wires, and routes only the nets it touched; every other wire, the clock nets' above
 # all, stays as that pass routed it (flow/eco_touch.tcl). The route starts
 # again in a new session, at most three times, when the router stops on a
 # pin with no access point (exit code 3, pins in 10_eco_touch_release.txt).
-INPUTS_ecotouch = $(BUILD)/10_eco_pass$(ECO_PASSES).odb flow/eco_touch.tcl $(ECO_SCRIPTS)
+INPUTS_ecotouch = $(BUILD)/10_eco_pass$(ECO_PASSES).odb flow/eco_touch.tcl flow/data_slew.tcl $(ECO_SCRIPTS)
 $(STAMPS)/ecotouch.sum: | $(BUILD)/10_eco_pass$(ECO_PASSES).odb
 
 $(BUILD)/10_eco_touch.odb: $(STAMPS)/ecotouch.sum
 	rm -f $(BUILD)/10_eco_touch.log $(BUILD)/10_eco_touch_release.txt
-	echo "eco: last pass, hold only, on $(BUILD)/10_eco_pass$(ECO_PASSES).odb" | tee $(BUILD)/10_eco_touch.log
+	echo "eco: last pass, data slew and hold, on $(BUILD)/10_eco_pass$(ECO_PASSES).odb" | tee $(BUILD)/10_eco_touch.log
 	ECO_IN=$(BUILD)/10_eco_pass$(ECO_PASSES).odb $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee -a $(BUILD)/10_eco_touch.log
 	for start in 1 2 3 4; do \
 		status=0; \
