@@ -739,7 +739,7 @@ against 55.6 ps, a result of the ECO's clock repeaters) and on the two
 pending rows under which nothing failed any more. The block is not signed
 off; ``runs/route-7.rst`` gives the diagnosis and the next steps.
 
-Route-8 to route-12
+Route-8 to route-13
 -------------------
 
 Each of these runs is ``make signoff`` from a clean clone with an empty
@@ -777,6 +777,12 @@ and the figures before and after.
   repeated route-11's figures. A twin of the driver in place of the
   repeater (08cc7df) gave 91.2 ps in a scratch run of the fourth pass
   (dev26); the next clean-checkout run is the first full run with it.
+- Route-13 (``runs/route-13.rst``, 9ae9df3): the twins. The clk skew
+  closed (66.5 ps at SS); it ended at SIGNOFF FAIL on 3 data pins of one
+  net at 104.2 ps, which the fourth pass's detailed route had taken past
+  the limit and the last pass did not repair. The last pass now sizes
+  such nets' drivers on the extracted wires (c908d93); scratch run dev31
+  on route-13's build gave SIGNOFF PASS with it.
 
 Protocol model checking
 -----------------------

@@ -199,3 +199,30 @@ report with a window beyond the grid, where it must stop):
 
 101 windows of the L have not been drawn in any placed draw of this
 layout; coverage stays open.
+
+Route-13: seven draws, six placed
+---------------------------------
+
+Route-13's layout differs from route-12's wherever its ECO passes routed
+differently after the first pass's two clock twins, so its windows are
+counted afresh. On route-13's final GDS (``route-13.rst``): the default
+draw of the whole sign-off run, and seeds 24 to 29, each ``signoff run
+signoff/gauge_drt.toml --only drc -j 2 --seed N --out .../seedN``, three
+side by side (24 to 26 from 00:11, 27 to 29 from 00:36, beside scratch
+run dev31), 24 to 26 minutes each. Every draw passes drc with 0 markers of
+the judged rules (50,788 to 54,450 markers in the 16 rules that stock
+blocks keep, not judged).
+
+``scripts/drc_windows.py`` placed the default draw and seeds 24 to 27 and
+29 (``drc_windows_route-13.txt``); for seed 28 it stopped on
+``window91.gds``, 32 points that fell in window (14, 9), held by another
+clip of the same draw. Three clips of seeds 24 and 26 moved to free
+windows in the notch ((9, 10), (9, 15), (9, 16)), the script's fault
+listed under route-6.
+
+``python3 scripts/drc_l_coverage.py runs/drc_windows_route-13.txt``: 193
+of the L's 320 windows (81 of 90 in the corner square, 41 of 90 in the
+west arm, 71 of 140 in the south arm). Dev31's layout is route-13's with
+two cells resized and five nets routed again; its own default draw passed
+in its sign-off run. 127 windows of the L have not been drawn on this
+layout; coverage stays open.

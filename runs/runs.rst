@@ -443,6 +443,66 @@ gives sign-off's own figures on the routed database.
      - 0 (78 trunk nets with wire below M6)
      - 34,021
      - not measured
+   * - route-13
+     - 9ae9df3 clean clone (empty build folder, CI's environment); 32aa4cf (RTL)
+     - four ECO passes (two clock twins in pass 1), the last pass (no net touched), fill, GDS, whole sign-off: SIGNOFF FAIL, electrical (3 data pins at 104.2 ps at SS); own checks: clk skew 66.5 ps passes, clock trunk wire below M6 fails (71 nets)
+     - +7.4 (sign-off)
+     - 0
+     - met (+6.8, FF); +22.1 SS, +15.8 TT
+     - 0
+     - 0
+     - 34,021
+     - 7,110 + 8,618
+   * - dev27
+     - route-12's final.odb, scratch
+     - the 67 trunk nets with wire below M6 routed again alone, guides as left: 55 nets still fail (234.9 um), 0 router violations
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 0
+     - 34,021
+     - not measured
+   * - dev28
+     - route-12's final.odb, scratch
+     - as dev27 with the signal layers M6-M7: the router found no path to the M1 pins (DRT-0255); stopped after 5 minutes
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - 34,021
+     - not measured
+   * - dev29
+     - route-12's final.odb, scratch
+     - as dev27 with the 67 nets' low guides away from pins moved to M6 and M7: 54 nets still fail (225.9 um), 0 router violations
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 0
+     - 34,021
+     - not measured
+   * - dev30
+     - route-12's final.odb, scratch
+     - a rewrite of the finished wires moving vertical M5 runs of the 67 nets to M7 where the new shapes keep clear of other nets: 2 of 83 runs could move (66 nets still fail); not checked further
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - 34,021
+     - not measured
+   * - dev31
+     - route-13's build with the last pass of c908d93 (data slew sized on the extracted wires)
+     - the last pass (2 drivers sized, 5 nets routed again), fill, GDS, whole sign-off: SIGNOFF PASS (worst data slew 92.4 ps at SS)
+     - +7.4 (sign-off)
+     - 0
+     - met (+6.8, FF); +22.1 SS, +15.8 TT
+     - 0
+     - 0
+     - 34,021
+     - 7,110 + 8,618
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
@@ -496,6 +556,12 @@ route-11's), ``clock_layers.txt`` (now route-12's),
 ``setup_ss_route-12.txt``, ``measures_route-12.txt``,
 ``integration_figures_route-12.txt`` and ``drc_windows_route-12.txt``
 (the windows of six drc draws, by ``scripts/drc_windows.py``); its layout picture has the same
-pixels as ``layout_route-11.png`` and is not committed again. The design areas of the scratch runs
+pixels as ``layout_route-11.png`` and is not committed again. Route-13, scratch runs dev27 to dev31 and the probes of the clock trunk
+wire are in ``route-13.rst``; of route-13, by the same script:
+``signoff_route-13.txt``, ``signoff.csv`` (now route-13's),
+``layout_route-13.png``, ``clock_layers.txt`` (now route-13's),
+``setup_ss_route-13.txt``, ``measures_route-13.txt``,
+``integration_figures_route-13.txt`` and ``drc_windows_route-13.txt``.
+The design areas of the scratch runs
 are OpenROAD's ``report_design_area`` (cells and macros over the core),
 not the L's utilization.

@@ -15,10 +15,10 @@ on its own clock. It is built to the long-life grade (aging derate on the slow
 corner, 100 ps data and 60 ps clock transition, clock trunks on M6 and M7) in
 an L-shaped outline around the home agent.
 
-![Routed layout of route-11](runs/layout_route-11.png)
+![Routed layout of route-13](runs/layout_route-13.png)
 
-The picture is the final layout of run route-11 (the RTL of 32aa4cf, flow
-and commit c6527f0; route-12's picture has the same pixels): the tag macros (narrow) and vector macros (wide) of
+The picture is the final layout of run route-13 (the RTL of 32aa4cf, flow
+and commit 9ae9df3): the tag macros (narrow) and vector macros (wide) of
 ways 0 to 3 in the west arm and of ways 4 to 7 along the south edge, in
 blue, over the cell rows in grey; the signal wires of M6 (orange) and M7
 (red), where the clock trunks run, the lighter M4 and M5 wires, and the
@@ -27,42 +27,40 @@ corner square.
 
 ## State
 
-**Sign-off passes; two of the project's own checks do not.** The latest
-run is route-12 (`runs/route-12.rst`): `make signoff` from a clean clone
-of commit 7b65ca6 with an empty build folder, in CI's emptied
-environment, every stage from synthesis to the own checks. It repeated
-route-11 (c6527f0, `runs/route-11.rst`) figure for figure: its
-`runs/signoff.csv` is the same file. Its sign-off
-gave **SIGNOFF PASS**: 27 checks pass, among them setup at every corner
-(+12.4 ps at SS), hold at every corner in both modes (+10.2 ps at FF;
-route-10: -3.8 ps on one endpoint), register clock pin slew (worst
-45.1 ps at TT), data slew (0 pins over 100 ps), port register skew
-(46.3 ps against 55.6 ps) and routing (0 markers). Lock was not applicable
-in the clone, which has no locked limits beside it; `signoff run --only
-lock` on this repository passes. Of the project's own checks, two fail
-and stay open with pending rows: the clk skew
-measure (104.5 ps at SS against the project's 100 ps, after four
-attempts) and the clock layer report (67 trunk nets with wire below M6
-beyond pin access, after three). So the block
-is not signed off against the project's own limits. Utilization (54.7%),
-the router marker check, the scan shift through every chain, the derated
-SS setup report, the hand-off views and their read-backs, the
-integration figures, the SLVT share and the layout picture pass, each
-with its bad input where it has one. Release 1.0 is commit 8ea7ffb (git
-tag `release-1.0`; `runs/release-1.0.rst`, run route-6); no release has
-been made from route-11 or route-12.
+**The latest clean-checkout run fails sign-off on one net; main's flow
+repairs it, so far in a scratch run only.** The latest run is route-13
+(`runs/route-13.rst`): `make signoff` from a clean clone of commit 9ae9df3
+with an empty build folder, in CI's emptied environment, every stage from
+synthesis to the own checks. Its sign-off gave **SIGNOFF FAIL**: 26
+checks pass and electrical fails on 3 data pins of one net at SS
+(`u_merge/_5532_/A2` at 104.2 ps against 100 ps), a net that the fourth
+ECO pass's detailed route took past the limit after that pass's repair.
+Everything else passes: setup at every corner (+7.4 ps at SS), hold at
+every corner in both modes (+6.8 ps at FF), register clock pin slew (worst
+50.2 ps at TT), port register skew (28.1 ps against 55.6 ps) and routing
+(0 markers). Lock was not applicable in the clone, which has no locked
+limits beside it; `signoff run --only lock` on this repository passes.
 
-**Main has a flow change that no full run has been through yet**
-(08cc7df): a clock trunk net whose driver cannot be sized enough gets a
-twin of the driver, fed from the driver's own input net, in place of a
-repeater that added a buffer stage to the branch (`flow/clock_slew.tcl`).
-On route-12's third-pass database, a fourth pass with it (scratch run
-dev26) gave a clk skew of **91.2 ps at SS** against 104.5 ps, with
-sign-off's clocks, electrical, slack, routing, corners and parasitics
-passing; its clock layer report had 78 failing trunk nets against 67. In
-a full run the first pass's two repeaters would become twins too, so the
-figures of a clean-checkout run of 08cc7df are not known. The figures
-below are route-12's, from the flow of 7b65ca6.
+Main (c908d93) adds a data slew repair to the last ECO pass, on the
+fourth pass's extracted wires (`flow/eco_touch.tcl`,
+`flow/data_slew.tcl`). Scratch run dev31 ran it on route-13's build
+folder, so that make redid only the last pass and what follows it: two
+drivers a size up, five nets routed again, 0 router violations, and the
+whole sign-off run gave **SIGNOFF PASS** (28 checks; worst data slew 92.4
+ps at SS). No clean-checkout run of c908d93 has been made, so the block
+is not signed off from a clean checkout.
+
+The twin change of 08cc7df (a twin of a clock trunk driver in place of a
+repeater) closed the clk skew in route-13: **66.5 ps at SS** against the
+project's 100 ps (route-12: 104.5 ps). Of the project's own checks, one
+fails and stays open with its pending row: the clock layer report (71
+trunk nets with wire below M6 beyond pin access, after three attempts and
+four probes). Utilization (54.7%), clk skew, the router marker check, the
+scan shift through every chain, the derated SS setup report, the hand-off
+views and their read-backs, the integration figures, the SLVT share and
+the layout picture pass, each with its bad input where it has one.
+Release 1.0 is commit 8ea7ffb (git tag `release-1.0`; `runs/release-1.0.rst`,
+run route-6); no release has been made since.
 
 What closed hold: a last ECO pass that repairs hold alone and routes only
 the nets it touched, keeping every other wire, clock nets included
@@ -73,9 +71,11 @@ route-9, route-10 and scratch run dev24 each ended on a different miss
 of that kind). In route-11 the last pass put in 5 hold cells on 10 nets;
 a net-by-net compare of the routed DEFs before and after it (scratch run
 dev25, whose layout route-11 repeats exactly) shows every other net's
-wiring unchanged. Commit 7b65ca6 changed only how a clock trunk
-driver is sized (its sizes timed before a repeater is made), which acted
-nowhere in route-12's passes that the old rule had not already covered.
+wiring unchanged. What closed the clk skew: a clock trunk net that no
+driver size can repair gets a twin of its driver on the driver's own
+input net, not a repeater that adds a stage to a branch the tree builder
+had balanced (08cc7df; route-13's first pass made two twins where route-12
+had made repeaters).
 
 The RTL is frozen at commit 32aa4cf (`doc/plan.rst`, RTL freeze), moved from
 55e9331 for route-2's sign-off setup miss on the victim select (design review
@@ -87,107 +87,107 @@ each output driven from afar, slew, setup, hold), routes every net again
 globally, repairs slew and setup on that route's estimates, and routes
 every net in detail with the clock trunks' guides moved up to M6 and M7
 (`flow/eco.tcl`, `flow/eco_route.tcl`, `flow/clock_slew.tcl`,
-`flow/trunk_guides.tcl`). A last pass after them repairs hold with hold
-cells only, on the extracted wires of the fourth pass, and routes only the
+`flow/trunk_guides.tcl`). A last pass after them repairs data slew (from
+c908d93, by sizing drivers, `flow/data_slew.tcl`) and hold (with hold
+cells), on the extracted wires of the fourth pass, and routes only the
 nets it touched (`flow/eco_touch.tcl`): no clock net changes, and every
 untouched wire stays as the fourth pass routed it.
 
-Every figure below is from route-12 unless the row names another run: the
-whole `signoff run` of `make signoff` (`runs/signoff_route-12.txt`,
+Every figure below is from route-13 unless the row names another run: the
+whole `signoff run` of `make signoff` (`runs/signoff_route-13.txt`,
 figures in `runs/signoff.csv`) and the own checks that `make signoff` runs
 after it (excerpts under `runs/`). The function checks ran in the same
-sign-off run.
+sign-off run. Scratch run dev31 is route-13's build folder with the last
+pass of c908d93, and its whole sign-off run (`runs/route-13.rst`).
 
 | Target | Specification | Figure | Run, commit |
 |---|---|---|---|
-| Read throughput | 1 per cycle | 1 | route-12 sign-off (bench), 7b65ca6 |
-| New-bit write throughput | 1 per 2 cycles | 2 | route-12 sign-off (bench) |
-| Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | route-12 sign-off (bench) |
-| Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | route-12 sign-off (bench) |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | route-12 sign-off |
-| Mutants | 85% of all, 70% of control | 90% and 95% (default draw: 27 of 30, 19 of 20); seeds 1 to 3: 30/30 18/20, 30/30 20/20, 27/30 19/20 (survivors in `doc/design_review.rst`) | route-12 sign-off; seeds: `signoff run --only mutants`, 754e119 |
-| Gate-level simulation | every run on both netlists | pass | route-12 sign-off |
-| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-12 sign-off |
-| Crossings | every crossing listed | pass | route-12 sign-off |
-| Size | about 48,000 cells | 34,021 synthesized; 31,475 in sign-off's count (buffers and ties aside); 16 macros; cell area 7,107.0 um2 | route-12 sign-off |
-| Setup at SS, 1111 ps, all derates | met | +12.4 ps (`u_ingress/s4_socket[3]` to `u_ctrl/vec_ce[2]`); +165.1 ps at TT, +221.2 ps at FF, both from `wb_ready` (route-10: the same) | route-12 sign-off |
-| Hold at SS, TT and FF, 8 ps uncertainty | met | met in both modes: +25.2 ps at SS, +18.3 ps at TT, +10.2 ps at FF (`u_way_3/rank_one_tag[24]` to `u_way_3/rank_one_tag[10]`) (route-10: 1 of 16,558 endpoints missed at FF by 3.8 ps) | route-12 sign-off |
-| Transition | 100 ps data, 60 ps clock | 0 pins over 100 ps at every corner, both modes (worst 91.6 ps at SS); register clock pins at TT: 0 of 7,658 over 60 ps, worst 45.1 ps | route-12 sign-off |
-| Port buffers | a buffer beside every switching port | pass | route-12 sign-off |
-| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **67 trunk nets** fail, 247.0 um in all, 64 of them under 10 um (route-11 and route-10: the same; route-9: 70 nets, 228.2 um) | route-12, `make clock-layers` |
-| Clock skew and insertion | port registers within 5% of the period | clk at SS: 340.5 ps mean insertion, **skew 104.5 ps against the project's 100 ps** (route-11 and route-10: the same; route-9: 93.4 ps; scratch run dev26 with the twin: 91.2 ps); port registers within 46.3 ps of the mean against 55.6 ps, 0 of 481 over (sign-off); at TT 253.2 ps and 82.7 ps | route-12, `make measures`; route-12 sign-off |
-| Utilization over the L | 53% +/- 3 | 54.7% (cells and macros; route-11 and route-10: 54.7%) | route-12, `make measures` |
-| Static IR drop | at most 2% per rail | 1.85% (12.9 mV) VDD, 1.29% VSS | route-12 sign-off |
-| Power | reported | 107.6 mW | route-12 sign-off |
-| Routing, DRC, LVS | clean | routing: 0 violations, shorts and opens; drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-12 sign-off |
-| DRC coverage | every window drawn once | 219 of the 320 windows that meet the L, over thirteen placed draws of seventeen: seven of route-11's layout and six of route-12's, which repeats it by every sign-off figure and by its default draw (all seventeen pass drc) | route-11 and route-12, `runs/drc_coverage.rst`, `scripts/drc_l_coverage.py` |
-| Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-12 |
-| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk, stitched clock gate by clock gate; every chain flushed on the final netlist (`make scan-shift`) | route-12 |
-| SLVT share | at most 35% | 19.6% of the final cells | route-12, `make measures` |
+| Read throughput | 1 per cycle | 1 | route-13 sign-off (bench), 9ae9df3 |
+| New-bit write throughput | 1 per 2 cycles | 2 | route-13 sign-off (bench) |
+| Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | route-13 sign-off (bench) |
+| Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | route-13 sign-off (bench) |
+| Coverage | 90% lines and branches | 100% lines (636 of 636), 100% branches (234 of 234) | route-13 sign-off |
+| Mutants | 85% of all, 70% of control | 90% and 95% (default draw: 27 of 30, 19 of 20); seeds 1 to 3: 30/30 18/20, 30/30 20/20, 27/30 19/20 (survivors in `doc/design_review.rst`) | route-13 sign-off; seeds: `signoff run --only mutants`, 754e119 |
+| Gate-level simulation | every run on both netlists | pass | route-13 sign-off |
+| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-13 sign-off |
+| Crossings | every crossing listed | pass | route-13 sign-off |
+| Size | about 48,000 cells | 34,021 synthesized; 31,475 in sign-off's count (buffers and ties aside); 16 macros; cell area 7,109.7 um2 | route-13 sign-off |
+| Setup at SS, 1111 ps, all derates | met | +7.4 ps (`u_cleanq/current_region[24]` to `u_cleanq/work[15]`); +165.9 ps at TT, +221.6 ps at FF, both from `wb_ready` (dev31: +7.4, +166.3, +221.8 ps) | route-13 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | met in both modes: +22.1 ps at SS, +15.8 ps at TT, +6.8 ps at FF (`u_cleanq/slot[16].u_entry/vector[11]` to `vector[41]`, a shift path) (dev31: the same) | route-13 sign-off |
+| Transition | 100 ps data, 60 ps clock | **3 data pins over 100 ps at SS**, both modes, on one net (`u_merge/_5532_/A2` 104.2 ps); 94.4 ps at TT, 90.4 ps at FF; register clock pins at TT: 0 of 7,658 over 60 ps, worst 50.2 ps. Scratch run dev31 (route-13's build, the last pass of c908d93): 0 pins over at every corner, worst 92.4 ps at SS | route-13 sign-off; dev31 sign-off |
+| Port buffers | a buffer beside every switching port | pass | route-13 sign-off |
+| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **71 trunk nets** fail, 226.6 um in all, 69 of them under 10 um, the longest 24.4 um (route-12: 67 nets, 247.0 um; route-9: 70 nets, 228.2 um) | route-13, `make clock-layers` |
+| Clock skew and insertion | port registers within 5% of the period | clk at SS: 336.5 ps mean insertion, skew 66.5 ps against the project's 100 ps (route-12: 104.5 ps); port registers within 28.1 ps of the mean against 55.6 ps, 0 of 481 over (sign-off); at TT 249.5 ps and 52.1 ps; at FF 205.1 ps and 45.7 ps | route-13, `make measures`; route-13 sign-off |
+| Utilization over the L | 53% +/- 3 | 54.7% (cells and macros; route-12 and route-11: 54.7%) | route-13, `make measures` |
+| Static IR drop | at most 2% per rail | 1.85% (12.9 mV) VDD, 1.29% VSS | route-13 sign-off |
+| Power | reported | 107.6 mW | route-13 sign-off |
+| Routing, DRC, LVS | clean | routing: 0 violations, shorts and opens; drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-13 sign-off |
+| DRC coverage | every window drawn once | 193 of the 320 windows that meet the L, over six placed draws of route-13's layout (seven run, the default and seeds 24 to 29, all pass drc); route-11's and route-12's layout: 219 | route-13, `runs/drc_coverage.rst`, `scripts/drc_l_coverage.py` |
+| Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-13 |
+| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk, stitched clock gate by clock gate; every chain flushed on the final netlist (`make scan-shift`) | route-13 |
+| SLVT share | at most 35% | 19.7% of the final cells | route-13, `make measures` |
 | Grade only tightens the kit | script check | pass; fails on `tests/cases/grade_loose.tcl` | `make check-grade check-grade-bad`, CI |
 
 Closed:
-- Sign-off: **SIGNOFF PASS** from `make signoff` on a clean clone of
-  7b65ca6 (route-12), as on c6527f0 (route-11), the whole run recorded
-  in `runs/signoff.csv`.
-- Hold at every corner in both modes: +10.2 ps at FF in route-12 and route-11
-  (route-10: -3.8 ps on one endpoint), by the last ECO pass of hold cells
+- Clock skew among the clk registers: 66.5 ps at SS in route-13 against
+  the project's 100 ps (route-12: 104.5 ps), 52.1 ps at TT and 45.7 ps at
+  FF, after five attempts; the fifth, a twin of a clock trunk driver in
+  place of a repeater (08cc7df), did it. Its pending row is removed.
+- Hold at every corner in both modes: +6.8 ps at FF in route-13 (route-12:
+  +10.2 ps; route-10: -3.8 ps on one endpoint), by the last ECO pass
   that keeps every untouched wire (`flow/eco_touch.tcl`).
-- Setup at every corner: +12.4 ps at SS in route-12, route-11 and route-10
-  (route-9: +4.1 ps; route-8: -6.3 ps).
-- Routing: 0 markers in route-12 and route-11, in each of its four full passes' detailed
-  routes and in the last pass's; the obstruction strips of 0.15 um along
-  the notch's edges (7290e37) keep the router's M5 wires out of the margin
-  where route-8's and route-9's markers arose.
-- Transition: 0 data pins over 100 ps at every corner, and 0 register
-  clock pins over 60 ps at TT (worst 45.1 ps), in route-12, route-11 and route-10.
-- Port register skew: 46.3 ps at SS against 55.6 ps in route-12 and route-11.
-- Utilization over the L: 54.7% in route-12, route-11, route-10 and route-9
+- Setup at every corner: +7.4 ps at SS in route-13 (route-12, route-11
+  and route-10: +12.4 ps; route-9: +4.1 ps; route-8: -6.3 ps).
+- Routing: 0 markers in route-13, in each of its four full passes'
+  detailed routes, and in dev31's last pass; the obstruction strips of
+  0.15 um along the notch's edges (7290e37) keep the router's M5 wires out
+  of the margin where route-8's and route-9's markers arose.
+- Register clock pins: 0 over 60 ps at TT (worst 50.2 ps) in route-13.
+- Port register skew: 28.1 ps at SS against 55.6 ps in route-13 (route-12:
+  46.3 ps).
+- Utilization over the L: 54.7% in route-13 and every run since route-9
   (route-8: 57.2%).
 - Correlation of the flow's timing with sign-off's (issue 8, item 1),
   shown on route-3 and route-7 (`runs/correlation_route-3.txt`,
   `runs/route-7.rst`); on route-10's fourth-pass wires the flow read the
   same setup as sign-off (+12.4 ps) and hold 7.6 ps worse (-11.4 against
-  -3.8 ps at FF), the figure the last pass's 5 ps hold margin is set from.
+  -3.8 ps at FF), the figure the last pass's 5 ps hold margin is set from;
+  in route-13 the last pass read the data pin over the limit at 104.22
+  ps, sign-off at 104.2 ps.
 - Port buffers.
 - Mutant survivors of the current RTL: each has its test or its reason
   (`doc/design_review.rst`); mutant 5 of the default draw has a directed
   test at the end of `+test=hazards` (a240e30).
 - P-6: the model's trace check covers every bench run (`make model-check`).
 
-Open (`signoff/pending` holds both own-check rows, each tried three
-times or more):
-- Clock skew among the clk registers: 104.5 ps at SS against the
-  project's 100 ps in route-12 and route-11 (route-10: the same; route-9:
-  93.4 ps).
-  Traced on route-11's layout (`runs/route-11.rst`): the late end is the
-  PLRU state registers of sets 180 and 184, behind the fourth pass's
-  clock repeater `delaybuf_4_clk_repeater` on the tree builder's delay
-  chain; the early end is way 0's rank-one registers; about 50 registers
-  at either end make the figure. Four attempts (branch means balanced
-  after the tree, no ECO repeater ahead of a register branch, early gates
-  delayed, the trunk driver's sizes timed before a repeater, 7b65ca6)
-  have missed it in full runs; the fourth did not act, since the late
-  branch's driver was already the largest clock buffer. The fifth, a twin
-  in place of that repeater (08cc7df), gave 91.2 ps in scratch run dev26
-  on the fourth pass alone (`runs/route-12.rst`); a clean-checkout run of
-  it has not been made.
-- Clock trunk wire below M6: 67 nets, 247.0 um, 64 of them under 10 um,
-  in route-12 and route-11 (route-9: 70 nets, 228.2 um; dev26: 78
-  nets). The global router puts some trunk guides
-  below M6 in its overflow iterations; the ECO moves them up, and the
-  detailed router still leaves short runs on M4 and M5 near pins
-  (`runs/route-6.rst`). Three attempts have missed it (the router's clock
-  layer range, the trunk nets routed alone first, the guides moved up).
-- DRC coverage: 219 of the 320 windows that meet the L over thirteen
-  placed draws of route-11's and route-12's layout (seventeen draws run,
-  all pass drc); the draw favours the corner square, and
-  `scripts/drc_windows.py` stops on an ambiguous clip in four of the
-  seventeen (`runs/drc_coverage.rst`).
+Open (`signoff/pending` holds the clock layer row, tried three times and
+probed four times more):
+- Sign-off from a clean checkout: route-13 (9ae9df3) gave SIGNOFF FAIL on
+  electrical, 3 data pins of one net at 104.2 ps at SS (the fourth
+  pass's detailed route took them past the limit, and the last pass did
+  not repair slew). Main (c908d93) repairs them in the last pass: scratch
+  run dev31, on route-13's build, gave SIGNOFF PASS. The next step is
+  `make signoff` from a clean clone of main, about 3 hours and 40 minutes
+  on this machine, which this session could not fit beside the others.
+- Clock trunk wire below M6: 71 nets, 226.6 um, 69 of them under 10 um,
+  in route-13 (route-12: 67 nets, 247.0 um; route-9: 70 nets, 228.2 um).
+  Three attempts have missed it (the router's clock layer range, the
+  trunk nets routed alone first, the guides moved up). Probes on
+  route-12's layout (`runs/route-13.rst`) found the cause at the runs'
+  stops: the M6 track that a via up would land on is taken by a data
+  wire, another clock net or a supply strap, or the stop lies off the M6
+  tracks away from the pins; the detailed router then reaches free M6
+  along M5 whatever the guides say. Rerouting the nets alone, with or
+  without their low guides, left 55 and 54 nets; a rewrite of the
+  finished wires could move 2 of 83 runs. A fix has to keep M6 free at
+  those points before the data nets are routed; not tried.
+- DRC coverage: 193 of the 320 windows that meet the L over six placed
+  draws of route-13's layout (seven run, all pass drc); the draw favours
+  the corner square, and `scripts/drc_windows.py` stops on an ambiguous
+  clip in one of the seven (`runs/drc_coverage.rst`).
 - The planned size of 48,000 cells was not reached: 34,021 synthesized at
   `CQ_DEPTH` 20, the top of its range (`doc/plan.rst`, Size).
-- No release has been made from route-11 or route-12; release 1.0
-  (route-6) is the last release.
+- No release has been made since release 1.0 (route-6).
 
 ## Layout of the repository
 
@@ -241,14 +241,18 @@ clock layer report and its bad input, the derated SS setup report, the own
 measures and their bad inputs, the hand-off views with their read-backs and
 bad inputs, the integration figures, the picture of the routed layout, and
 the router marker check (`make check-route`, no marker left by the ECO's
-router). On route-12 (a machine of this kind, 15 cores, 47 GB) synthesis
-to detailed route took 54 minutes, the four full ECO passes 31, 29, 30
-and 35 minutes (most of each the detailed route of every net), the last
-pass 16, fill and the GDS under one, the sign-off run 8 minutes and the
-own checks 22 minutes, with a scratch run beside the last two passes
-(route-11: 50 minutes, 32, 23, 19 and 18, 9, 6 and 15). A detailed route
-peaks at about 22 GB; two side by side in route-12 and its scratch run
-reached 44 GB of the 47 GB, too close to plan on.
+router). On route-13 (a machine of this kind, 15 cores, 47 GB) synthesis
+to detailed route took 53 minutes, the four full ECO passes 30, 27, 27
+and 27 minutes (most of each the detailed route of every net), the last
+pass, fill and the GDS 2 minutes (it touched no net; in dev31, with two
+drivers sized, the last pass took 14 minutes), the sign-off run 9 minutes
+and the own checks 37 minutes, 15 more than route-12's because a fault of
+the last pass (fixed in c908d93) made them run it again seven times
+(route-12: 54 minutes, 31, 29, 30 and 35, 16, under one, 8 and 22). A
+detailed route peaks at about 22 GB; two side by side in route-12 and its
+scratch run reached 44 GB of the 47 GB, too close to plan on, so scratch
+routes beside route-13 ran with a watch that would stop them below 3.5
+GB free.
 
 Other targets:
 
