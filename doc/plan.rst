@@ -739,7 +739,7 @@ against 55.6 ps, a result of the ECO's clock repeaters) and on the two
 pending rows under which nothing failed any more. The block is not signed
 off; ``runs/route-7.rst`` gives the diagnosis and the next steps.
 
-Route-8 to route-13
+Route-8 to route-14
 -------------------
 
 Each of these runs is ``make signoff`` from a clean clone with an empty
@@ -783,6 +783,13 @@ and the figures before and after.
   the limit and the last pass did not repair. The last pass now sizes
   such nets' drivers on the extracted wires (c908d93); scratch run dev31
   on route-13's build gave SIGNOFF PASS with it.
+- Route-14 (``runs/route-14.rst``, 4f89b3b): SIGNOFF PASS from a clean
+  checkout, with the same four passes as route-13 and the last pass's
+  driver sizing. The own checks pass but the clock trunk wire below M6
+  (71 nets), most of which lies under the M6 and M7 supply straps, where a
+  moved guide has no free track; probes with the low guides away from the
+  pins replaced on the trunk layers and the trunk guides grown by one
+  gcell left 33 nets.
 
 Protocol model checking
 -----------------------

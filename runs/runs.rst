@@ -503,6 +503,56 @@ gives sign-off's own figures on the routed database.
      - 0
      - 34,021
      - 7,110 + 8,618
+   * - route-14
+     - 4f89b3b clean clone (empty build folder, CI's environment); 32aa4cf (RTL)
+     - four ECO passes (as route-13's, line for line), the last pass (2 data drivers sized, 5 nets routed again), fill, GDS, whole sign-off: SIGNOFF PASS (27 checks); own checks: all pass but the clock trunk wire below M6 (71 nets)
+     - +7.4 (sign-off)
+     - 0
+     - met (+6.8, FF); +22.1 SS, +15.8 TT
+     - 0
+     - 0
+     - 34,021
+     - 7,110 + 8,618
+   * - dev33
+     - route-13's 10_eco_pass4.odb, scratch
+     - every signal wire off, the trunk nets routed alone with their low guides away from pins replaced on M6 and M7: 63 trunk nets fail (235.6 um), 0 router violations
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 0
+     - 34,021
+     - not measured
+   * - dev34
+     - route-13's 10_eco_pass4.odb, scratch
+     - as dev33 with every trunk guide on M6 and M7 grown by one gcell: 36 trunk nets fail (108.9 um), 0 router violations
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 0
+     - 34,021
+     - not measured
+   * - dev35
+     - route-13's 10_eco_pass4.odb, scratch
+     - as dev34 with M4 and M5 obstructed except within 2 um of trunk pins: 30 trunk nets fail (49.3 um), 0 router violations; not carried further
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 0
+     - 34,021
+     - not measured
+   * - dev36
+     - route-13's 10_eco_pass4.odb, scratch
+     - the guide changes of dev34, every net routed again on the fourth-pass guides: 33 trunk nets fail (36.8 um), 0 router violations
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 0
+     - 34,021
+     - not measured
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
@@ -562,6 +612,12 @@ wire are in ``route-13.rst``; of route-13, by the same script:
 ``layout_route-13.png``, ``clock_layers.txt`` (now route-13's),
 ``setup_ss_route-13.txt``, ``measures_route-13.txt``,
 ``integration_figures_route-13.txt`` and ``drc_windows_route-13.txt``.
+Route-14, scratch runs dev33 to dev36 and the study of where the trunk
+wire below M6 lies are in ``route-14.rst``; of route-14, by the same
+script: ``signoff_route-14.txt``, ``signoff.csv`` (now route-14's),
+``layout_route-14.png``, ``clock_layers.txt`` (now route-14's),
+``setup_ss_route-14.txt``, ``measures_route-14.txt`` and
+``integration_figures_route-14.txt``.
 The design areas of the scratch runs
 are OpenROAD's ``report_design_area`` (cells and macros over the core),
 not the L's utilization.

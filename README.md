@@ -15,10 +15,10 @@ on its own clock. It is built to the long-life grade (aging derate on the slow
 corner, 100 ps data and 60 ps clock transition, clock trunks on M6 and M7) in
 an L-shaped outline around the home agent.
 
-![Routed layout of route-13](runs/layout_route-13.png)
+![Routed layout of route-14](runs/layout_route-14.png)
 
-The picture is the final layout of run route-13 (the RTL of 32aa4cf, flow
-and commit 9ae9df3): the tag macros (narrow) and vector macros (wide) of
+The picture is the final layout of run route-14 (the RTL of 32aa4cf, flow
+and commit 4f89b3b): the tag macros (narrow) and vector macros (wide) of
 ways 0 to 3 in the west arm and of ways 4 to 7 along the south edge, in
 blue, over the cell rows in grey; the signal wires of M6 (orange) and M7
 (red), where the clock trunks run, the lighter M4 and M5 wires, and the
@@ -27,35 +27,28 @@ corner square.
 
 ## State
 
-**The latest clean-checkout run fails sign-off on one net; main's flow
-repairs it, so far in a scratch run only.** The latest run is route-13
-(`runs/route-13.rst`): `make signoff` from a clean clone of commit 9ae9df3
-with an empty build folder, in CI's emptied environment, every stage from
-synthesis to the own checks. Its sign-off gave **SIGNOFF FAIL**: 26
-checks pass and electrical fails on 3 data pins of one net at SS
-(`u_merge/_5532_/A2` at 104.2 ps against 100 ps), a net that the fourth
-ECO pass's detailed route took past the limit after that pass's repair.
-Everything else passes: setup at every corner (+7.4 ps at SS), hold at
-every corner in both modes (+6.8 ps at FF), register clock pin slew (worst
-50.2 ps at TT), port register skew (28.1 ps against 55.6 ps) and routing
-(0 markers). Lock was not applicable in the clone, which has no locked
-limits beside it; `signoff run --only lock` on this repository passes.
-
-Main (c908d93) adds a data slew repair to the last ECO pass, on the
-fourth pass's extracted wires (`flow/eco_touch.tcl`,
-`flow/data_slew.tcl`). Scratch run dev31 ran it on route-13's build
-folder, so that make redid only the last pass and what follows it: two
-drivers a size up, five nets routed again, 0 router violations, and the
-whole sign-off run gave **SIGNOFF PASS** (28 checks; worst data slew 92.4
-ps at SS). No clean-checkout run of c908d93 has been made, so the block
-is not signed off from a clean checkout.
+**The latest clean-checkout run gives SIGNOFF PASS; one of the project's
+own checks fails, so the block is not signed off.** The latest run is
+route-14 (`runs/route-14.rst`): `make signoff` from a clean clone of
+commit 4f89b3b with an empty build folder, in CI's emptied environment,
+every stage from synthesis to the own checks. Its sign-off gave **SIGNOFF
+PASS**, 27 checks: setup at every corner (+7.4 ps at SS), hold at every
+corner in both modes (+6.8 ps at FF), data slew (0 pins over 100 ps, worst
+92.4 ps at SS), register clock pin slew (worst 50.2 ps at TT), port
+register skew (28.1 ps against 55.6 ps) and routing (0 markers). Its last
+ECO pass sized two data drivers on the fourth pass's extracted wires
+(`flow/data_slew.tcl`, c908d93), which route-13 lacked and failed on.
+Route-14's sign-off report is that of scratch run dev31, check for check.
+Lock was not applicable in the clone, which has no locked limits beside
+it; `signoff run --only lock` on this repository passes.
 
 The twin change of 08cc7df (a twin of a clock trunk driver in place of a
-repeater) closed the clk skew in route-13: **66.5 ps at SS** against the
-project's 100 ps (route-12: 104.5 ps). Of the project's own checks, one
-fails and stays open with its pending row: the clock layer report (71
-trunk nets with wire below M6 beyond pin access, after three attempts and
-four probes). Utilization (54.7%), clk skew, the router marker check, the
+repeater) closed the clk skew in route-13, and route-14 repeats it: **66.5 ps at
+SS** against the project's 100 ps (route-12: 104.5 ps). Of the project's
+own checks, one fails and stays open with its pending row: the clock layer
+report (71 trunk nets with wire below M6 beyond pin access in route-14,
+after three attempts; probes in `runs/route-13.rst` and
+`runs/route-14.rst`). Utilization (54.7%), clk skew, the router marker check, the
 scan shift through every chain, the derated SS setup report, the hand-off
 views and their read-backs, the integration figures, the SLVT share and
 the layout picture pass, each with its bad input where it has one.
@@ -93,59 +86,68 @@ cells), on the extracted wires of the fourth pass, and routes only the
 nets it touched (`flow/eco_touch.tcl`): no clock net changes, and every
 untouched wire stays as the fourth pass routed it.
 
-Every figure below is from route-13 unless the row names another run: the
-whole `signoff run` of `make signoff` (`runs/signoff_route-13.txt`,
+Every figure below is from route-14 unless the row names another run: the
+whole `signoff run` of `make signoff` (`runs/signoff_route-14.txt`,
 figures in `runs/signoff.csv`) and the own checks that `make signoff` runs
 after it (excerpts under `runs/`). The function checks ran in the same
-sign-off run. Scratch run dev31 is route-13's build folder with the last
-pass of c908d93, and its whole sign-off run (`runs/route-13.rst`).
+sign-off run.
 
-| Target | Specification | Figure | Run, commit |
+| Item | Requirement | Result | Run |
 |---|---|---|---|
-| Read throughput | 1 per cycle | 1 | route-13 sign-off (bench), 9ae9df3 |
-| New-bit write throughput | 1 per 2 cycles | 2 | route-13 sign-off (bench) |
-| Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | route-13 sign-off (bench) |
-| Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | route-13 sign-off (bench) |
-| Coverage | 90% lines and branches | 100% lines (636 of 636), 100% branches (234 of 234) | route-13 sign-off |
-| Mutants | 85% of all, 70% of control | 90% and 95% (default draw: 27 of 30, 19 of 20); seeds 1 to 3: 30/30 18/20, 30/30 20/20, 27/30 19/20 (survivors in `doc/design_review.rst`) | route-13 sign-off; seeds: `signoff run --only mutants`, 754e119 |
-| Gate-level simulation | every run on both netlists | pass | route-13 sign-off |
-| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-13 sign-off |
-| Crossings | every crossing listed | pass | route-13 sign-off |
-| Size | about 48,000 cells | 34,021 synthesized; 31,475 in sign-off's count (buffers and ties aside); 16 macros; cell area 7,109.7 um2 | route-13 sign-off |
-| Setup at SS, 1111 ps, all derates | met | +7.4 ps (`u_cleanq/current_region[24]` to `u_cleanq/work[15]`); +165.9 ps at TT, +221.6 ps at FF, both from `wb_ready` (dev31: +7.4, +166.3, +221.8 ps) | route-13 sign-off |
-| Hold at SS, TT and FF, 8 ps uncertainty | met | met in both modes: +22.1 ps at SS, +15.8 ps at TT, +6.8 ps at FF (`u_cleanq/slot[16].u_entry/vector[11]` to `vector[41]`, a shift path) (dev31: the same) | route-13 sign-off |
-| Transition | 100 ps data, 60 ps clock | **3 data pins over 100 ps at SS**, both modes, on one net (`u_merge/_5532_/A2` 104.2 ps); 94.4 ps at TT, 90.4 ps at FF; register clock pins at TT: 0 of 7,658 over 60 ps, worst 50.2 ps. Scratch run dev31 (route-13's build, the last pass of c908d93): 0 pins over at every corner, worst 92.4 ps at SS | route-13 sign-off; dev31 sign-off |
-| Port buffers | a buffer beside every switching port | pass | route-13 sign-off |
-| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **71 trunk nets** fail, 226.6 um in all, 69 of them under 10 um, the longest 24.4 um (route-12: 67 nets, 247.0 um; route-9: 70 nets, 228.2 um) | route-13, `make clock-layers` |
-| Clock skew and insertion | port registers within 5% of the period | clk at SS: 336.5 ps mean insertion, skew 66.5 ps against the project's 100 ps (route-12: 104.5 ps); port registers within 28.1 ps of the mean against 55.6 ps, 0 of 481 over (sign-off); at TT 249.5 ps and 52.1 ps; at FF 205.1 ps and 45.7 ps | route-13, `make measures`; route-13 sign-off |
-| Utilization over the L | 53% +/- 3 | 54.7% (cells and macros; route-12 and route-11: 54.7%) | route-13, `make measures` |
-| Static IR drop | at most 2% per rail | 1.85% (12.9 mV) VDD, 1.29% VSS | route-13 sign-off |
-| Power | reported | 107.6 mW | route-13 sign-off |
-| Routing, DRC, LVS | clean | routing: 0 violations, shorts and opens; drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-13 sign-off |
-| DRC coverage | every window drawn once | 193 of the 320 windows that meet the L, over six placed draws of route-13's layout (seven run, the default and seeds 24 to 29, all pass drc); route-11's and route-12's layout: 219 | route-13, `runs/drc_coverage.rst`, `scripts/drc_l_coverage.py` |
-| Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-13 |
-| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk, stitched clock gate by clock gate; every chain flushed on the final netlist (`make scan-shift`) | route-13 |
-| SLVT share | at most 35% | 19.7% of the final cells | route-13, `make measures` |
+| Read throughput | 1 per cycle | 1 | route-14 sign-off (bench), 4f89b3b |
+| New-bit write throughput | 1 per 2 cycles | 2 | route-14 sign-off (bench) |
+| Prediction latency | at most 5 cycles | 5 (every prediction exactly 5) | route-14 sign-off (bench) |
+| Overflows absorbed | as many as queue entries | 20 absorbed, queue depth 20 | route-14 sign-off (bench) |
+| Coverage | 90% lines and branches | 100% lines (636 of 636), 100% branches (234 of 234) | route-14 sign-off |
+| Mutants | 85% of all, 70% of control | 90% and 95% (default draw: 27 of 30, 19 of 20); seeds 1 to 3: 30/30 18/20, 30/30 20/20, 27/30 19/20 (survivors in `doc/design_review.rst`) | route-14 sign-off; seeds: `signoff run --only mutants`, 754e119 |
+| Gate-level simulation | every run on both netlists | pass | route-14 sign-off |
+| Equivalence, RTL to layout | proved | equiv and rtl pass (scan_en = 0) | route-14 sign-off |
+| Crossings | every crossing listed | pass | route-14 sign-off |
+| Size | about 48,000 cells | 34,021 synthesized; 31,475 in sign-off's count (buffers and ties aside); 16 macros; cell area 7,109.75 um2 | route-14 sign-off |
+| Setup at SS, 1111 ps, all derates | met | +7.4 ps (`u_cleanq/current_region[24]` to `u_cleanq/work[15]`); +166.3 ps at TT, +221.8 ps at FF, both from `wb_ready` | route-14 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | met | met in both modes: +22.1 ps at SS, +15.8 ps at TT, +6.8 ps at FF (`u_cleanq/slot[16].u_entry/vector[11]` to `vector[41]`, a shift path) | route-14 sign-off |
+| Transition | 100 ps data, 60 ps clock | 0 data pins over 100 ps at every corner in both modes, worst 92.4 ps at SS (`u_ctrl/wire15390/A`), 86.0 ps at TT, 84.1 ps at FF; register clock pins at TT: 0 of 7,658 over 60 ps, worst 50.2 ps (route-13: 3 data pins over at SS, 104.2 ps) | route-14 sign-off |
+| Port buffers | a buffer beside every switching port | pass | route-14 sign-off |
+| Clock trunk on M6/M7 | no trunk wire below M6 beyond pin access | **71 trunk nets** fail, 226.6 um in all, 69 of them under 10 um, the longest 24.4 um, as route-13 (route-12: 67 nets, 247.0 um; route-9: 70 nets, 228.2 um); 174 um of it lies under supply straps of M6 and M7 (`runs/route-14.rst`) | route-14, `make clock-layers` |
+| Clock skew and insertion | port registers within 5% of the period | clk at SS: 336.5 ps mean insertion, skew 66.5 ps against the project's 100 ps (route-13 the same; route-12: 104.5 ps); port registers within 28.1 ps of the mean against 55.6 ps, 0 of 481 over (sign-off); at TT 249.5 ps and 52.1 ps; at FF 205.1 ps and 45.7 ps | route-14, `make measures`; route-13 sign-off |
+| Utilization over the L | 53% +/- 3 | 54.7% (cells and macros; route-13, route-12 and route-11: 54.7%) | route-14, `make measures` |
+| Static IR drop | at most 2% per rail | 1.85% (12.9 mV) VDD, 1.29% VSS | route-14 sign-off |
+| Power | reported | 107.6 mW | route-14 sign-off |
+| Routing, DRC, LVS | clean | routing: 0 violations, shorts and opens; drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-14 sign-off |
+| DRC coverage | every window drawn once | route-14's default draw passes; on route-13's layout 193 of the 320 windows that meet the L, over six placed draws (seven run, the default and seeds 24 to 29, all pass drc); route-11's and route-12's layout: 219 | route-14 sign-off; route-13, `runs/drc_coverage.rst`, `scripts/drc_l_coverage.py` |
+| Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-14 |
+| Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk, stitched clock gate by clock gate; every chain flushed on the final netlist (`make scan-shift`) | route-14 |
+| SLVT share | at most 35% | 19.7% of the final cells | route-14, `make measures` |
 | Grade only tightens the kit | script check | pass; fails on `tests/cases/grade_loose.tcl` | `make check-grade check-grade-bad`, CI |
 
 Closed:
-- Clock skew among the clk registers: 66.5 ps at SS in route-13 against
-  the project's 100 ps (route-12: 104.5 ps), 52.1 ps at TT and 45.7 ps at
-  FF, after five attempts; the fifth, a twin of a clock trunk driver in
-  place of a repeater (08cc7df), did it. Its pending row is removed.
-- Hold at every corner in both modes: +6.8 ps at FF in route-13 (route-12:
-  +10.2 ps; route-10: -3.8 ps on one endpoint), by the last ECO pass
-  that keeps every untouched wire (`flow/eco_touch.tcl`).
-- Setup at every corner: +7.4 ps at SS in route-13 (route-12, route-11
-  and route-10: +12.4 ps; route-9: +4.1 ps; route-8: -6.3 ps).
-- Routing: 0 markers in route-13, in each of its four full passes'
-  detailed routes, and in dev31's last pass; the obstruction strips of
-  0.15 um along the notch's edges (7290e37) keep the router's M5 wires out
-  of the margin where route-8's and route-9's markers arose.
-- Register clock pins: 0 over 60 ps at TT (worst 50.2 ps) in route-13.
-- Port register skew: 28.1 ps at SS against 55.6 ps in route-13 (route-12:
+- Sign-off from a clean checkout: route-14 (`make signoff` from a clean
+  clone of 4f89b3b) gave **SIGNOFF PASS**, 27 checks; route-13 (9ae9df3)
+  had failed on electrical.
+- Data slew: 0 pins over 100 ps at every corner in route-14, worst 92.4
+  ps at SS (route-13: 3 pins at SS, 104.2 ps), by the last pass's driver
+  sizing on the fourth pass's extracted wires (`flow/data_slew.tcl`,
+  c908d93).
+- Clock skew among the clk registers: 66.5 ps at SS in route-13 and
+  route-14 against the project's 100 ps (route-12: 104.5 ps), 52.1 ps at
+  TT and 45.7 ps at FF, after five attempts; the fifth, a twin of a clock
+  trunk driver in place of a repeater (08cc7df), did it. Its pending row
+  is removed.
+- Hold at every corner in both modes: +6.8 ps at FF in route-14 and
+  route-13 (route-12: +10.2 ps; route-10: -3.8 ps on one endpoint), by
+  the last ECO pass that keeps every untouched wire
+  (`flow/eco_touch.tcl`).
+- Setup at every corner: +7.4 ps at SS in route-14 and route-13
+  (route-12, route-11 and route-10: +12.4 ps; route-9: +4.1 ps; route-8:
+  -6.3 ps).
+- Routing: 0 markers in route-14, in each of its four full passes'
+  detailed routes and in its last pass; the obstruction strips of 0.15 um
+  along the notch's edges (7290e37) keep the router's M5 wires out of the
+  margin where route-8's and route-9's markers arose.
+- Register clock pins: 0 over 60 ps at TT (worst 50.2 ps) in route-14.
+- Port register skew: 28.1 ps at SS against 55.6 ps in route-14 (route-12:
   46.3 ps).
-- Utilization over the L: 54.7% in route-13 and every run since route-9
+- Utilization over the L: 54.7% in route-14 and every run since route-9
   (route-8: 57.2%).
 - Correlation of the flow's timing with sign-off's (issue 8, item 1),
   shown on route-3 and route-7 (`runs/correlation_route-3.txt`,
@@ -161,26 +163,23 @@ Closed:
 - P-6: the model's trace check covers every bench run (`make model-check`).
 
 Open (`signoff/pending` holds the clock layer row, tried three times and
-probed four times more):
-- Sign-off from a clean checkout: route-13 (9ae9df3) gave SIGNOFF FAIL on
-  electrical, 3 data pins of one net at 104.2 ps at SS (the fourth
-  pass's detailed route took them past the limit, and the last pass did
-  not repair slew). Main (c908d93) repairs them in the last pass: scratch
-  run dev31, on route-13's build, gave SIGNOFF PASS. The next step is
-  `make signoff` from a clean clone of main, about 3 hours and 40 minutes
-  on this machine, which this session could not fit beside the others.
+probed eight times more); the block is not signed off while it fails:
 - Clock trunk wire below M6: 71 nets, 226.6 um, 69 of them under 10 um,
-  in route-13 (route-12: 67 nets, 247.0 um; route-9: 70 nets, 228.2 um).
-  Three attempts have missed it (the router's clock layer range, the
-  trunk nets routed alone first, the guides moved up). Probes on
-  route-12's layout (`runs/route-13.rst`) found the cause at the runs'
-  stops: the M6 track that a via up would land on is taken by a data
-  wire, another clock net or a supply strap, or the stop lies off the M6
-  tracks away from the pins; the detailed router then reaches free M6
-  along M5 whatever the guides say. Rerouting the nets alone, with or
-  without their low guides, left 55 and 54 nets; a rewrite of the
-  finished wires could move 2 of 83 runs. A fix has to keep M6 free at
-  those points before the data nets are routed; not tried.
+  in route-14 and route-13 (route-12: 67 nets, 247.0 um; route-9: 70
+  nets, 228.2 um). Three attempts have missed it (the router's clock
+  layer range, the trunk nets routed alone first, the guides moved up).
+  A listing of the counted wire (`runs/route-14.rst`) puts 174 of the
+  227 um directly under supply straps of the trunk layer of its
+  direction: M5 under the M7 straps and M4 under the M6 straps, where the
+  straps fill the gcell column or row that the moved guide lies in, so
+  the detailed router drew the run on the layer below. Probes on
+  route-13's fourth-pass guides: with the low guides away from the pins
+  replaced on M6 and M7 and every trunk guide grown by one gcell, the
+  trunk nets routed alone left 36 nets, and every net routed again as a
+  full pass routes left **33 nets, 36.8 um** (0 router violations); the
+  rest are mostly 0.13 um steps on M5 between two M6 tracks, and short
+  M2 and M3 runs between neighbouring buffers' pins. That guide change is
+  not yet in the flow.
 - DRC coverage: 193 of the 320 windows that meet the L over six placed
   draws of route-13's layout (seven run, all pass drc); the draw favours
   the corner square, and `scripts/drc_windows.py` stops on an ambiguous
@@ -241,18 +240,18 @@ clock layer report and its bad input, the derated SS setup report, the own
 measures and their bad inputs, the hand-off views with their read-backs and
 bad inputs, the integration figures, the picture of the routed layout, and
 the router marker check (`make check-route`, no marker left by the ECO's
-router). On route-13 (a machine of this kind, 15 cores, 47 GB) synthesis
-to detailed route took 53 minutes, the four full ECO passes 30, 27, 27
-and 27 minutes (most of each the detailed route of every net), the last
-pass, fill and the GDS 2 minutes (it touched no net; in dev31, with two
-drivers sized, the last pass took 14 minutes), the sign-off run 9 minutes
-and the own checks 37 minutes, 15 more than route-12's because a fault of
-the last pass (fixed in c908d93) made them run it again seven times
-(route-12: 54 minutes, 31, 29, 30 and 35, 16, under one, 8 and 22). A
-detailed route peaks at about 22 GB; two side by side in route-12 and its
-scratch run reached 44 GB of the 47 GB, too close to plan on, so scratch
-routes beside route-13 ran with a watch that would stop them below 3.5
-GB free.
+router). On route-14 (a machine of this kind, 15 cores, 47 GB) synthesis
+to detailed route took 50 minutes, the four full ECO passes 30, 27, 36
+and 29 minutes (most of each the detailed route of every net; the third
+beside a scratch detailed route), the last pass (two drivers sized, five
+nets routed again), fill and the GDS 12 minutes, the sign-off run 9
+minutes and the own checks 22 minutes (route-13: 53 minutes, 30, 27, 27
+and 27, 2, 9 and 37, when a fault of the last pass, fixed in c908d93,
+made the own checks run it again seven times). A detailed route peaks at
+about 22 GB; two side by side reached 44 GB of the 47 GB, too close to
+plan on, so scratch routes beside route-13 and route-14 ran with a watch
+that stops them below 3 to 3.5 GB free; it stopped one scratch run
+during route-14's third pass.
 
 Other targets:
 
