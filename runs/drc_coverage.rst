@@ -226,3 +226,25 @@ west arm, 71 of 140 in the south arm). Dev31's layout is route-13's with
 two cells resized and five nets routed again; its own default draw passed
 in its sign-off run. 127 windows of the L have not been drawn on this
 layout; coverage stays open.
+
+Route-14: four draws, two placed
+--------------------------------
+
+Route-14's layout is dev31's: route-13's with two cells resized and five
+nets routed again by the last pass. On route-14's final GDS
+(``route-14.rst``): the default draw of the whole sign-off run, and seeds
+30 to 32, each ``signoff run signoff/gauge_drt.toml --only drc -j 2 --seed
+N --out .../seedN``, side by side from 05:14 beside scratch run dev32 and
+a CI dry run, 26 minutes each. Every draw passes drc with 0 markers of the
+judged rules (52,603 to 55,110 markers in the 16 rules that stock blocks
+keep, not judged).
+
+``scripts/drc_windows.py`` placed the default draw and seed 30
+(``drc_windows_route-14.txt``); for seeds 31 and 32 it stopped on
+``window89.gds``, 32 points that fell in a window held by another clip of
+the same draw ((11, 9) and (22, 9)), the fault met with seed 28 on
+route-13.
+
+``python3 scripts/drc_l_coverage.py runs/drc_windows_route-14.txt``: 136
+of the L's 320 windows (68 of 90 in the corner square, 21 of 90 in the
+west arm, 47 of 140 in the south arm). Coverage stays open.

@@ -616,8 +616,8 @@ Route-14, scratch runs dev33 to dev36 and the study of where the trunk
 wire below M6 lies are in ``route-14.rst``; of route-14, by the same
 script: ``signoff_route-14.txt``, ``signoff.csv`` (now route-14's),
 ``layout_route-14.png``, ``clock_layers.txt`` (now route-14's),
-``setup_ss_route-14.txt``, ``measures_route-14.txt`` and
-``integration_figures_route-14.txt``.
+``setup_ss_route-14.txt``, ``measures_route-14.txt``,
+``integration_figures_route-14.txt`` and ``drc_windows_route-14.txt``.
 The design areas of the scratch runs
 are OpenROAD's ``report_design_area`` (cells and macros over the core),
 not the L's utilization.

@@ -114,7 +114,7 @@ sign-off run.
 | Static IR drop | at most 2% per rail | 1.85% (12.9 mV) VDD, 1.29% VSS | route-14 sign-off |
 | Power | reported | 107.6 mW | route-14 sign-off |
 | Routing, DRC, LVS | clean | routing: 0 violations, shorts and opens; drc (one draw of 92 windows) and lvs (metal traced to cell pins; no device deck for ASAP7) pass | route-14 sign-off |
-| DRC coverage | every window drawn once | route-14's default draw passes; on route-13's layout 193 of the 320 windows that meet the L, over six placed draws (seven run, the default and seeds 24 to 29, all pass drc); route-11's and route-12's layout: 219 | route-14 sign-off; route-13, `runs/drc_coverage.rst`, `scripts/drc_l_coverage.py` |
+| DRC coverage | every window drawn once | 136 of the 320 windows that meet the L, over two placed draws of route-14's layout (four run, the default and seeds 30 to 32, all pass drc); route-13's layout (two cells and five nets apart): 193 over six placed draws; route-11's and route-12's: 219 | route-14, `runs/drc_coverage.rst`, `scripts/drc_l_coverage.py` |
 | Global route | no overflow | 0 on every layer, in the flow's global route and in each ECO pass | route-14 |
 | Scan | 8 chains, full scan, chain flush on the final netlist | 7 chains of 1081-1082 flops on clk, 1 of 86 on pclk, stitched clock gate by clock gate; every chain flushed on the final netlist (`make scan-shift`) | route-14 |
 | SLVT share | at most 35% | 19.7% of the final cells | route-14, `make measures` |
@@ -180,10 +180,11 @@ probed eight times more); the block is not signed off while it fails:
   rest are mostly 0.13 um steps on M5 between two M6 tracks, and short
   M2 and M3 runs between neighbouring buffers' pins. That guide change is
   not yet in the flow.
-- DRC coverage: 193 of the 320 windows that meet the L over six placed
-  draws of route-13's layout (seven run, all pass drc); the draw favours
-  the corner square, and `scripts/drc_windows.py` stops on an ambiguous
-  clip in one of the seven (`runs/drc_coverage.rst`).
+- DRC coverage: 136 of the 320 windows that meet the L over two placed
+  draws of route-14's layout (four run, all pass drc), 193 over six on
+  route-13's; the draw favours the corner square, and
+  `scripts/drc_windows.py` stops on an ambiguous clip in two of route-14's
+  four draws and one of route-13's seven (`runs/drc_coverage.rst`).
 - The planned size of 48,000 cells was not reached: 34,021 synthesized at
   `CQ_DEPTH` 20, the top of its range (`doc/plan.rst`, Size).
 - No release has been made since release 1.0 (route-6).
