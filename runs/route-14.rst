@@ -1,12 +1,13 @@
-Route-14: the flow of 4f89b3b through sign-off, and the trunk guides beside the supply straps (dev33 to dev36)
+Route-14: the flow of 4f89b3b through sign-off, and the trunk guides beside the supply straps (dev32 to dev36)
 ===============================================================================================================
 
 Route-13 (9ae9df3) failed sign-off on three data pins of one net at SS,
 and commit c908d93 made the last ECO pass repair data slew on the fourth
 pass's extracted wires; scratch run dev31 had shown that pass on route-13's
 build folder only. This record gives the clean-checkout run of that flow
-(route-14) and a study of where the clock trunk wire below M6 lies, with
-probes of a guide change (dev33 to dev36). All times are UTC, 2026-12-23.
+(route-14), a study of where the clock trunk wire below M6 lies with
+probes of a guide change (dev33 to dev36), and that change in the flow
+(scratch run dev32). All times are UTC, 2026-12-23.
 
 Route-14: make signoff from a clean clone of 4f89b3b
 ----------------------------------------------------
@@ -143,7 +144,47 @@ um runs on M2 and M3 between the pins of two neighbouring buffers, each
 end within 2 um of a different pin (the check asks for both ends within
 2 um of one pin).
 
-The two guide steps of dev34 (the low guides away from the pins replaced
-on the trunk layers, the trunk-layer guides grown by one gcell) are the
-next change to the flow's full ECO passes; dev36 is the only route of them
-so far with every net, on one pass's guides.
+The change and dev32
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/trunk_guides.tcl`` gains ``confine_trunk_guides`` (dev33's
+replacement of the low guides away from the pins) and
+``widen_trunk_guides`` (dev34's growth by one gcell, the gcell size read
+from the block's gcell grid, within the die area), and
+``flow/eco_route.tcl`` calls both after the guide move in every full ECO
+pass. The global router's usage figures are not updated for the grown
+guides, as for the moved ones.
+
+dev32: route-13's build folder copied into a clone of 4f89b3b with the
+change committed there, ``make signoff`` without ``--record``; make, which
+redoes a stage when the content of its inputs changes, redid the four full
+ECO passes and everything after them. A first start at 03:22 was stopped
+by its memory watch at 03:51 (2.8 GB free), with two detailed routes on
+the machine (its own and route-14's third pass); it started again from a
+fresh copy at 04:41, after route-14's passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Trunk nets failing after the pass's route (route-14)
+     - Router violations
+     - Setup at SS on that route's extracted wires, read at the start of
+       the next pass (route-14)
+   * - 1
+     - 38 (67)
+     - 0
+     - +2.4 ps (-5.1 ps); hold at FF -7.9 ps (-8.9 ps), before that pass's
+       repair
+   * - 2
+     - 30 (73)
+     - 0
+     - +5.9 ps (+3.6 ps); hold at FF +7.7 ps (-0.8 ps), before that pass's
+       repair
+
+Pass 1's log is route-14's line for line up to its detailed route, since
+the guide steps come after the global route's repair; from pass 2 on, each
+pass repairs the wires that the changed route made. The figures above are
+those of the pass logs (``10_eco_pass*.log``) at the time of this record;
+dev32's later passes, its sign-off run and its own checks had not ended
+when this record was written.

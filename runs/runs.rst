@@ -553,6 +553,16 @@ gives sign-off's own figures on the routed database.
      - 0
      - 34,021
      - not measured
+   * - dev32
+     - route-13's build with the trunk guide steps of dev34 in every full ECO pass (committed after route-14)
+     - the four full ECO passes redone (in progress when recorded): 38 and 30 trunk nets fail after passes 1 and 2 (route-14: 67 and 73), 0 router violations each
+     - +5.9 (pass 2's wires, before pass 3's repair)
+     - 0
+     - +7.7 FF (pass 2's wires, before pass 3's repair)
+     - 0
+     - 0
+     - 34,021
+     - not measured
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
@@ -612,7 +622,7 @@ wire are in ``route-13.rst``; of route-13, by the same script:
 ``layout_route-13.png``, ``clock_layers.txt`` (now route-13's),
 ``setup_ss_route-13.txt``, ``measures_route-13.txt``,
 ``integration_figures_route-13.txt`` and ``drc_windows_route-13.txt``.
-Route-14, scratch runs dev33 to dev36 and the study of where the trunk
+Route-14, scratch runs dev32 to dev36 and the study of where the trunk
 wire below M6 lies are in ``route-14.rst``; of route-14, by the same
 script: ``signoff_route-14.txt``, ``signoff.csv`` (now route-14's),
 ``layout_route-14.png``, ``clock_layers.txt`` (now route-14's),

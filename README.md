@@ -179,7 +179,10 @@ probed eight times more); the block is not signed off while it fails:
   full pass routes left **33 nets, 36.8 um** (0 router violations); the
   rest are mostly 0.13 um steps on M5 between two M6 tracks, and short
   M2 and M3 runs between neighbouring buffers' pins. That guide change is
-  not yet in the flow.
+  on main (`flow/trunk_guides.tcl`, called in every full ECO pass) and
+  not yet through a full run: in scratch run dev32 (route-13's build
+  with the change) passes 1 and 2 left 38 and 30 trunk nets (route-14: 67
+  and 73), with 0 router violations and setup no worse on their wires.
 - DRC coverage: 136 of the 320 windows that meet the L over two placed
   draws of route-14's layout (four run, all pass drc), 193 over six on
   route-13's; the draw favours the corner square, and
