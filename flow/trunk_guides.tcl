@@ -36,8 +36,8 @@
 # Judged on route-13's fourth-pass guides with every net routed again
 # (scratch run dev36, runs/route-14.rst): 33 trunk nets with wire below M6
 # where the same guides without these two steps gave 71, 0 router
-# violations; in the ECO passes of scratch run dev32, 38 and 30 after
-# passes 1 and 2 where route-14 had 67 and 73.
+# violations; in the ECO passes of scratch run dev32, 38, 30, 42 and 39
+# after passes 1 to 4 where route-14 had 67, 73, 73 and 71.
 
 # A guide box on a layer, with the via layer that the global router gives
 # such a box: the layer above for a step of a via stack, its own layer for

@@ -181,10 +181,22 @@ fresh copy at 04:41, after route-14's passes.
      - 0
      - +5.9 ps (+3.6 ps); hold at FF +7.7 ps (-0.8 ps), before that pass's
        repair
+   * - 3
+     - 42 (73)
+     - 0
+     - +10.4 ps (+2.0 ps); hold at FF +7.8 ps (+5.8 ps)
+   * - 4
+     - **39** (71)
+     - 0
+     - +15.3 ps (+7.4 ps); hold at FF +8.8 ps (+5.4 ps), read by the last
+       pass, which found no data net over 95 ps and touched 4 nets
+       (route-14: 2 drivers sized, 5 nets)
 
 Pass 1's log is route-14's line for line up to its detailed route, since
 the guide steps come after the global route's repair; from pass 2 on, each
 pass repairs the wires that the changed route made. The figures above are
-those of the pass logs (``10_eco_pass*.log``) at the time of this record;
-dev32's later passes, its sign-off run and its own checks had not ended
-when this record was written.
+those of the pass logs (``10_eco_pass*.log`` and ``10_eco_touch.log``).
+The figures of the last row are read by the flow on the fourth pass's
+extracted wires; dev32's sign-off run and own checks had not ended when
+this record was written (07:00), so they are not given here. The change
+is on main; the next clean-checkout run is the first full run with it.

@@ -555,10 +555,10 @@ gives sign-off's own figures on the routed database.
      - not measured
    * - dev32
      - route-13's build with the trunk guide steps of dev34 in every full ECO pass (committed after route-14)
-     - the four full ECO passes redone (in progress when recorded): 38 and 30 trunk nets fail after passes 1 and 2 (route-14: 67 and 73), 0 router violations each
-     - +5.9 (pass 2's wires, before pass 3's repair)
+     - the four full ECO passes redone: 38, 30, 42 and 39 trunk nets fail after passes 1 to 4 (route-14: 67, 73, 73 and 71), 0 router violations each; sign-off not ended when recorded
+     - +15.3 (pass 4's wires, read by the last pass)
      - 0
-     - +7.7 FF (pass 2's wires, before pass 3's repair)
+     - +8.8 FF (pass 4's wires, read by the last pass)
      - 0
      - 0
      - 34,021

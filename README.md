@@ -181,8 +181,10 @@ probed eight times more); the block is not signed off while it fails:
   M2 and M3 runs between neighbouring buffers' pins. That guide change is
   on main (`flow/trunk_guides.tcl`, called in every full ECO pass) and
   not yet through a full run: in scratch run dev32 (route-13's build
-  with the change) passes 1 and 2 left 38 and 30 trunk nets (route-14: 67
-  and 73), with 0 router violations and setup no worse on their wires.
+  with the change) the four full passes left 38, 30, 42 and 39 trunk nets
+  (route-14: 67, 73, 73 and 71), with 0 router violations, and setup at
+  SS on the fourth pass's wires read +15.3 ps in the flow (route-14: +7.4
+  ps); its sign-off had not ended when this was written.
 - DRC coverage: 136 of the 320 windows that meet the L over two placed
   draws of route-14's layout (four run, all pass drc), 193 over six on
   route-13's; the draw favours the corner square, and
