@@ -147,12 +147,13 @@ end within 2 um of a different pin (the check asks for both ends within
 The change and dev32
 ~~~~~~~~~~~~~~~~~~~~
 
-``flow/trunk_guides.tcl`` gains ``confine_trunk_guides`` (dev33's
+The change, on main from 1b9369b to 6168a09 and then taken off again
+(below): ``flow/trunk_guides.tcl`` gained ``confine_trunk_guides`` (dev33's
 replacement of the low guides away from the pins) and
 ``widen_trunk_guides`` (dev34's growth by one gcell, the gcell size read
 from the block's gcell grid, within the die area), and
-``flow/eco_route.tcl`` calls both after the guide move in every full ECO
-pass. The global router's usage figures are not updated for the grown
+``flow/eco_route.tcl`` called both after the guide move in every full ECO
+pass. The global router's usage figures were not updated for the grown
 guides, as for the moved ones.
 
 dev32: route-13's build folder copied into a clone of 4f89b3b with the
@@ -197,6 +198,18 @@ the guide steps come after the global route's repair; from pass 2 on, each
 pass repairs the wires that the changed route made. The figures above are
 those of the pass logs (``10_eco_pass*.log`` and ``10_eco_touch.log``).
 The figures of the last row are read by the flow on the fourth pass's
-extracted wires; dev32's sign-off run and own checks had not ended when
-this record was written (07:00), so they are not given here. The change
-is on main; the next clean-checkout run is the first full run with it.
+extracted wires. The last pass routed its 4 nets again with 0 router
+violations and left 39 failing trunk nets.
+
+dev32's sign-off run (07:06 to 07:15, without ``--record``): **SIGNOFF
+FAIL** on clocks, 27 checks passing: 9 of 7,658 register clock pins over
+60 ps at TT, the worst ``u_way_2/rank_one_tag[23]`` at 65.8 ps (route-14:
+0 over, worst 50.2 ps at the same pin). Setup +15.3 ps at SS (route-14:
++7.4), hold +9.8 ps at FF (+6.8), data slew 0 pins over (worst 94.4 ps at
+SS). The fourth pass's route, with the new guides, changed the leaf net
+of way 2's rank-one branch, and no pass after it repairs clock wires: the
+same kind of miss as route-9's. dev32's own checks were not run to their
+end before this record. Since the change trades a sign-off pass for a
+smaller count of the own trunk layer check, it was taken off main again
+(the commit after 6168a09), and the flow is route-14's; a clock pin slew
+repair after the fourth pass's route has to come with it.

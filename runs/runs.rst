@@ -554,8 +554,8 @@ gives sign-off's own figures on the routed database.
      - 34,021
      - not measured
    * - dev32
-     - route-13's build with the trunk guide steps of dev34 in every full ECO pass (committed after route-14)
-     - the four full ECO passes redone: 38, 30, 42 and 39 trunk nets fail after passes 1 to 4 (route-14: 67, 73, 73 and 71), 0 router violations each; sign-off not ended when recorded
+     - route-13's build with the trunk guide steps of dev34 in every full ECO pass (1b9369b, taken off again)
+     - the four full ECO passes redone: 38, 30, 42 and 39 trunk nets fail after passes 1 to 4 (route-14: 67, 73, 73 and 71), 0 router violations each; last pass 4 nets, 39 trunk nets; whole sign-off: SIGNOFF FAIL, clocks (9 register clock pins over 60 ps at TT, worst 65.8 ps); the change taken off main again
      - +15.3 (pass 4's wires, read by the last pass)
      - 0
      - +8.8 FF (pass 4's wires, read by the last pass)

@@ -178,13 +178,14 @@ probed eight times more); the block is not signed off while it fails:
   trunk nets routed alone left 36 nets, and every net routed again as a
   full pass routes left **33 nets, 36.8 um** (0 router violations); the
   rest are mostly 0.13 um steps on M5 between two M6 tracks, and short
-  M2 and M3 runs between neighbouring buffers' pins. That guide change is
-  on main (`flow/trunk_guides.tcl`, called in every full ECO pass) and
-  not yet through a full run: in scratch run dev32 (route-13's build
-  with the change) the four full passes left 38, 30, 42 and 39 trunk nets
-  (route-14: 67, 73, 73 and 71), with 0 router violations, and setup at
-  SS on the fourth pass's wires read +15.3 ps in the flow (route-14: +7.4
-  ps); its sign-off had not ended when this was written.
+  M2 and M3 runs between neighbouring buffers' pins. In scratch run
+  dev32 (route-13's build with that guide change in every full ECO pass)
+  the four passes left 38, 30, 42 and 39 trunk nets (route-14: 67, 73, 73
+  and 71) with 0 router violations, but its sign-off failed on clocks: 9
+  register clock pins over 60 ps at TT (worst 65.8 ps), made by the fourth
+  pass's route, which no later pass repairs. The change was taken off
+  main again; it needs a clock pin slew repair after the fourth pass's
+  route to come with it. Main's flow is route-14's.
 - DRC coverage: 136 of the 320 windows that meet the L over two placed
   draws of route-14's layout (four run, all pass drc), 193 over six on
   route-13's; the draw favours the corner square, and
