@@ -206,9 +206,9 @@ FAIL** on clocks, 27 checks passing: 9 of 7,658 register clock pins over
 60 ps at TT, the worst ``u_way_2/rank_one_tag[23]`` at 65.8 ps (route-14:
 0 over, worst 50.2 ps at the same pin). Setup +15.3 ps at SS (route-14:
 +7.4), hold +9.8 ps at FF (+6.8), data slew 0 pins over (worst 94.4 ps at
-SS). The fourth pass's route, with the new guides, changed the leaf net
-of way 2's rank-one branch, and no pass after it repairs clock wires: the
-same kind of miss as route-9's. dev32's own checks were not run to their
+SS). The over-limit pins were not traced to their nets in this session;
+the fourth pass's route is the last to change clock wires, and no pass
+after it repairs them, the same kind of miss as route-9's. dev32's own checks were not run to their
 end before this record. Since the change trades a sign-off pass for a
 smaller count of the own trunk layer check, it was taken off main again
 (the commit after 6168a09), and the flow is route-14's; a clock pin slew

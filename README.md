@@ -182,8 +182,9 @@ probed eight times more); the block is not signed off while it fails:
   dev32 (route-13's build with that guide change in every full ECO pass)
   the four passes left 38, 30, 42 and 39 trunk nets (route-14: 67, 73, 73
   and 71) with 0 router violations, but its sign-off failed on clocks: 9
-  register clock pins over 60 ps at TT (worst 65.8 ps), made by the fourth
-  pass's route, which no later pass repairs. The change was taken off
+  register clock pins over 60 ps at TT (worst 65.8 ps); the fourth pass's
+  route is the last to change clock wires, and no later pass repairs them
+  (not traced further). The change was taken off
   main again; it needs a clock pin slew repair after the fourth pass's
   route to come with it. Main's flow is route-14's.
 - DRC coverage: 136 of the 320 windows that meet the L over two placed
