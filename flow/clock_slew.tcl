@@ -1,8 +1,8 @@
 # Clock pin slew on the routed database
 #
-# repair_clock_drivers FILE: each line of FILE names a clock driver whose
-# register or macro clock pins are over the limit at the typical corner
-# (scripts/clock_slew_drivers.tcl, run on the extracted wires). A buffer
+# repair_clock_drivers FILE: each line of FILE names a clock driver with a
+# load pin over the limit at the slow corner (scripts/clock_slew_drivers.tcl,
+# run on the extracted wires). A buffer
 # below BUFx16f takes the next size up; a BUFx16f or larger is joined by a
 # second one of its size, fed from the same net, at the centre of the
 # loads it takes: the two split the loads by position, across the longer

@@ -99,22 +99,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair: clock pins over the limit at the typical corner first, then data
-# slew, capacitance and fanout; setup in the functional mode; hold with
-# scan_en free and the hold cells freed
+# Repair: clock net pins over the grade's clock limit less the margin at
+# the slow corner first (listed by scripts/clock_slew_drivers.tcl), then
+# data slew, capacitance and fanout; setup in the functional mode; hold
+# with scan_en free and the hold cells freed
 source flow/clock_slew.tcl
 repair_clock_drivers $::env(BUILD)/10_eco_clock_drivers.txt
 estimate_parasitics -placement
 read_spef -corner slow $::env(BUILD)/10_eco_in.spef
 read_spef -corner fast $::env(BUILD)/10_eco_in.spef
 # Clock nets above the last buffer level whose wire takes a clock buffer's
-# input past the data limit less the slew margin of repair_design (below):
-# repair_design leaves clock nets alone (route-6: way6_ram_clock_buffer/A
-# and way7_ram_clock_buffer/A at 141 and 146 ps at SS, behind 150 um of
-# delaynet_26_clk).
+# or gate's input past the grade's clock limit less 5 ps, on this
+# session's slow corner: repair_design leaves clock nets alone (route-6:
+# way6_ram_clock_buffer/A and way7_ram_clock_buffer/A at 141 and 146 ps at
+# SS, behind 150 um of delaynet_26_clk). Up to route-15 these inputs were
+# held to 80 ps, below the data limit.
 source flow/clock_nets.tcl
-set clock_wire_limit [expr {0.8 * $::grade_max_transition_data}]
-lassign [repair_clock_wires [lindex [clock_tree_nets $block] 0] $clock_wire_limit $::grade_max_transition_data] sized repeaters
+set clock_wire_limit [expr {$::grade_max_transition_clock - 5}]
+lassign [repair_clock_wires [lindex [clock_tree_nets $block] 0] $clock_wire_limit $::grade_max_transition_clock] sized repeaters
 puts "eco: $sized clock drivers sized up and $repeaters clock twins or repeaters for inputs over $clock_wire_limit ps"
 # Output ports driven by a buffer or an inverter that stands more than
 # 10 um away get a buffer of their own beside them (route-6: prb_ready,

@@ -14,8 +14,8 @@
 # inputs over 100 ps at SS (runs/route-10.rst). This pass changes no clock
 # net and no cell on a clock net, so the clock wires that the fourth pass's
 # route made, and that sign-off judged, stand, with one exception: the
-# drivers of register or macro clock pins that the fourth pass's route left
-# over the limit at the typical corner (below).
+# drivers of clock net pins that the fourth pass's route left over the
+# limit at the slow corner (below).
 #
 # Route-5's incremental route failed with 1,853 touched nets (750 slew
 # buffers, 201 resized cells, 78 trunk nets), its markers piled up at the
@@ -120,9 +120,10 @@ foreach inst [$block getInsts] {
 source flow/clock_nets.tcl
 set clock_nets [concat {*}[clock_tree_nets $block]]
 
-# Register and macro clock pins over the limit at the typical corner, on
-# the fourth pass's extracted wires: mk/route.mk lists their drivers
-# (scripts/clock_slew_drivers.tcl, 55 ps as in the full passes) in
+# Clock net pins over the limit at the slow corner, on the fourth pass's
+# extracted wires: mk/route.mk lists their drivers
+# (scripts/clock_slew_drivers.tcl, the grade's 60 ps clock limit less
+# CLOCK_REPAIR_MARGIN, as in the full passes) in
 # 10_eco_touch_clock_drivers.txt before this session starts. Each is
 # repaired by the rule of the full passes (flow/clock_slew.tcl): a buffer
 # below BUFx16f takes the next size up, a larger one gets a twin. Why here:

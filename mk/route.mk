@@ -60,6 +60,13 @@ $(BUILD)/9_drt.odb: $(STAMPS)/drt.sum
 # route put 3 register clock pins at 60.9 ps at TT. The last pass below
 # repairs hold without routing the rest again.
 ECO_PASSES = 4
+# Each pass lists the drivers of clock net pins (clock buffer, inverter and
+# gate inputs, macro and register clock pins) over the grade's clock
+# transition limit less this margin, in ps, at the slow corner, where
+# transitions are largest, and repairs them (flow/clock_slew.tcl). Up to
+# route-15 the list held register and macro clock pins at the typical
+# corner only (55 ps), and clock buffer inputs were held to 80 ps.
+CLOCK_REPAIR_MARGIN = 5
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_guides.tcl flow/extract.tcl flow/corners.tcl \
 	flow/clock_slew.tcl flow/clock_nets.tcl scripts/clock_slew_drivers.tcl scripts/corner_session.tcl flow/layers.tcl $(SDC) $(STAGE_COMMON)
 ECO_PASS_LIST = $(shell seq 1 $(ECO_PASSES))
@@ -74,7 +81,7 @@ $(BUILD)/10_eco_pass$(1).odb: $(STAMPS)/eco$(1).sum
 	rm -f $(BUILD)/10_eco_pass$(1).log
 	echo "eco: pass $(1) on $(call eco_in,$(1))" | tee $(BUILD)/10_eco_pass$(1).log
 	ECO_IN=$(call eco_in,$(1)) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee -a $(BUILD)/10_eco_pass$(1).log
-	CORNER=typical CHECK_DB=$(call eco_in,$(1)) SDC=$(SDC) WORK=$(BUILD)/10_eco_work LIMIT=55 REPORT=$(BUILD)/10_eco_clock_drivers.txt \
+	CORNER=slow CHECK_DB=$(call eco_in,$(1)) SDC=$(SDC) WORK=$(BUILD)/10_eco_work MARGIN=$(CLOCK_REPAIR_MARGIN) REPORT=$(BUILD)/10_eco_clock_drivers.txt \
 		$(CHECK) scripts/clock_slew_drivers.tcl 2>&1 | tee -a $(BUILD)/10_eco_pass$(1).log
 	ECO_IN=$(call eco_in,$(1)) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/10_eco_pass$(1).log
 	ECO_IN=$(call eco_in,$(1)) ECO_IN_REPORT=$(call eco_in_report,$(1)) ECO_OUT=$$@ ECO_DRC=$(BUILD)/10_eco_drc_pass$(1).rpt \
@@ -87,14 +94,16 @@ $(foreach pass,$(ECO_PASS_LIST),$(eval $(call eco_pass,$(pass))))
 # The last pass repairs data slew and hold on the last full pass's routed
 # database, on its extracted wires, and routes only the nets it touched;
 # every other wire, the clock nets' above all, stays as that pass routed it
-# (flow/eco_touch.tcl). The exception are the drivers of register and macro
-# clock pins over 55 ps at the typical corner on that database, listed
-# first (scripts/clock_slew_drivers.tcl) and repaired in the same session.
+# (flow/eco_touch.tcl). The exception are the drivers of clock net pins
+# over the grade's clock limit less CLOCK_REPAIR_MARGIN at the slow corner
+# on that database, listed first (scripts/clock_slew_drivers.tcl) and
+# repaired in the same session.
 # The route starts again in a new session, at most three times, when the
 # router stops on a pin with no access point (exit code 3, pins in
-# 10_eco_touch_release.txt). After the route, the clock pins over 60 ps at
-# the typical corner (the sign-off limit) are listed for the log in
-# 10_eco_touch_clock_after.txt; sign-off judges them.
+# 10_eco_touch_release.txt). After the route, the clock net pins over the
+# grade's clock limit (60 ps) at the slow corner are listed for the log in
+# 10_eco_touch_clock_after.txt; scripts/clock_transition.tcl judges every
+# corner in both modes (make measures).
 INPUTS_ecotouch = $(BUILD)/10_eco_pass$(ECO_PASSES).odb flow/eco_touch.tcl flow/data_slew.tcl $(ECO_SCRIPTS)
 $(STAMPS)/ecotouch.sum: | $(BUILD)/10_eco_pass$(ECO_PASSES).odb
 
@@ -102,7 +111,7 @@ $(BUILD)/10_eco_touch.odb: $(STAMPS)/ecotouch.sum
 	rm -f $(BUILD)/10_eco_touch.log $(BUILD)/10_eco_touch_release.txt
 	echo "eco: last pass, data slew and hold, on $(BUILD)/10_eco_pass$(ECO_PASSES).odb" | tee $(BUILD)/10_eco_touch.log
 	ECO_IN=$(BUILD)/10_eco_pass$(ECO_PASSES).odb $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee -a $(BUILD)/10_eco_touch.log
-	CORNER=typical CHECK_DB=$(BUILD)/10_eco_pass$(ECO_PASSES).odb SDC=$(SDC) WORK=$(BUILD)/10_eco_work LIMIT=55 REPORT=$(BUILD)/10_eco_touch_clock_drivers.txt \
+	CORNER=slow CHECK_DB=$(BUILD)/10_eco_pass$(ECO_PASSES).odb SDC=$(SDC) WORK=$(BUILD)/10_eco_work MARGIN=$(CLOCK_REPAIR_MARGIN) REPORT=$(BUILD)/10_eco_touch_clock_drivers.txt \
 		$(CHECK) scripts/clock_slew_drivers.tcl 2>&1 | tee -a $(BUILD)/10_eco_touch.log
 	for start in 1 2 3 4; do \
 		status=0; \
@@ -112,7 +121,7 @@ $(BUILD)/10_eco_touch.odb: $(STAMPS)/ecotouch.sum
 		if [ $$status != 3 ] || [ $$start = 4 ]; then echo "eco: last pass stopped (exit $$status, start $$start)"; exit 1; fi; \
 		echo "eco: last pass starts again with the nets of $(BUILD)/10_eco_touch_release.txt released" | tee -a $(BUILD)/10_eco_touch.log; \
 	done
-	CORNER=typical CHECK_DB=$@ SDC=$(SDC) WORK=$(BUILD)/10_eco_work LIMIT=60 REPORT=$(BUILD)/10_eco_touch_clock_after.txt \
+	CORNER=slow CHECK_DB=$@ SDC=$(SDC) WORK=$(BUILD)/10_eco_work MARGIN=0 REPORT=$(BUILD)/10_eco_touch_clock_after.txt \
 		$(CHECK) scripts/clock_slew_drivers.tcl 2>&1 | tee -a $(BUILD)/10_eco_touch.log
 
 $(BUILD)/10_eco_drc_touch.rpt: $(BUILD)/10_eco_touch.odb

@@ -49,20 +49,30 @@ module drt_apb (
     );
 
     // Handshake state
-    // The core_reset_seen value in the cycle after the request rises was
-    // sampled before the rise. The core may have left that reset already and
-    // will then perform the access, so this value must not abandon it.
+    // An access in flight is abandoned only when two core_reset_seen values in
+    // a row show the core in reset, both sampled at least one pclk cycle after
+    // the request rose, with ack_seen low at the second. A core that performs
+    // an access raises its acknowledge no later than the edge that raises its
+    // reset level, and each crossing takes less than one clk period, so the
+    // acknowledge is seen within one pclk period of the first reset sample.
+    // A core still in reset one pclk period after the rise leaves reset too
+    // late to find the request low, so it refuses the access. Either way an
+    // abandoned access is not performed, whatever the two crossing delays.
     // After a fall the completion cycle delays the next start, so the next
     // request is judged from ack_seen values sampled at least one pclk cycle
     // after the fall, by which time the core has dropped any old acknowledge.
     reg request_rising;
+    reg request_rising_before;
+    reg core_reset_seen_before;
 
     wire handshake_idle = ~apb_request & ~ack_seen;
     wire access_waiting = apb_psel & ~apb_pready & ~apb_ready_reset;
     wire access_start = handshake_idle & access_waiting & ~core_reset_seen;
     wire access_refused = handshake_idle & access_waiting & core_reset_seen;
     wire access_answered = apb_request & ack_seen;
-    wire access_abandoned = apb_request & ~request_rising & ~ack_seen & core_reset_seen;
+    wire request_settled = ~request_rising & ~request_rising_before;
+    wire core_reset_held = core_reset_seen & core_reset_seen_before;
+    wire access_abandoned = apb_request & request_settled & ~ack_seen & core_reset_held;
     wire request_drop = access_answered | access_abandoned;
 
     always @(posedge pclk) begin
@@ -81,6 +91,20 @@ module drt_apb (
         end else begin
             request_rising <= access_start;
         end
+    end
+
+    always @(posedge pclk) begin
+        if (apb_logic_reset) begin
+            request_rising_before <= 1'b0;
+        end else begin
+            request_rising_before <= request_rising;
+        end
+    end
+
+    // The reset level one pclk edge earlier; like the synchronizer, it takes
+    // no reset.
+    always @(posedge pclk) begin
+        core_reset_seen_before <= core_reset_seen;
     end
 
     // Held request words
