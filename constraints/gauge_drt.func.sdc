@@ -126,6 +126,6 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # the read data and error held with the acknowledge are read only after it is synchronized.
 # Bounded alike. Each crossing is bounded alone: no decision of either side depends on the
 # sum of two crossing delays (rtl/drt_apb.v gives up an access in flight only on two reset
-# samples in a row taken one pclk cycle or more after the request rose).
+# samples in a row, the first taken at the pclk edge at which the request rose).
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -303,8 +303,8 @@ with an error instead of taking it for a new access.
 The block's constraints bound each of the three crossing paths to one
 ``clk`` period. No decision of either side depends on the sum of two of
 them: the APB side gives up an access in flight only on two samples in a
-row of the core's reset level taken one ``pclk`` cycle or more after its
-request rose (``doc/interface.rst``, Resets). An integrator who retimes
+row of the core's reset level, the first taken at the ``pclk`` edge at which
+its request rose (``doc/interface.rst``, Resets). An integrator who retimes
 or moves the crossing flops must keep each of these paths within one
 ``clk`` period.
 

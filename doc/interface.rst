@@ -561,11 +561,11 @@ Core reset alone (``rst_n``):
   begins while it sees the reset fails with PSLVERR and has no effect. An access
   that was crossing when the reset came fails the same way or, if the core had
   already performed it, completes. The APB side gives up an access in flight
-  only when two of its samples in a row of the core's reset level, both taken
-  one pclk cycle or more after the request rose, show the core in reset, and
-  the acknowledge is low at the second; the core then has not performed the
-  access and will not. This holds for any delays of the crossings within
-  their bounds of one clk period. An access found pending after the reset
+  only when two of its samples in a row of the core's reset level, the first
+  taken at the pclk edge at which the request rose, show the core in reset,
+  and the acknowledge is low at the second; the core then has not performed
+  the access and will not. This holds for any delays of the crossings within
+  their bounds of one clk period, and for any clk period of 1111 ps or more. An access found pending after the reset
   fails with PSLVERR and is not performed. No access is performed twice.
 * So PSLVERR is given exactly when the access was not performed. A write that
   the core performed before the reset completes without PSLVERR, and the reset

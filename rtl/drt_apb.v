@@ -50,14 +50,16 @@ module drt_apb (
 
     // Handshake state
     // An access in flight is abandoned only when two core_reset_seen values in
-    // a row show the core in reset, both sampled at least one pclk cycle after
-    // the request rose, with ack_seen low at the second. A core that performs
-    // an access raises its acknowledge no later than the edge that raises its
-    // reset level, and each crossing takes less than one clk period, so the
-    // acknowledge is seen within one pclk period of the first reset sample.
-    // A core still in reset one pclk period after the rise leaves reset too
-    // late to find the request low, so it refuses the access. Either way an
-    // abandoned access is not performed, whatever the two crossing delays.
+    // a row show the core in reset, the first sampled at the edge at which the
+    // request rose and the second one pclk cycle later, with ack_seen low at
+    // the second. A core still in reset one pclk cycle after the rise leaves
+    // reset too late to find the request low, so it refuses the access. A core
+    // that performs an access raises its acknowledge no later than the edge
+    // that raises its reset level, and each crossing takes less than one clk
+    // period, so the acknowledge is seen by the second sample; this case
+    // arises only with clk slower than about 1.9 ns, when four clk periods and
+    // the two crossings exceed one pclk period. Either way an abandoned access
+    // is not performed, whatever the crossing delays within their bounds.
     // After a fall the completion cycle delays the next start, so the next
     // request is judged from ack_seen values sampled at least one pclk cycle
     // after the fall, by which time the core has dropped any old acknowledge.
