@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/gauge_drt.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 12
 
-.PHONY: ci ci-function ci-early check-grade check-grade-bad check-bench-bad bench-upset model-check model-check-bad check-markers check-route check-route-bad test-drc-windows drc-windows
+.PHONY: ci ci-function ci-early check-grade check-grade-bad check-bench-bad bench-upset bench-crossing model-check model-check-bad check-markers check-route check-route-bad test-drc-windows drc-windows
 
 # Grade only tightens the kit
 check-grade: grade
@@ -62,6 +62,11 @@ check-bench-bad:
 bench-upset:
 	tb/run_vector_upset.sh
 
+# The crossing delays and the count of performed writes reach into the design, so these runs are outside the
+# sign-off bench too
+bench-crossing:
+	tb/run_crossing_delays.sh
+
 # Behavioural model: unit tests, the trace of every bench run against the model,
 # and the four-state check of the control outputs after reset
 model-check:
@@ -83,6 +88,6 @@ ci:
 	$(MAKE) check-grade check-grade-bad check-markers check-route-bad test-drc-windows
 	$(MAKE) model-check model-check-bad
 	$(MAKE) ci-function
-	$(MAKE) bench-upset check-bench-bad
+	$(MAKE) bench-upset bench-crossing check-bench-bad
 	$(MAKE) ci-flow
 	$(MAKE) ci-early

@@ -14,9 +14,12 @@ jobs=${BAD_JOBS:-1}
 names=()
 
 # check_one NAME TEST PATTERN TOP BUILD_ARGUMENTS...: the run must end in BENCH FAIL and print PATTERN; writes
-# "caught" or "missed" and a line of explanation to $work/NAME.verdict
+# "caught" or "missed" and a line of explanation to $work/NAME.verdict. TEST may be followed by extra plusargs,
+# separated by spaces; they come first on the command line, so a +period_ns among them is the one taken.
 check_one() {
-    local name=$1 test=$2 pattern=$3 top=$4 log
+    local name=$1 test=${2%% *} pattern=$3 top=$4 log
+    local -a extra
+    read -r -a extra <<< "${2#"$test"}"
     shift 4
     log="$work/$name/run.log"
     if ! tb/bench_build.sh "$work/$name" "$top" "$@" > "$work/$name.build" 2>&1; then
@@ -24,7 +27,7 @@ check_one() {
             > "$work/$name.verdict"
         return
     fi
-    timeout 120 "$work/$name/obj/bench" "+test=$test" +period_ns=1.111 > "$log" 2>&1 || true
+    timeout 120 "$work/$name/obj/bench" "+test=$test" "${extra[@]}" +period_ns=1.111 > "$log" 2>&1 || true
     if grep -q "BENCH FAIL" "$log" && ! grep -q "^BENCH PASS" "$log" && grep -q "$pattern" "$log"; then
         printf 'caught\n%s: +test=%s fails as it must: %s\n' "$name" "$test" "$(grep -m 1 "$pattern" "$log")" > "$work/$name.verdict"
     else
@@ -55,6 +58,16 @@ expect_failure victim_gather_ungated queue "starts the wrong region" gauge_drt_t
     tests/cases/victim_gather_ungated.sed:rtl/drt_merge.v
 expect_failure empty_entry_kept vector_upset "expected release of probe" gauge_drt_upset_tb \
     tests/cases/empty_entry_kept.sed:rtl/drt_cleanq.v -- tb/gauge_drt_upset_tb.sv
+
+# The APB side's rule before it waited for two core reset samples, with the crossing paths delayed: a core reset
+# that ends just before the write's request arrives, and a reset that begins at the write's edge (which a clk of
+# 1.111 ns cannot show: the acknowledge crosses before the next pclk edge)
+expect_failure abandon_on_one_reset_sample "apb_reset_fine +request_delay_ns=1.1 +reset_level_delay_ns=1.1" \
+    "PSLVERR, yet the core performed the write" gauge_drt_crossing_tb tests/cases/crossing_delays.sed:rtl/gauge_drt.v \
+    tests/cases/abandon_on_one_reset_sample.sed:rtl/drt_apb.v -- tb/gauge_drt_crossing_tb.sv
+expect_failure abandon_on_one_reset_sample_ack "apb_reset_fine +ack_delay_ns=1.1 +period_ns=2.5" \
+    "PSLVERR, yet the core performed the write" gauge_drt_crossing_tb tests/cases/crossing_delays.sed:rtl/gauge_drt.v \
+    tests/cases/abandon_on_one_reset_sample.sed:rtl/drt_apb.v -- tb/gauge_drt_crossing_tb.sv
 
 # The edge at which the next queue entry is chosen: other orders that the specification rules out
 expect_failure choice_includes_entering queue "starts the wrong region" gauge_drt_tb \

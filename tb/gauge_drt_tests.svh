@@ -1544,6 +1544,10 @@
   realtime     sweep_response = 0.0;
   bit          sweep_reset_done = 1'b0;
 
+  // CTRL writes that the core performed since the point began. A top that reaches into the design counts them
+  // (tb/gauge_drt_crossing_tb.sv); -1 means not known, and the point is judged by the read-back alone.
+  int          core_ctrl_writes = -1;
+
   always @(posedge pclk) begin
     if (apb_psel && apb_penable && apb_pready) sweep_response = $realtime;
   end
@@ -1576,7 +1580,7 @@
     sweep_reset_done = 1'b1;
   endtask
 
-  task automatic apb_reset_point(real start_ns, real length_ns, bit show, inout int outcomes [3]);
+  task automatic apb_reset_point(real start_ns, real length_ns, bit show, inout int outcomes [4]);
     real         t0;
     real         response_ns;
     logic [31:0] value;
@@ -1585,6 +1589,7 @@
     @(negedge pclk);
     t0 = $realtime + PCLK_LOW_NS + PCLK_HIGH_NS + PCLK_LOW_NS;
     sweep_reset_done = 1'b0;
+    if (core_ctrl_writes >= 0) core_ctrl_writes = 0;
     fork
       core_reset_at(t0 + start_ns, t0 + start_ns + length_ns);
     join_none
@@ -1606,18 +1611,35 @@
     else if (error) outcomes[0]++;
     else if (value[0]) outcomes[1]++;
     else outcomes[2]++;
+    // Exact judgement, when the count of performed writes is known
+    if (core_ctrl_writes >= 0 && !aborted) begin
+      if (error && core_ctrl_writes > 0)
+        fail($sformatf("reset at t0 + %0.2f for %0.2f ns: PSLVERR, yet the core performed the write", start_ns, length_ns));
+      if (!error && core_ctrl_writes == 0)
+        fail($sformatf("reset at t0 + %0.2f for %0.2f ns: no PSLVERR, yet the core did not perform the write", start_ns, length_ns));
+      if (core_ctrl_writes > 1)
+        fail($sformatf("reset at t0 + %0.2f for %0.2f ns: the core performed the write %0d times", start_ns, length_ns, core_ctrl_writes));
+      if (core_ctrl_writes > 0 && !value[0]) outcomes[3]++;
+    end
   endtask
+
+  function automatic void apb_reset_summary(int points, int outcomes [4]);
+    $display("NOTE cycle %0d: %0d reset points: %0d refused with PSLVERR, %0d performed after the reset, %0d performed before it and undone",
+             cyc, points, outcomes[0], outcomes[1], outcomes[2]);
+    if (core_ctrl_writes >= 0)
+      $display("NOTE cycle %0d: the core performed the write and the reset then undid it at %0d points", cyc, outcomes[3]);
+  endfunction
 
   // Reset start from t0 - 10.25 to t0 + 14.75 ns and length from 5 to 27 ns, both in 0.5 ns steps. Each start
   // is run with four lengths spread over the range, so that every length is run too; +sweep=full runs all pairs.
   task automatic test_apb_reset_sweep();
-    int outcomes [3];
+    int outcomes [4];
     int points;
     bit full;
     full = $test$plusargs("sweep=full");
     watchdog_cycles = full ? 1200000 : 110000;
     wait_core_ready();
-    outcomes = '{0, 0, 0};
+    outcomes = '{0, 0, 0, 0};
     apb_reset_point(0.0, 25.0, 1'b1, outcomes);
     points = 1;
     for (int start = 0; start <= 50; start++) begin
@@ -1629,9 +1651,47 @@
         points++;
       end
     end
-    $display("NOTE cycle %0d: %0d reset points: %0d refused with PSLVERR, %0d performed after the reset, %0d performed before it and undone",
-             cyc, points, outcomes[0], outcomes[1], outcomes[2]);
+    apb_reset_summary(points, outcomes);
     if (outcomes[0] == 0 || outcomes[1] == 0) fail("bench: the sweep did not reach both sides of the reset");
+  endtask
+
+  // DR-12 near the crossing windows, for tb/run_crossing_delays.sh, which delays the three crossing paths. Part
+  // one moves the end of the reset: rst_n rises from t0 - 4.5 to t0 - 1.5 clk periods, so that the core's logic
+  // leaves reset within one clk period before the request rises. Part two moves the start of the reset: rst_n
+  // falls from t0 - 0.5 to t0 + 3.5 clk periods, so that the core's logic enters reset at the edge of the write.
+  // Both move in 0.05 ns steps, in four passes; pclk drifts against clk from one point to the next, so each pass
+  // meets other phases. Part one needs rst_n to fall after the point begins, at t0 - 15.02 ns, so it is left out
+  // for a clk period above 1.58 ns. Part two reaches the acknowledge window only with such a slow clk: at 1.111 ns
+  // the write comes at least 4.4 ns before the next pclk edge, and the acknowledge crosses before it.
+  task automatic test_apb_reset_fine();
+    int  outcomes [4];
+    int  points;
+    int  end_steps;
+    int  start_steps;
+    real rise_ns;
+    bit  part_one;
+    part_one = 9.5 * period_ns < PCLK_LOW_NS + PCLK_HIGH_NS + PCLK_LOW_NS;
+    end_steps = part_one ? int'($floor(3.0 * period_ns / 0.05)) : -1;
+    start_steps = int'($floor(4.0 * period_ns / 0.05));
+    watchdog_cycles = 500 * 4 * (end_steps + start_steps + 2) + 5000;
+    if (!part_one) $display("NOTE clk period %0.3f ns: part one (the reset ending before the request) is left out", period_ns);
+    wait_core_ready();
+    outcomes = '{0, 0, 0, 0};
+    points = 0;
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int k = 0; k <= end_steps; k++) begin
+        rise_ns = -4.5 * period_ns + 0.05 * k;
+        apb_reset_point(rise_ns - 5.0 * period_ns, 5.0 * period_ns, 1'b0, outcomes);
+        points++;
+      end
+      for (int k = 0; k <= start_steps; k++) begin
+        apb_reset_point(-0.5 * period_ns + 0.05 * k, 8.0 * period_ns, 1'b0, outcomes);
+        points++;
+      end
+    end
+    apb_reset_summary(points, outcomes);
+    if (outcomes[0] == 0 || outcomes[2] == 0 || (part_one && outcomes[1] == 0))
+      fail("bench: the sweep did not reach every side of the reset");
   endtask
 
   // DR-11: one dirty bit cleared inside a vector macro, so that an evicted region has no dirty line.
@@ -1916,6 +1976,14 @@
 
   initial begin
     wait (test_started);
+    if (test_name == "apb_reset_fine") begin
+      test_apb_reset_fine();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "vector_upset") begin
       test_vector_upset();
       test_finished = 1'b1;
@@ -1925,7 +1993,7 @@
   initial begin
     wait (test_started);
     if (!(test_name inside {"workload", "throughput", "overflow", "hazards", "queue", "registers", "dr5", "dr6", "dr7", "resets",
-                         "core_reset_loss", "apb_reset_sweep", "vector_upset"})) begin
+                         "core_reset_loss", "apb_reset_sweep", "apb_reset_fine", "vector_upset"})) begin
       $display("ERROR: unknown test %s", test_name);
       $display("BENCH FAIL unknown test");
       $finish;
