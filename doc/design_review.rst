@@ -668,3 +668,15 @@ that test with "starts the wrong region" (``tb/check_bench_fails.sh``).
 ``signoff run signoff/gauge_drt.toml --only lock,design,bench,coverage,mutants``
 on a240e30 (clean clone, empty HOME) passed, with the default draw's
 survivors 7, 11, 22 (all) and 96 (control), as in the table above.
+
+On the RTL of 3f1ec20 (two flops added to ``drt_apb.v`` for issue 25),
+``--only mutants`` (``-j 3`` and ``-j 4``) with the default draw and seeds 1
+and 3 gave the survivors of the table above. Seed 2 drew a new mutant, 10:
+bit 7 of the held request's word address (``u_apb.apb_request_address[7]``)
+stuck at 0, which the bench let through, since its unmapped accesses were
+at random addresses. ``+test=registers`` now ends with a write and a read at
+the addresses of CTRL and STATUS with each word address bit from 4 to 9
+set alone; each must fail with PSLVERR, and CTRL must keep its value. The
+mutant made by hand (``tests/cases/request_address_bit7_low.sed``) fails it
+with "APB access to unmapped 200 completed without PSLVERR"
+(``tb/check_bench_fails.sh``).

@@ -88,6 +88,8 @@ expect_failure owned_parity_ignored registers "none of the socket's own ways" ga
     tests/cases/owned_parity_ignored.sed:rtl/drt_way.v
 expect_failure second_slot_socket_bit0 hazards "starts the wrong region" gauge_drt_tb \
     tests/cases/second_slot_socket_bit0.sed:rtl/drt_ingress.v
+expect_failure request_address_bit7_low registers "APB access to unmapped 200 completed without PSLVERR" gauge_drt_tb \
+    tests/cases/request_address_bit7_low.sed:rtl/drt_apb.v
 
 wait
 for name in "${names[@]}"; do

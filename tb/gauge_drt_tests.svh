@@ -1232,6 +1232,15 @@
     if (!writeback_log.exists(evicted) || writeback_log[evicted] - writebacks_before != lines)
       fail($sformatf("victim choice of socket 10 with a parity error in its way 2: region %0h of way %0d wrote back %0d lines, expected %0d",
                      evicted, victim, writeback_log.exists(evicted) ? writeback_log[evicted] - writebacks_before : 0, lines));
+
+    // Each word address bit from 4 to 9 alone on the addresses of CTRL and STATUS: every access is unmapped and
+    // fails with PSLVERR, a read returns 0, and the write leaves CTRL as it was. At the end of the test, so that
+    // the random draws before it stay as they were.
+    for (int address_bit = 4; address_bit < 10; address_bit++) begin
+      apb_write(12'((1 << address_bit) * 4) | REG_CTRL, 32'h0);
+      apb_read(12'((1 << address_bit) * 4) | REG_STATUS, value);
+      apb_read(REG_CTRL, value);
+    end
   endtask
 
   // DR-5: a reset of one domain while an APB write crosses
