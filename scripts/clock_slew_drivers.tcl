@@ -1,11 +1,11 @@
-# Clock drivers with a load pin slower than a limit, at one corner
+# Clock drivers with a pin on their net slower than a limit, at one corner
 # CORNER, CHECK_DB, SDC, GRADE and WORK as for scripts/corner_session.tcl;
 # MARGIN (ps), by which the limit lies below the grade's clock transition
 # limit; and REPORT, the file to write: one line a driver, "instance master
-# pins worst_slew_ps". Every input pin on a clock net counts: clock buffer,
-# inverter and clock gate inputs, macro and register clock pins
-# (flow/clock_nets.tcl finds the nets from the clock ports). The grade
-# holds every pin of a clock net to ::grade_max_transition_clock (60 ps) at
+# pins worst_slew_ps". Every pin on a clock net counts: clock buffer,
+# inverter and clock gate inputs, macro and register clock pins, and the
+# driver's output (flow/clock_nets.tcl finds the nets from the clock ports).
+# The grade holds every pin of a clock net to ::grade_max_transition_clock (60 ps) at
 # every corner; the flow lists at the slow corner, where a pin's transition
 # is largest (scripts/clock_transition.tcl measures all three).
 source scripts/corner_session.tcl
@@ -21,7 +21,7 @@ set measured 0
 foreach net [concat {*}[clock_tree_nets $block]] {
   set driver [$net getFirstOutput]
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
+    if {[$iterm getIoType] ni {INPUT OUTPUT}} {
       continue
     }
     set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]

@@ -1,4 +1,5 @@
-# Bad inputs for the project's own measures, one per FAULT: macros_removed, clock_pin_open, slvt_heavy
+# Bad inputs for the project's own measures, one per FAULT: macros_removed, clock_pin_open, slvt_heavy,
+# clock_buffer_weak
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
@@ -46,6 +47,58 @@ switch $::env(FAULT) {
       }
       $inst swapMaster $twin
     }
+  }
+  clock_buffer_weak {
+    # the clock buffer with the most register clock pins on its output net
+    # swapped to the smallest buffer of its flavour; needs a database with
+    # a clock tree. A register clock pin is a pin of use CLOCK on a cell
+    # that drives no clock net (a clock gate drives one).
+    set weakest ""
+    set most 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+          continue
+        }
+        set drives_clock 0
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            set drives_clock 1
+          }
+        }
+        if {!$drives_clock} {
+          incr registers
+        }
+      }
+      if {$registers > $most} {
+        set most $registers
+        set weakest $inst
+      }
+    }
+    if {$weakest eq ""} {
+      error "no clock buffer drives register clock pins; the database has no clock tree"
+    }
+    # The smallest buffer of the same flavour (the name's last field: L, R or SL)
+    set flavour [lindex [split [[$weakest getMaster] getName] _] end]
+    set smallest ""
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[string match BUF* [$master getName]] && [lindex [split [$master getName] _] end] eq $flavour
+            && ($smallest eq "" || [$master getWidth] < [$smallest getWidth])} {
+          set smallest $master
+        }
+      }
+    }
+    puts "clock buffer [$weakest getName] ([[$weakest getMaster] getName], $most register clock pins) swapped to [$smallest getName]"
+    $weakest swapMaster $smallest
   }
   default {
     error "unknown fault $::env(FAULT)"
