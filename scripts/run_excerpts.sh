@@ -7,8 +7,8 @@
 # RUN names the run (route-8), NOTE says how it was made (make signoff from
 # a clean clone of b33ab60) and BUILD_DIR is that run's build folder. Writes
 # runs/signoff_RUN.txt, runs/setup_ss_RUN.txt, runs/measures_RUN.txt,
-# runs/integration_figures_RUN.txt, runs/clock_layers.txt and
-# runs/layout_RUN.png. A source file that is missing stops the script with
+# runs/clock_transition_RUN.txt, runs/integration_figures_RUN.txt,
+# runs/clock_layers.txt and runs/layout_RUN.png. A source file that is missing stops the script with
 # an error: no excerpt is written from nothing.
 set -eu
 
@@ -36,8 +36,14 @@ setup=$design/reports/setup_ss.txt
 figures=$design/reports/integration_figures.txt
 layers=$design/reports/clock_layers.txt
 measures="$design/measures/utilization.txt $design/measures/clock_skew_slow.txt $design/measures/clock_skew_typical.txt $design/measures/clock_skew_fast.txt $design/measures/slvt.txt"
+transitions=""
+for corner in slow typical fast; do
+    for mode in func shift; do
+        transitions="$transitions $design/measures/clock_transition_${corner}_$mode.txt"
+    done
+done
 picture=$design/reports/layout_routed.png
-need "$signoff_log" "$setup" "$figures" "$layers" $measures "$picture"
+need "$signoff_log" "$setup" "$figures" "$layers" $measures $transitions "$picture"
 
 # The whole sign-off run, long lines cut
 {
@@ -63,6 +69,16 @@ need "$signoff_log" "$setup" "$figures" "$layers" $measures "$picture"
         cat "$file"
     done
 } > "$out/measures_$run.txt"
+
+# The clock transition reports, whole: each lists its pins over the limit
+{
+    echo "# Clock transition at every clock net pin, $run ($note): build/gauge_drt/measures/clock_transition_{slow,typical,fast}_{func,shift}.txt as written by make own-checks"
+    echo "# Made by scripts/run_excerpts.sh."
+    for file in $transitions; do
+        echo
+        cat "$file"
+    done
+} > "$out/clock_transition_$run.txt"
 
 # The integration figures, whole
 {
