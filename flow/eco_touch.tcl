@@ -181,6 +181,35 @@ foreach net [lindex [clock_tree_nets $block] 0] {
 global_route -start_incremental
 
 repair_clock_drivers $clock_driver_file
+# A clock gate listed as a driver takes the next size up among ICGx1 to
+# ICGx5, in its own flavour: repair_clock_drivers sizes clock buffers only,
+# and the full passes put a repeater behind a gate (flow/clock_slew.tcl,
+# repair_clock_wires), which would add a stage here. Route-16's third pass
+# listed u_way_3/u_rank_two_gate/u_icg, an ICGx1, at 95.9 ps at SS.
+set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set gates_sized 0
+set channel [open $clock_driver_file]
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  set inst [$block findInst [lindex [split $line " "] 0]]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
+    continue
+  }
+  set index [lsearch -exact $clock_gate_sizes $size]
+  if {$index < 0 || $index == [llength $clock_gate_sizes] - 1} {
+    puts "eco touch: clock gate [$inst getName] is a $master, which has no larger size here; left as it is"
+    continue
+  }
+  set larger [lindex $clock_gate_sizes [expr {$index + 1}]]$flavour
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+  puts "eco touch: clock gate [$inst getName] from $master to $larger"
+  incr gates_sized
+}
+close $channel
+puts "eco touch: $gates_sized clock gates one size up"
 # The repair's new nets get placement estimates and the others their
 # extracted wires again, as in flow/eco.tcl: without this, repair_design
 # stopped on EST-0104 (inconsistent parasitics state) after a twin (scratch
