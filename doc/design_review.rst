@@ -458,6 +458,30 @@ cases.
        fixed, the bench checks exactly that choice, and ``+test=queue`` has
        three directed rounds of the case. Both edits fail ``+test=queue``
        ("starts the wrong region").
+   * - P-10
+     - An access that the core performed could be answered with PSLVERR
+       after a short core reset (issue 25)
+     - The APB side abandoned an access on the first reset sample taken
+       after its request rose, while the core took its first request
+       sample after its reset as proof that the request was low. Both
+       hold only while the request delay d and the reset level delay d2
+       add to less than one clk period; the constraints bound each alone
+       to 1,111 ps. A reset ending just as a write starts then gave
+       PSLVERR for a write that took effect. By the same rule, a write
+       performed at the edge at which the core's reset level rises, with
+       the acknowledge slower than the reset level, could be abandoned;
+       at the specified clocks that case needs clk slower than about
+       1.9 ns.
+     - Fixed (3f1ec20): an access is abandoned only on two reset samples
+       in a row, the first taken at the edge at which the request rose,
+       with the acknowledge low at the second; the windows then need
+       d + d2 above one clk plus one pclk period, or the acknowledge a
+       pclk period slower than the reset level. ``tb/run_crossing_delays.sh``
+       (``make bench-crossing``) runs the reset sweeps with the three
+       crossing paths delayed to 1.1 ns and judges each point by the
+       writes the core performed; the rule before the fix
+       (``abandon_on_one_reset_sample.sed``) fails it with "PSLVERR, yet
+       the core performed the write", the second case at clk 2.5 ns.
 
 Mutant survivors
 ----------------

@@ -683,6 +683,11 @@ rank-two words ungated. Every register and port behaves as at 55e9331 (Yosys
 equivalence, P-8). The figures of route-1 and route-2 remain those of
 55e9331; the new RTL is placed only (P-8), not yet routed.
 
+The freeze moved to commit 3f1ec20 for design review P-10 (issue 25): the
+APB side gives up an access in flight only on two reset samples in a row
+(``rtl/drt_apb.v``, two flops more). No other file of ``rtl/`` changed;
+route-16 is the first run on this RTL.
+
 The outline joined the design at the freeze. It was sized from the cell
 area measured after the clock tree and repair of route-1 (section
 Floorplan): a box of 225.16 x 191.86 um, legs of 87.36 um, the notch the
