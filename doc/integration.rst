@@ -186,7 +186,8 @@ Clock insertion delay and skew at the port registers
 
 Port budgets count from the mean clock arrival at the registers, so the top
 must balance its clock to that mean. ``make measure-clock-skew`` gives the
-figures at SS, TT and FF (``scripts/clock_skew.tcl``).
+figures at SS, TT and FF (``scripts/clock_skew.tcl``); those below are run
+route-16's (``runs/measures_route-16.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -197,24 +198,24 @@ figures at SS, TT and FF (``scripts/clock_skew.tcl``).
      - ``clk`` worst port register from the mean
      - ``pclk`` mean insertion
    * - SS
-     - 319.1 ps (265.2 to 354.5; skew 89.3 ps over 7,572 registers)
-     - +35.0 ps (``u_cleanq/wb_valid``)
-     - 82.4 ps (skew 2.2 ps)
+     - 345.4 ps (315.8 to 374.7; skew 58.9 ps over 7,572 registers)
+     - -22.0 ps (``u_cleanq/last_offered``)
+     - 80.8 ps (skew 2.3 ps)
    * - TT
-     - 236.2 ps (196.1 to 266.2; skew 70.1 ps)
-     - +29.6 ps (``u_cleanq/wb_valid``)
-     - 60.1 ps (skew 2.0 ps)
+     - 251.8 ps (230.0 to 280.6; skew 50.6 ps)
+     - -14.7 ps (``u_cleanq/last_offered``)
+     - 58.9 ps (skew 2.3 ps)
    * - FF
-     - 194.2 ps (160.8 to 221.8; skew 61.0 ps)
-     - +27.3 ps (``u_cleanq/wb_addr[25]``)
-     - 49.1 ps (skew 2.1 ps)
+     - 204.4 ps (185.4 to 232.1; skew 46.8 ps)
+     - -12.3 ps (``u_cleanq/current_region[22]``)
+     - 48.1 ps (skew 2.4 ps)
 
 Power and IR drop
 -----------------
 
-Power is sign-off's, on the final netlist with extracted parasitics, with
-the activity of the bench's workload run (``+test=workload``):
-107.5 mW in total, of which the macros
+Power is sign-off's (run route-16), on the final netlist with extracted
+parasitics, with the activity of the bench's workload run
+(``+test=workload``): 107.9 mW in total, of which the macros
 93.5 mW, over a workload of
 19,133 ns. The macros' power is what their
 Liberty files and the specification's figures for IR analysis state (4 mW
@@ -234,7 +235,7 @@ Scan chains
 The block has 8 chains, each from
 ``scan_in[n]`` to ``scan_out[n]`` on the north edge of the west leg. Chains
 on ``clk`` are 1,081 or 1,082 (seven chains) flops long and
-the chain on ``pclk`` 86. At the
+the chain on ``pclk`` 88 (route-16). At the
 100 MHz shift clock, the longest chain shifts in
 10.82 us (1,082 flops). ``scan_en`` is held at 0 in the ``func``
 mode.

@@ -744,11 +744,12 @@ against 55.6 ps, a result of the ECO's clock repeaters) and on the two
 pending rows under which nothing failed any more. The block is not signed
 off; ``runs/route-7.rst`` gives the diagnosis and the next steps.
 
-Route-8 to route-15
+Route-8 to route-16
 -------------------
 
 Each of these runs is ``make signoff`` from a clean clone with an empty
-build folder, in CI's emptied environment, on the RTL of 32aa4cf; each
+build folder, in CI's emptied environment, on the RTL of 32aa4cf (route-16:
+3f1ec20); each
 changed the flow where the run before it had failed, and each record in
 ``runs/`` gives the diagnosis, the scratch runs that decided the change,
 and the figures before and after.
@@ -801,6 +802,14 @@ and the figures before and after.
   TT (3b7751a), without which scratch run dev32 had failed sign-off on
   9 pins. SIGNOFF PASS (27 checks); the own checks pass but the clock
   trunk wire below M6, now 39 nets and 47.8 um.
+- Route-16 (``runs/route-16.rst``, 065038a): the APB side's rule for
+  giving up an access of design review P-10 (3f1ec20), and the clock
+  repair aimed at the grade's 60 ps at the slow corner on every pin of a
+  clock net, with an own check of every pin at every corner in both
+  modes. SIGNOFF PASS (27 checks, setup +0.2 ps at SS); the clock
+  transition check passes (worst 54.6 ps at SS); the clock trunk wire
+  below M6 (60 nets, 81.0 um) and one Liberty read-back (+16.73 ps
+  against +15 ps) fail.
 
 Protocol model checking
 -----------------------

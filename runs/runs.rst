@@ -593,6 +593,16 @@ gives sign-off's own figures on the routed database.
      - 0
      - 34,021
      - 7,108 + 8,618
+   * - route-16
+     - clean clone (empty build folder, CI's environment) of 37d2ec8, moved to c886f97 before the ECO passes and to 065038a before the last pass; 3f1ec20 (RTL)
+     - the APB abandon rule of P-10; four ECO passes with the clock repair at 55 ps at SS on every clock net pin (120, 42, 43 and 11 pins listed; 48, 51, 48 and 58 trunk nets fail), the last pass (3 twins, 0 pins over 60 ps at SS after its route), fill, GDS, whole sign-off: SIGNOFF PASS (27 checks); own checks: clock transition passes at every corner in both modes (worst 54.6 ps at SS), the clock trunk wire below M6 (60 nets, 81.0 um) and one Liberty read-back (wb_addr[35] at SS, +16.73 ps) fail
+     - +0.2 (sign-off)
+     - 0
+     - met (+10.8, FF); +28.8 SS, +18.1 TT
+     - 0
+     - 0
+     - 34,025
+     - 7,095 + 8,618
 
 Cells are the synthesized standard cells (macros apart); for the route runs
 the area is that of the placed standard cells after the tree and repair. The records:
@@ -664,6 +674,12 @@ route-15, by the same script: ``signoff_route-15.txt``, ``signoff.csv``
 route-15's), ``setup_ss_route-15.txt``, ``measures_route-15.txt``,
 ``integration_figures_route-15.txt`` and ``drc_windows_route-15.txt`` (the
 windows of thirteen drc draws, ``drc_coverage.rst``).
+Route-16 is in ``route-16.rst``; of route-16, by the same script:
+``signoff_route-16.txt``, ``signoff.csv`` (now route-16's),
+``layout_route-16.png``, ``clock_layers.txt`` (now route-16's),
+``setup_ss_route-16.txt``, ``measures_route-16.txt``,
+``clock_transition_route-16.txt`` (the six clock transition reports) and
+``integration_figures_route-16.txt``.
 The design areas of the scratch runs
 are OpenROAD's ``report_design_area`` (cells and macros over the core),
 not the L's utilization.
