@@ -474,9 +474,15 @@ cases.
        1.9 ns.
      - Fixed (3f1ec20): an access is abandoned only on two reset samples
        in a row, the first taken at the edge at which the request rose,
-       with the acknowledge low at the second; the windows then need
-       d + d2 above one clk plus one pclk period, or the acknowledge a
-       pclk period slower than the reset level. ``tb/run_crossing_delays.sh``
+       with the acknowledge low at the second. With one reset the windows
+       then need d + d2 above one clk plus one pclk period, or the
+       acknowledge a pclk period slower than the reset level. A second
+       short reset whose reset level rises at the edge that performs the
+       write, with the acknowledge delay d3 above d2, still gives PSLVERR
+       when (P - d - d3)/4 < C < P/5 (P the pclk period, C the clk
+       period): the rule holds for crossing delays of up to 1111 ps each
+       at clk periods from 1111 ps to 1.9 ns with pclk at 10 ns.
+       ``tb/run_crossing_delays.sh``
        (``make bench-crossing``) runs the reset sweeps with the three
        crossing paths delayed to 1.1 ns and judges each point by the
        writes the core performed; the rule before the fix

@@ -301,13 +301,13 @@ synchronizers; the address, data, read data and error are held stable while
 they are sampled. The synchronizer flops have no reset, so a request that is
 still high when the core leaves reset is seen high, and the core refuses it
 with an error instead of taking it for a new access.
-The block's constraints bound each of the three crossing paths to one
-``clk`` period. No decision of either side depends on the sum of two of
-them: the APB side gives up an access in flight only on two samples in a
-row of the core's reset level, the first taken at the ``pclk`` edge at which
-its request rose (``doc/interface.rst``, Resets). An integrator who retimes
-or moves the crossing flops must keep each of these paths within one
-``clk`` period.
+The block's constraints bound each of the three crossing paths to 1111 ps,
+one ``clk`` period. The APB side gives up an access in flight only on two
+samples in a row of the core's reset level, the first taken at the ``pclk``
+edge at which its request rose; ``doc/interface.rst``, Resets, gives the
+delays and clock periods at which this rule holds. An integrator who
+retimes or moves the crossing flops must keep each of these paths within
+1111 ps.
 
 Hand-off views
 --------------

@@ -348,9 +348,9 @@ dirty line (see `Cleaning queue`_).
 ``CTRL.INJECT`` produces a parity error from the ports: while it is 1, the next
 allocation writes its tag word with parity bit 31 inverted, and ``CTRL.INJECT``
 returns to 0 at that allocation. An allocation accepted at k uses ``INJECT`` as
-it stands before E\ :sub:`k+4`. If it used it, ``INJECT`` returns to 0 at
-E\ :sub:`k+5`, and a ``CTRL`` write performed at E\ :sub:`k+5` takes the written
-value.
+it stands before E\ :sub:`k+4`. If it used it, the allocation accepted at
+k+1 does not, ``INJECT`` returns to 0 at E\ :sub:`k+5`, and a ``CTRL`` write
+performed at E\ :sub:`k+5` takes the written value.
 
 Cleaning queue
 --------------
@@ -564,9 +564,10 @@ Core reset alone (``rst_n``):
   only when two of its samples in a row of the core's reset level, the first
   taken at the pclk edge at which the request rose, show the core in reset,
   and the acknowledge is low at the second; the core then has not performed
-  the access and will not. This holds for any delays of the crossings within
-  their bounds of one clk period, and for any clk period of 1111 ps or more. An access found pending after the reset
-  fails with PSLVERR and is not performed. No access is performed twice.
+  the access and will not. This holds for crossing delays of up to 1111 ps
+  each, at clk periods from 1111 ps to 1.9 ns with pclk at 10 ns. An access
+  found pending after the reset fails with PSLVERR and is not performed. No
+  access is performed twice.
 * So PSLVERR is given exactly when the access was not performed. A write that
   the core performed before the reset completes without PSLVERR, and the reset
   then returns the register to its reset value, as it does after any earlier

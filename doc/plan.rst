@@ -686,7 +686,8 @@ equivalence, P-8). The figures of route-1 and route-2 remain those of
 The freeze moved to commit 3f1ec20 for design review P-10 (issue 25): the
 APB side gives up an access in flight only on two reset samples in a row
 (``rtl/drt_apb.v``, two flops more). No other file of ``rtl/`` changed;
-route-16 is the first run on this RTL.
+route-16 is the first run on this RTL. Later commits changed only comments
+in ``rtl/drt_apb.v``.
 
 The outline joined the design at the freeze. It was sized from the cell
 area measured after the clock tree and repair of route-1 (section

@@ -55,11 +55,13 @@ module drt_apb (
     // the second. A core still in reset one pclk cycle after the rise leaves
     // reset too late to find the request low, so it refuses the access. A core
     // that performs an access raises its acknowledge no later than the edge
-    // that raises its reset level, and each crossing takes less than one clk
-    // period, so the acknowledge is seen by the second sample; this case
-    // arises only with clk slower than about 1.9 ns, when four clk periods and
-    // the two crossings exceed one pclk period. Either way an abandoned access
-    // is not performed, whatever the crossing delays within their bounds.
+    // that raises its reset level, so the acknowledge is seen by the second
+    // sample unless it is a pclk cycle slower than the reset level. A second
+    // short core reset whose level rises at the edge that performs the access
+    // defeats this when (P - d - d3)/4 < C < P/5 (P pclk and C clk periods, d
+    // and d3 the request and acknowledge crossing delays). An abandoned access
+    // is therefore not performed for crossing delays of up to 1111 ps each at
+    // clk periods from 1111 ps to 1.9 ns with pclk at 10 ns.
     // After a fall the completion cycle delays the next start, so the next
     // request is judged from ack_seen values sampled at least one pclk cycle
     // after the fall, by which time the core has dropped any old acknowledge.
